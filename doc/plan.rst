@@ -1,0 +1,254 @@
+Laterite-TRC plan
+=================
+
+Laterite-TRC records the activity of 256 asynchronous probe nets for an emulator trace chip, which carries
+eight of these subsystems. A hard sampler macro samples every probe at eight phases of the 1.41 GHz core clock
+and delivers one 8-bit phase word per probe per cycle. Four capture instances turn the words into time-ordered
+32-bit transition records, pack them into 256-bit lines and keep the lines in ping-pong SRAM banks. The top
+drains one line per cycle to the chip's trace memory controller and carries a 32-bit AXI4-Lite register block.
+The kit is ASAP7 and the slow corner (SS, 0.63 V, 100 C) sets the 709 ps period.
+
+The ports, registers, record codes and reset rules are specified in the interface document (Laterite-TRC
+interface). This document gives the structure, the floorplan, the clocking and the budgets behind them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``laterite_trc``
+   * - hardened capture partition
+     - ``trc_capture``, instances ``u_capture_sw`` (0), ``u_capture_se`` (1), ``u_capture_nw`` (2), ``u_capture_ne`` (3)
+   * - sampler macro
+     - ``trc_sampler``, instance ``u_sampler``
+   * - SRAM
+     - platform ``fakeram_256x64`` behind ``trc_sram_256x64``
+   * - clocks
+     - ``core_clk`` (709 ps), ``axi_clk`` (1418 ps), ``scan_clk`` (5 ns)
+   * - modes
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``MERGE_WIDTH``, records per cycle per instance (4 to 8)
+
+Capture instance
+----------------
+
+Each instance serves 64 channels and runs this pipeline:
+
+#. The input register takes 512 sample bits and the sync flag at the partition pins.
+#. 64 detectors find every transition of a channel inside the cycle, its level and its width since the
+   channel's previous transition, and flag glitches against the channel's programmed width.
+#. The idle-mark logic counts the cycles since each channel's last record and requests a mark when the count
+   reaches the programmed interval.
+#. The merge network orders the cycle's transitions by phase and channel and keeps the first
+   ``MERGE_WIDTH``. It compacts each phase's 64 channels to ``MERGE_WIDTH`` candidates, sums the eight phase
+   counts, and selects one candidate for every output slot. Marks fill the free slots in the last stage, where
+   the idle counters live, so the counters need no feedback across pipeline stages.
+#. The packer fills 256-bit lines and writes time records at bank starts, after syncs, after dropped lines and
+   at enable.
+#. Two banks of four SRAMs hold the lines. A handed-over bank is read ahead into an eight-line buffer at the
+   drain port.
+#. The configuration registers answer the top's request bus at a fixed latency.
+
+Top
+---
+
+The sampler sits at the spine's south end. Station S0 registers all 2,048 sample bits at the macro's north
+edge, station S1 beside each instance's sample pins registers that instance's 512 bits with its sync, reset
+and configuration signals, and the instance's input register is the third stage. The north end holds the
+input registers of ``sync_in``, ``rst_n`` and ``div_phase``, the 64-bit timestamp base, the drain arbiter, the
+output FIFO and the AXI block.
+
+The drain arbiter grants instances in round-robin order, a quantum of up to 32 lines at a time, and issues one
+line request per cycle while the output FIFO has a credit. The request and return paths of all four instances
+are padded to the same round trip, so returning lines share one 256-bit path up the spine without colliding.
+With ``trace_ready`` high the drain moves one line per cycle.
+
+Clocking
+--------
+
+``core_clk`` is created at the sampler's ``pll_clk`` pin. It passes the clock mux (``test_mode`` selects
+``scan_clk``) and one tree that reaches every top register, the four instances' ``clk`` pins and the sampler's
+own ``clk`` pin. The PLL deskews the tree, so port budgets count from the mean clock arrival at the registers.
+The instances' internal insertion delay is taken off their branch of the top tree, and the sampler's clock pin is
+balanced with the leaves of S0 on one shared branch, because the samples launch from it and the S0 hold margin
+at 50 ps clock-to-output is small.
+
+``axi_clk`` is ``core_clk`` through an integrated clock gate that passes every other pulse. The gate's enable is
+registered from ``div_phase``, which the chip drives from its own divider, so our AXI edges fall on the chip's
+from the first cycle. The enable is never set for two core edges in a row, so ``axi_clk`` keeps at least
+1418 ps between edges even while the PLL is unlocked and ``div_phase`` is sampled twice alike.
+
+Sizes
+-----
+
+The planned sizes come from a count of the registers and the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - basis
+   * - scan flops per instance
+     - 9,000 at 0.36 um2
+     - ASAP7 ``SDFHx1`` is 1.35 x 0.27 um
+   * - other cells per instance
+     - 53,000 at 0.075 um2
+     - mostly NAND, AOI and inverters of 0.06 to 0.09 um2
+   * - cell area per instance
+     - 8,400 um2
+     - including 15% for the clock tree and repair
+   * - SRAMs per instance
+     - 5,620 um2
+     - eight macros of 16.72 x 42 um
+   * - instance core at 62% utilization
+     - 22,600 um2
+     - (8,400 + 5,620) / 0.62
+   * - instance outline
+     - 115 x 200 um
+     - long side on the spine
+   * - subsystem
+     - 362 x 412 um (1.14:1)
+     - two instance columns, a 132 um spine and a 12 um channel between the rows
+
+The cell counts are estimates until the first synthesis sets ``MERGE_WIDTH``. The runs table records both counts
+and the choice.
+
+Floorplan
+---------
+
+The subsystem is a rectangle with the spine vertical. The spine is 132 um wide (the macro's 120 um plus its
+6 um halo on each side). The macro sits at the spine's south end on the die edge. The west column holds
+``u_capture_sw`` (south) and ``u_capture_nw`` (north) in R0, and the east column ``u_capture_se`` and
+``u_capture_ne`` mirrored (MY), so every instance has its pins on the spine-facing edge. The two copies of a
+column are at most 12 um apart.
+
+Inside an instance the eight SRAMs stand in two columns of four along the outer edge, with their pins facing
+the logic, and the detectors and merge network lie between them and the pins. Sample and sync pins start
+60 um above the instance's south edge, which clears the macro (45 um), its halo (6 um) and the S0 rows beside
+the near pair. Drain pins lie above them and configuration pins above those.
+
+The macro's sample pins alternate between M3 and M5 along its north edge. The near pair's bits leave at the
+two ends of the edge and the far pair's from the middle, so each group runs straight up the spine to its S1
+station.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+   * - ``trc_capture``
+     - M1 to M6
+     - pins on M6
+   * - ``laterite_trc``
+     - M1 to M7, every third M7 track left free for the chip
+     - M8 and M9 only
+
+Over the macro and its halo (132 x 51 um) nothing of the top lies below M8 but the macro's own supply, apart from
+the sample wires leaving its north pins. The subsystem's abstract obstructs that region to the chip, so the
+chip's buses cannot use the reserved M7 tracks over the macro either.
+
+Timing budgets
+--------------
+
+All figures are at SS with 21 ps setup uncertainty and 5% OCV. Wire delays are estimates for buffered M5 to M7
+routes until the layout measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - basis
+   * - sampler to S0
+     - 709 - 110 (latest sample) - 21 - setup (about 20) = 558 ps for a short hop
+     - hold at FF: 50 ps earliest sample against 8 ps uncertainty plus the shared-branch skew
+   * - S0 to S1, far pair
+     - 709 - 60 (clock to output) - 21 - 20 - 35 (OCV) = 573 ps for 300 to 400 um
+     - buffered wire about 180 to 240 ps
+   * - S1 to instance input register
+     - partition input budget 250 ps, leaving 709 - 250 - 21 - 20 = 418 ps inside the partition
+     - registered at both ends
+   * - instance output to S1
+     - partition output budget 250 ps
+     - registered at both ends
+   * - drain return up the spine
+     - one register stage per 300 to 400 um
+     - equal for all four instances
+   * - AXI input to register
+     - 1418 - 700 - 21 - 20 = 677 ps
+     - every AXI input goes first to a register
+   * - AXI register to output
+     - 1418 - 700 - 21 = 697 ps
+     - every AXI output comes from a register
+   * - trace outputs and ``trace_ready``
+     - 709 - 300 = 409 ps after the clock, 709 - 280 = 429 ps to the first register
+     - the FIFO pop is the only logic behind ``trace_ready``
+
+A path from an AXI input straight to an AXI output would have 1418 - 700 - 700 - 21 = -3 ps, so none exists.
+
+The partition's port budgets (the hand-off's per-instance budgets) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (min, max)
+     - output delay (min, max)
+     - clock
+   * - ``rst``, ``smp_*``, ``cfg_*``, ``drn_*``
+     - 30, 250 ps
+     - 0, 250 ps
+     - ``core_clk`` at the mean arrival
+   * - ``scan_in``, ``scan_out``
+     - 0, 2000 ps
+     - 0, 2000 ps
+     - ``scan_clk`` (shift)
+   * - ``scan_en``, ``test_mode``
+     - held by case analysis
+     - none
+     - static in each mode
+
+In the shift mode no PLL deskews ``scan_clk``, which enters on the north edge and passes the whole tree. Hold at
+``scan_in`` is therefore checked against the pin with the tree's real insertion delay, and each chain input
+gets enough delay to meet it.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - limit
+     - share
+   * - VDD (0.7 V)
+     - 3% (21 mV)
+     - 2% (14 mV) in the top, 1% (7 mV) inside an instance, since their drops add
+   * - VDDA (0.7 V)
+     - 2% (14 mV) at the macro pins
+     - the macro's 18 mW (25.7 mA) on its own straps from four bumps
+
+VDD and VSS come from a bump array over the outline, assumed at a 40 um pitch, on M9 and M8 straps down to the
+instances' M6 pins and the top's rails. VDDA has its own M8 and M9 straps from four dedicated bumps to the
+macro's VDDA pins. The macro's Liberty carries no power, so its whole 18 mW is added in the analysis, and each
+SRAM must count at least 3 mW of its own.
+
+Test
+----
+
+Every flop is an ASAP7 scan flop (``SDFH``), swapped in after the floorplan and stitched by location after a
+first global placement. Each instance has eight chains, and each top chain passes its own segment and then one
+chain of each instance, with lockup latches where the clock arrival changes. ``scan_en`` has a buffer tree of
+its own, and no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG cells with their test
+enable on ``scan_en``. ``scan_en`` and ``test_mode`` are buffered only at the partition boundary, never
+registered, because a register there would shift the chains by a bit at each hop.
