@@ -1,0 +1,128 @@
+// Drain arbiter
+//
+// Each instance has lines waiting when its drn_avail, as seen at the north
+// end, is above the requests sent to it within the last round trip. Grants
+// go round-robin (0, 1, 2, 3) to instances with lines waiting, for up to 32
+// lines each, and one request leaves per cycle while the output FIFO has
+// room for every line in flight plus the new one.
+module trc_drain_arbiter #(
+  parameter DEPTH = 12,
+  parameter ROUND_TRIP = 9
+) (
+  input            clk,
+  input            rst,
+  input      [9:0] avail_sw,
+  input      [9:0] avail_se,
+  input      [9:0] avail_nw,
+  input      [9:0] avail_ne,
+  input      [4:0] fill,
+  output reg [3:0] drn_req
+);
+
+  // Requests in flight, one entry per cycle of the round trip
+  // An entry stays counted until its line is in the FIFO, which is also
+  // after the instance's drn_avail has dropped for it at the north end.
+  reg [ROUND_TRIP-1:0] flight_valid;
+  reg            [1:0] flight_instance [0:ROUND_TRIP-1];
+  reg            [3:0] flight_count [0:3];
+  reg            [4:0] flight_total;
+
+  reg [1:0] grant;
+  reg [5:0] quantum;
+
+  wire [9:0] avail [0:3];
+  assign avail[0] = avail_sw;
+  assign avail[1] = avail_se;
+  assign avail[2] = avail_nw;
+  assign avail[3] = avail_ne;
+
+  // Lines waiting and FIFO room
+  reg [3:0] waiting;
+  integer k;
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      waiting[k] = avail[k] > {6'd0, flight_count[k]};
+    end
+  end
+
+  wire room = ({1'b0, fill} + {1'b0, flight_total}) < DEPTH;
+
+  // Round-robin choice, starting after the current grant
+  reg [3:0] rotated;
+  always @(*) begin
+    case (grant)
+      2'd0: rotated = {waiting[0], waiting[3:1]};
+      2'd1: rotated = {waiting[1:0], waiting[3:2]};
+      2'd2: rotated = {waiting[2:0], waiting[3]};
+      default: rotated = waiting;
+    endcase
+  end
+  reg [1:0] offset;
+  always @(*) begin
+    casez (rotated)
+      4'b???1: offset = 2'd0;
+      4'b??10: offset = 2'd1;
+      4'b?100: offset = 2'd2;
+      default: offset = 2'd3;
+    endcase
+  end
+
+  wire       keep = waiting[grant] && (quantum != 6'd32);
+  wire [1:0] pick = keep ? grant : grant + 2'd1 + offset;
+  wire       issue = room && (keep || (|waiting));
+
+  // Request register
+  always @(posedge clk) begin
+    if (rst) begin
+      drn_req <= 4'd0;
+    end else begin
+      drn_req <= issue ? (4'd1 << pick) : 4'd0;
+    end
+  end
+
+  // Grant and quantum
+  always @(posedge clk) begin
+    if (rst) begin
+      grant <= 2'd3;
+      quantum <= 6'd32;
+    end else if (issue) begin
+      grant <= pick;
+      quantum <= keep ? quantum + 6'd1 : 6'd1;
+    end
+  end
+
+  // In-flight window
+  wire                  expire = flight_valid[ROUND_TRIP-1];
+  wire            [1:0] expire_instance = flight_instance[ROUND_TRIP-1];
+  integer j;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flight_valid <= {ROUND_TRIP{1'b0}};
+    end else begin
+      flight_valid <= {flight_valid[ROUND_TRIP-2:0], issue};
+    end
+  end
+
+  always @(posedge clk) begin
+    flight_instance[0] <= pick;
+    for (j = 1; j < ROUND_TRIP; j = j + 1) begin
+      flight_instance[j] <= flight_instance[j-1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flight_total <= 5'd0;
+      for (j = 0; j < 4; j = j + 1) begin
+        flight_count[j] <= 4'd0;
+      end
+    end else begin
+      flight_total <= flight_total + {4'd0, issue} - {4'd0, expire};
+      for (j = 0; j < 4; j = j + 1) begin
+        flight_count[j] <= flight_count[j] + {3'd0, issue && pick == j[1:0]} - {3'd0, expire && expire_instance == j[1:0]};
+      end
+    end
+  end
+
+endmodule
