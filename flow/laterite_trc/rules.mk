@@ -1,0 +1,83 @@
+# Make rules of laterite_trc: floorplan, power grid, placement, pictures and the floorplan check
+
+TOP := $(BUILD)/laterite_trc
+TOP_FLOW := flow/laterite_trc
+TOP_SDC ?= constraints/laterite_trc/flow.sdc
+SAMPLER_VIEWS := macros/trc_sampler
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+TOP_LAYOUT_SCRIPTS := $(TOP_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage.tcl
+TOP_BLOCK_VIEWS := $(CAP)/trc_capture.lef $(CAP)/trc_capture_ss.lib \
+  $(SAMPLER_VIEWS)/trc_sampler.lef $(SAMPLER_VIEWS)/trc_sampler_SS.lib
+TOP_ENV = BUILD_DIR=$(CURDIR)/$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
+  SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS)
+TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_LEF)/fakeram_256x64.lef $(CAP)/trc_capture.lef $(SAMPLER_VIEWS)/trc_sampler.lef
+
+.PHONY: top-floorplan top-place top check-floorplan test-floorplan-check
+top-floorplan: $(TOP)/pdn.odb
+top-place: $(TOP)/placed.odb $(TOP)/placed.png $(CAP)/placed.png
+top: top-place
+FLOW_TARGETS += top
+
+# $(call top_layout,SCRIPT) runs one layout script with its log in the build folder.
+define top_layout
+	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP)/$(1).log 2>&1 || { tail -n 30 $(TOP)/$(1).log; false; }
+	@grep '^$(1):' $(TOP)/$(1).log || true
+endef
+
+# synthesis
+# The partition stays a black box. Its ports are registered on both sides, so synthesis needs no
+# timing view of it.
+TOP_SDC_FILES = $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc) constraints/common.sdc)
+TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/capture/trc_capture.v $(SAMPLER_VIEWS)/trc_sampler.v
+TOP_SYNTH_ARGS = -top laterite_trc -out $(TOP) -sdc $(TOP_SDC) -blackbox trc_capture \
+  -macro_lib $(SAMPLER_VIEWS)/trc_sampler_SS.lib $(TOP_RTL)
+
+.PHONY: top-synth
+top-synth: $(TOP)/synth.v
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) $(TOP_SYNTH_ARGS))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(SYNTH_RUN) $(TOP_SYNTH_ARGS) > $(TOP)/synth.log 2>&1 || { tail -n 30 $(TOP)/synth.log; false; }
+	@cat $(TOP)/synth_cells.rpt
+
+# floorplan
+$(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/floorplan.tcl \
+	  flow/common/scan.tcl,$(PNR_RUN))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call top_layout,floorplan)
+
+# power grid
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$< $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/pdn.tcl,$(PNR_RUN))
+
+$(TOP)/pdn.odb $(TOP)/bumps.txt &: $(TOP)/pdn.stamp
+	$(call top_layout,pdn)
+
+# placement
+$(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/place.tcl,$(PNR_RUN))
+
+$(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.stamp
+	$(call top_layout,place)
+	@grep -E '^(worst slack|tns)' $(TOP)/place.log
+
+$(TOP)/placed.png: $(TOP)/placed.def $(TOP_FLOW)/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.4 \
+	  $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -n 30 $(TOP)/picture.log; false; }
+	@test -s $@
+
+# floorplan check of both placed levels; it reads what is built and fails on anything missing
+check-floorplan:
+	python3 scripts/check_floorplan.py --top $(TOP)/placed.def --partition $(CAP)/placed.def \
+	  --partition-floorplan $(CAP)/floorplan.def --top-settings $(TOP_FLOW)/settings.tcl \
+	  --partition-settings flow/trc_capture/settings.tcl $(addprefix --lef ,$(TOP_LEFS))
+
+test-floorplan-check:
+	bash tests/cases/floorplan/run.sh

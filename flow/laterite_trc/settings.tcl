@@ -1,0 +1,89 @@
+# Layout settings of laterite_trc, by stage
+
+set design laterite_trc
+set flow_dir $::env(FLOW_DIR)
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+
+# views of the two blocks
+set capture_lef $::env(CAPTURE_DIR)/trc_capture.lef
+set capture_lib $::env(CAPTURE_DIR)/trc_capture_ss.lib
+set sampler_lef $::env(SAMPLER_DIR)/trc_sampler.lef
+set sampler_lib $::env(SAMPLER_DIR)/trc_sampler_SS.lib
+set capture_master trc_capture
+set sampler_inst u_sampler
+
+# floorplan
+# West column R0, east column mirrored so that every partition shows its pin edge to the spine.
+set capture_places {
+  u_capture_sw west south
+  u_capture_se east south
+  u_capture_nw west north
+  u_capture_ne east north
+}
+# The sampler's halo sets the spine: 120 um of macro and 6 um each side.
+set sampler_halo 6.0
+# Plain channels may be 12 um at most (the specification's limit). The north copies stand on
+# the 0.192 um period of the M4 and M6 tracks, so that their edge pins land on our tracks.
+set channel_max 12.0
+set block_grid_y 0.192
+# Sites are 0.054 um wide. The sampler's pins sit on M3, M5 and M7 tracks from its own
+# origin, and 0.576 um is the common period of those three layers.
+set site_grid_x 0.054
+set sampler_grid_x 0.576
+
+# station S0
+# Its rows run from the sampler's halo (51 um) to 60 um, where the near pair's sample pins
+# start. The 2,048 scan flops take about 740 um2 of the 1,080 um2 there.
+set s0_pattern u_station_s0*
+set s0_band_top 60.0
+
+# pins
+# North edge, by interface from west to east, within the spine's rows. Each band gets a share
+# of the edge for its ports plus ten more, so that the small bands are not crowded, and the pin
+# placer spreads the band over it.
+set pin_layers_h M4
+set pin_layers_v M5
+set pin_bands {axi trace control scan}
+set pin_band_gap 1.0
+set pin_band_pad 10
+
+# taps
+# Rows stop 6 um from every block: the sampler's halo, and room at the partitions' pin edges.
+# The 12 um channels between the rows of partitions are left without rows, since a row that
+# short gets no tap.
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# routing
+# M7 is shared with the chip: every third track (index 2 of each group of three, counted from
+# the die's west edge) has no track of ours. M8 and M9 carry power only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set m7_track_offset 0.016
+set m7_track_pitch 0.064
+set m7_reserved_period 3
+set m7_reserved_index 2
+
+# power
+# Bumps at an assumed 40 um pitch over the outline, centred on the die, VDD and VSS in a
+# checkerboard. Each column has a VDD strap 4 um west of the bump centre and a VSS strap 4 um
+# east on M9, each row the same pair on M8, so that every bump sits over a strap of its net.
+set bump_pitch 40.0
+set bump_strap_offset 4.0
+set top_strap_width 1.6
+# VDDA takes the two columns over the sampler's west and east thirds, in the two lowest rows,
+# on its own M9 strap between that column's VDD and VSS straps.
+set vdda_bump_columns {west east}
+set vdda_bump_rows 2
+
+# scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
+
+# placement
+set place_density 0.55
+set setup_margin 10

@@ -1,0 +1,54 @@
+#!/bin/bash
+# Bad inputs for scripts/check_floorplan.py: each must make it fail, and for the right reason.
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+cases=tests/cases/floorplan
+base=$cases/east_unmirrored
+passed=0
+failed=0
+
+run_check() {
+  python3 scripts/check_floorplan.py --top "$1" --partition $base/partition.def \
+    --partition-floorplan $base/partition.def --top-settings "$2" \
+    --partition-settings $base/partition_settings.tcl --lef $base/blocks.lef
+}
+
+expect() {
+  local name=$1 wanted_status=$2 status=$3 detail=$4
+  if [ "$status" -eq "$wanted_status" ] && [ -z "$detail" ]; then
+    echo "ok $name: exit $status"
+    passed=$((passed + 1))
+  else
+    echo "FAILED $name: exit $status, wanted $wanted_status $detail"
+    failed=$((failed + 1))
+  fi
+}
+
+# an east partition in R0 and a full set of M7 tracks
+output=$(run_check $base/top.def $base/top_settings.tcl)
+status=$?
+echo "$output"
+found=$(echo "$output" | sed -n 's/^FAIL \([^:]*\):.*/\1/p' | sort)
+wanted=$(sort $base/expected.txt)
+detail=""
+[ "$found" == "$wanted" ] || detail="(failed items: $(echo $found | tr '\n' ','))"
+expect east_unmirrored 1 $status "$detail"
+
+# a settings line that is not a plain 'set'
+output=$(run_check $base/top.def $cases/bad_settings/top_settings.tcl)
+status=$?
+echo "$output" | tail -n 2
+detail=""
+echo "$output" | grep -q "cannot read 'channel_max 14.0'" || detail="(no read error)"
+expect bad_settings 2 $status "$detail"
+
+# a placed DEF that is not there
+output=$(run_check $cases/missing/top.def $base/top_settings.tcl)
+status=$?
+echo "$output" | tail -n 2
+detail=""
+echo "$output" | grep -q "cannot read DEF" || detail="(no read error)"
+expect missing_def 2 $status "$detail"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
