@@ -1,0 +1,47 @@
+include = "signoff/laterite_trc.limits.toml"
+design = "designs/laterite_trc.json"
+patience = 4
+
+[files]
+synth = "build/laterite_trc/synth.v"
+def = "build/laterite_trc/final.def"
+gds = "build/laterite_trc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/laterite_trc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/laterite_trc/shift.sdc"]
+
+[[macro]]
+name = "trc_capture"
+lef = "build/trc_capture/trc_capture.lef"
+gds = "build/trc_capture/final.gds"
+lib = { slow = "build/trc_capture/trc_capture_SS.lib", typical = "build/trc_capture/trc_capture_TT.lib", fast = "build/trc_capture/trc_capture_FF.lib" }
+
+[[macro]]
+name = "trc_sampler"
+lef = "macros/trc_sampler/trc_sampler.lef"
+lib = { slow = "macros/trc_sampler/trc_sampler_SS.lib", typical = "macros/trc_sampler/trc_sampler_TT.lib", fast = "macros/trc_sampler/trc_sampler_FF.lib" }
+model = ["tb/trc_sampler_feed.sv", "tb/models/trc_sampler.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[timing.analog_port]]
+name = ["probe*", "pll_ref"]
+reason = "probe nets and the PLL reference run straight to the sampler, which samples them asynchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sampler/pll_lock"]
+reason = "PLL lock status, the only asynchronous input to logic, through the two-stage u_lock_sync"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"

@@ -1,0 +1,1345 @@
+`timescale 1ns/1ps
+
+module laterite_trc_tb;
+
+  import trc_ref_model::*;
+
+  parameter int MERGE_WIDTH = 8;
+
+  localparam int INSTANCES = 4;
+  localparam int RESET_CYCLES = 16;
+
+  // plusargs
+  real period_ns = 0.709;
+  string test_name = "traffic";
+  int unsigned seed = 1;
+
+  // ports
+  logic [255:0] probe = '0;
+  logic         pll_ref = 1'b0;
+  logic         trace_valid;
+  logic         trace_ready = 1'b0;
+  logic [255:0] trace_data;
+  logic [1:0]   trace_instance;
+  logic         trace_last;
+  logic         axi_aresetn = 1'b0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         sync_in = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         div_phase = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  laterite_trc dut (
+    .probe          (probe),
+    .pll_ref        (pll_ref),
+    .trace_valid    (trace_valid),
+    .trace_ready    (trace_ready),
+    .trace_data     (trace_data),
+    .trace_instance (trace_instance),
+    .trace_last     (trace_last),
+    .axi_aresetn    (axi_aresetn),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .sync_in        (sync_in),
+    .rst_n          (rst_n),
+    .div_phase      (div_phase),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // register map
+  localparam logic [15:0] TOP_ID = 16'h0000;
+  localparam logic [15:0] TOP_STATUS = 16'h0004;
+  localparam logic [15:0] TOP_TS_LO = 16'h0008;
+  localparam logic [15:0] TOP_TS_HI = 16'h000C;
+  localparam logic [15:0] TOP_DRAIN_LINES = 16'h0010;
+  localparam logic [15:0] TOP_DRAIN_WAIT = 16'h0020;
+  localparam logic [15:0] CTRL = 16'h000;
+  localparam logic [15:0] IDLE_INTERVAL = 16'h004;
+  localparam logic [15:0] IDLE_TIMEOUT = 16'h008;
+  localparam logic [15:0] INST_STATUS = 16'h00C;
+  localparam logic [15:0] DROP_COUNT = 16'h010;
+  localparam logic [15:0] MARK_COUNT = 16'h014;
+  localparam logic [15:0] BANK_COUNT = 16'h018;
+  localparam logic [15:0] LINE_DROP_COUNT = 16'h01C;
+  localparam logic [15:0] GLITCH_WIDTH = 16'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_5243;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  function automatic logic [15:0] instance_address(int k, logic [15:0] offset);
+    return 16'h1000 * (k + 1) + offset;
+  endfunction
+
+  // results
+  int errors = 0;
+  int group_errors = 0;
+  string first_failure = "";
+
+  function automatic void error(string text);
+    errors++;
+    group_errors++;
+    if (first_failure == "") first_failure = text;
+    if (errors <= 40) $display("ERROR %0t: %s", $time, text);
+  endfunction
+
+  task automatic group_begin();
+    group_errors = 0;
+  endtask
+
+  task automatic group_end(string name);
+    $display("%s %s", group_errors == 0 ? "ok  " : "FAIL", name);
+  endtask
+
+  // core clock reference and AXI edges as the bench drives them
+  longint cycle = 0;
+  bit axi_edge_now = 0;
+  bit axi_edge_next = 0;
+  bit div_at_edge = 0;
+  bit div_hold = 0;
+  longint hold_end = -10;
+  bit div_parity = 0;
+  event tick;
+
+  always #(period_ns / 2.0) pll_ref = ~pll_ref;
+  always #2.5 scan_clk = ~scan_clk;
+
+  always @(posedge pll_ref) begin
+    cycle <= cycle + 1;
+    axi_edge_now = axi_edge_next;
+    div_at_edge = div_phase;
+    axi_edge_next = div_phase && !axi_edge_now;
+  end
+
+  // stimulus state
+  localparam int QUIET = 0;
+  localparam int RANDOM = 1;
+  localparam int FULL = 2;
+  localparam int PULSE = 3;
+  localparam int ZERO = 4;
+
+  int mode[INSTANCES];
+  int rate[INSTANCES];
+  int most_transitions[INSTANCES];
+  int full_channels[INSTANCES];
+  int pulse_period[INSTANCES];
+  longint prime_at[INSTANCES];
+  bit level[INSTANCES][CHANNELS];
+  trc_epoch epoch[INSTANCES];
+  trc_epoch finished[$];
+  bit open_request = 0;
+  bit sync_request = 0;
+  longint sync_sample[$];
+  longint align_at = -1;
+
+  function automatic logic [7:0] steps(bit start, logic [7:0] flips);
+    logic [7:0] word;
+    bit current;
+    current = start;
+    for (int p = 0; p < 8; p++) begin
+      if (flips[p]) current = !current;
+      word[p] = current;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [7:0] random_flips(int most);
+    logic [7:0] flips;
+    int count;
+    flips = '0;
+    count = 1 + $urandom % most;
+    for (int i = 0; i < count; i++) flips[$urandom % 8] = 1'b1;
+    return flips;
+  endfunction
+
+  function automatic logic [7:0] next_word(int k, int c, longint sample);
+    bit start;
+    start = level[k][c];
+    if (prime_at[k] >= 0 && sample >= prime_at[k] && sample < prime_at[k] + 16) begin
+      if (c / 4 == sample - prime_at[k]) return steps(start, 8'(1) << (c % 8));
+      return {8{start}};
+    end
+    if (sample == align_at && c == 63) return steps(start, 8'b0001_0000);
+    case (mode[k])
+      RANDOM: begin
+        if ($urandom % 65536 < rate[k]) return steps(start, random_flips(most_transitions[k]));
+      end
+      FULL: begin
+        if (c < full_channels[k]) return steps(start, 8'(1) << ($urandom % 8));
+      end
+      PULSE: begin
+        if (c == 0 && pulse_period[k] > 0 && sample % pulse_period[k] == 0) return steps(start, 8'b0000_0100);
+        if (c == 0 && pulse_period[k] > 0 && sample % pulse_period[k] == 1) return steps(start, 8'b0000_0010);
+      end
+      ZERO: begin
+        return 8'h00;
+      end
+      default: ;
+    endcase
+    return {8{start}};
+  endfunction
+
+  task automatic drive_stimulus();
+    longint sample;
+    logic [7:0] words[CHANNELS];
+    sample = cycle + 1;
+    if (open_request) begin
+      for (int k = 0; k < INSTANCES; k++) begin
+        if (epoch[k] != null) finished.push_back(epoch[k]);
+        epoch[k] = new(k, MERGE_WIDTH, sample);
+      end
+      open_request = 0;
+    end
+    for (int k = 0; k < INSTANCES; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        words[c] = next_word(k, c, sample);
+        level[k][c] = words[c][7];
+        trc_sampler_feed::word[CHANNELS * k + c] = words[c];
+        probe[CHANNELS * k + c] = words[c][7];
+      end
+      if (epoch[k] != null) epoch[k].log_cycle(sample, words);
+    end
+    sync_in = sync_request;
+    if (sync_request) begin
+      sync_sample.push_back(sample);
+      for (int k = 0; k < INSTANCES; k++) begin
+        if (epoch[k] != null) epoch[k].syncs.push_back(sample);
+      end
+    end
+    sync_request = 0;
+  endtask
+
+  // trace stream monitor
+  int ready_percent = 100;
+  bit ready_hold_low = 0;
+  bit valid_seen = 0;
+  logic [258:0] offered;
+  longint lines_total[INSTANCES];
+  longint lines_since_reset[INSTANCES];
+  longint transfers = 0;
+  longint core_reset_from = -1;
+  longint core_reset_until = -1;
+  bit trace_checks = 0;
+  bit figure_window[INSTANCES];
+  longint window_start[INSTANCES];
+  longint window_lines[INSTANCES];
+  longint busy_cycles = 0;
+  longint busy_lines = 0;
+  longint gaps = 0;
+  int bank_lines_seen[INSTANCES];
+
+  task automatic monitor_trace();
+    bit ready;
+    if (!trace_checks) begin
+      trace_ready = 1'b0;
+      valid_seen = 0;
+      return;
+    end
+    if (core_reset_from >= 0 && cycle >= core_reset_from + 4 && (core_reset_until < 0 || cycle <= core_reset_until)) begin
+      if (trace_valid !== 1'b0) error("trace_valid is not 0 while the core side is in reset");
+      valid_seen = 0;
+    end
+    if (valid_seen) begin
+      if (trace_valid !== 1'b1 || {trace_last, trace_instance, trace_data} !== offered) begin
+        if (core_reset_from < 0 || cycle < core_reset_from) error("trace outputs changed before the line was taken");
+      end
+    end
+    if (trace_valid !== 1'b0 && trace_valid !== 1'b1) error("trace_valid is unknown");
+    ready = !ready_hold_low && ($urandom % 100 < ready_percent);
+    trace_ready = ready;
+    valid_seen = trace_valid === 1'b1 && !ready;
+    offered = {trace_last, trace_instance, trace_data};
+    if (trace_valid !== 1'b1 && ready) gaps++;
+    if (trace_valid === 1'b1 && ready) begin
+      int k;
+      k = trace_instance;
+      transfers++;
+      lines_total[k]++;
+      lines_since_reset[k]++;
+      bank_lines_seen[k]++;
+      if (epoch[k] != null) begin
+        for (int slot = 0; slot < 8; slot++) epoch[k].seen_word.push_back(trace_data[32 * slot +: 32]);
+        epoch[k].seen_last.push_back(trace_last);
+      end
+      if (trace_last) begin
+        if (bank_lines_seen[k] == BANK_LINES) begin
+          busy_cycles += cycle - window_start[k] + 1;
+          busy_lines += transfers - window_lines[k] + 1;
+        end
+        bank_lines_seen[k] = 0;
+      end
+      else if (bank_lines_seen[k] == 1) begin
+        window_start[k] = cycle;
+        window_lines[k] = transfers;
+      end
+    end
+  endtask
+
+  // AXI master: one write and one read in flight, handshakes at the AXI edges the divider gives
+  typedef struct {
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    int id;
+  } axi_op_t;
+
+  axi_op_t write_queue[$];
+  axi_op_t read_queue[$];
+  axi_op_t write_current;
+  axi_op_t read_current;
+  bit write_active = 0;
+  bit read_active = 0;
+  bit aw_done = 0;
+  bit w_done = 0;
+  bit aw_fire = 0;
+  bit w_fire = 0;
+  bit ar_fire = 0;
+  int writes_owed[$];
+  int reads_owed[$];
+  int next_id = 1;
+  bit done[int];
+  logic [1:0] result_resp[int];
+  logic [31:0] result_data[int];
+  longint accepted_at[int];
+  longint answered_at[int];
+  bit axi_issue = 1;
+  int axi_reset_edges = 0;
+  longint axi_resets = 0;
+  logic [40:0] axi_outputs_before;
+  longint axi_change_at = -10;
+  bit axi_checks = 0;
+  int response_ready_percent = 100;
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_rdata};
+  endfunction
+
+  task automatic axi_engine();
+    logic [40:0] now;
+
+    // outputs change only at AXI edges, never at two core edges in a row
+    now = axi_outputs();
+    if (axi_checks && now !== axi_outputs_before) begin
+      if (!div_hold && cycle > hold_end + 3 && !axi_edge_now) error($sformatf("AXI outputs changed at core edge %0d, which is not an AXI edge", cycle));
+      if (axi_change_at == cycle - 1) error($sformatf("AXI outputs changed at core edges %0d and %0d, one core cycle apart", cycle - 1, cycle));
+      axi_change_at = cycle;
+    end
+    axi_outputs_before = now;
+
+    // handshakes of the edge just passed
+    if (aw_fire) begin
+      axi_awvalid = 1'b0;
+      aw_done = 1;
+    end
+    if (w_fire) begin
+      axi_wvalid = 1'b0;
+      w_done = 1;
+    end
+    if (write_active && aw_done && w_done) begin
+      writes_owed.push_back(write_current.id);
+      accepted_at[write_current.id] = cycle;
+      write_active = 0;
+      aw_done = 0;
+      w_done = 0;
+    end
+    if (ar_fire) begin
+      axi_arvalid = 1'b0;
+      reads_owed.push_back(read_current.id);
+      accepted_at[read_current.id] = cycle;
+      read_active = 0;
+    end
+    aw_fire = 0;
+    w_fire = 0;
+    ar_fire = 0;
+
+    // AXI reset forgets everything in flight on both sides
+    if (!axi_aresetn) begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      if (axi_edge_now) axi_reset_edges++;
+      if (axi_checks && axi_reset_edges > 3 && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0) begin
+        error("AXI READY or VALID output is not 0 while axi_aresetn is low");
+      end
+      foreach (writes_owed[i]) forget(writes_owed[i]);
+      foreach (reads_owed[i]) forget(reads_owed[i]);
+      if (write_active) forget(write_current.id);
+      if (read_active) forget(read_current.id);
+      writes_owed.delete();
+      reads_owed.delete();
+      write_active = 0;
+      read_active = 0;
+      aw_done = 0;
+      w_done = 0;
+      return;
+    end
+    axi_reset_edges = 0;
+
+    // new requests
+    if (!write_active && write_queue.size() > 0 && axi_issue) begin
+      write_current = write_queue.pop_front();
+      axi_awvalid = 1'b1;
+      axi_awaddr = write_current.addr;
+      axi_wvalid = 1'b1;
+      axi_wdata = write_current.data;
+      axi_wstrb = write_current.strb;
+      write_active = 1;
+    end
+    if (!read_active && read_queue.size() > 0 && axi_issue) begin
+      read_current = read_queue.pop_front();
+      axi_arvalid = 1'b1;
+      axi_araddr = read_current.addr;
+      read_active = 1;
+    end
+    axi_bready = ($urandom % 100) < response_ready_percent;
+    axi_rready = ($urandom % 100) < response_ready_percent;
+
+    // handshakes at the coming edge
+    if (axi_edge_next) begin
+      aw_fire = axi_awvalid && axi_awready === 1'b1;
+      w_fire = axi_wvalid && axi_wready === 1'b1;
+      ar_fire = axi_arvalid && axi_arready === 1'b1;
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        if (writes_owed.size() == 0) error($sformatf("write response %b with no write outstanding", axi_bresp));
+        else answer(writes_owed.pop_front(), axi_bresp, 32'h0);
+      end
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        if (reads_owed.size() == 0) error($sformatf("read response %b data %h with no read outstanding", axi_rresp, axi_rdata));
+        else answer(reads_owed.pop_front(), axi_rresp, axi_rdata);
+      end
+    end
+  endtask
+
+  function automatic void answer(int id, logic [1:0] resp, logic [31:0] data);
+    done[id] = 1;
+    result_resp[id] = resp;
+    result_data[id] = data;
+    answered_at[id] = cycle;
+  endfunction
+
+  function automatic void forget(int id);
+    done[id] = 1;
+    result_resp[id] = 2'bxx;
+    result_data[id] = 'x;
+    answered_at[id] = cycle;
+  endfunction
+
+  function automatic int write_start(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    axi_op_t op;
+    op.write = 1;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    op.id = next_id++;
+    done[op.id] = 0;
+    write_queue.push_back(op);
+    return op.id;
+  endfunction
+
+  function automatic int read_start(logic [15:0] addr);
+    axi_op_t op;
+    op.write = 0;
+    op.addr = addr;
+    op.data = 0;
+    op.strb = 0;
+    op.id = next_id++;
+    done[op.id] = 0;
+    read_queue.push_back(op);
+    return op.id;
+  endfunction
+
+  task automatic wait_done(int id, int limit = 400);
+    int waited;
+    waited = 0;
+    while (!done[id] && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (!done[id]) begin
+      error($sformatf("AXI transfer %0d got no response in %0d core cycles", id, limit));
+      forget(id);
+    end
+  endtask
+
+  task automatic write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, logic [1:0] expect_resp = OKAY);
+    int id;
+    id = write_start(addr, data, strb);
+    wait_done(id);
+    if (result_resp[id] !== expect_resp) error($sformatf("write %h: response %b, expected %b", addr, result_resp[id], expect_resp));
+  endtask
+
+  task automatic read(logic [15:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = OKAY);
+    int id;
+    id = read_start(addr);
+    wait_done(id);
+    data = result_data[id];
+    if (result_resp[id] !== expect_resp) error($sformatf("read %h: response %b, expected %b", addr, result_resp[id], expect_resp));
+  endtask
+
+  task automatic read_expect(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read(addr, data);
+    if ((data & mask) !== (expected & mask)) error($sformatf("read %h: %h, expected %h", addr, data & mask, expected & mask));
+  endtask
+
+  task automatic axi_quiet(int limit = 400);
+    int waited;
+    waited = 0;
+    while ((write_active || read_active || write_queue.size() > 0 || read_queue.size() > 0 ||
+            writes_owed.size() > 0 || reads_owed.size() > 0) && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= limit) begin
+      error($sformatf("AXI did not settle: %0d writes and %0d reads still owed a response", writes_owed.size(), reads_owed.size()));
+      foreach (writes_owed[i]) forget(writes_owed[i]);
+      foreach (reads_owed[i]) forget(reads_owed[i]);
+      writes_owed.delete();
+      reads_owed.delete();
+    end
+  endtask
+
+  // main loop on the falling edge, so every input is steady at the rising edge
+  bit running = 0;
+
+  always @(negedge pll_ref) begin
+    if (!div_hold) begin
+      div_parity = !div_parity;
+      div_phase = div_parity;
+    end
+    else begin
+      div_phase = 1'b1;
+    end
+    if (running) begin
+      monitor_trace();
+      axi_engine();
+    end
+    drive_stimulus();
+    -> tick;
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  // resets
+  task automatic core_reset(int length = RESET_CYCLES);
+    rst_n = 1'b0;
+    core_reset_from = cycle;
+    core_reset_until = -1;
+    for (int k = 0; k < INSTANCES; k++) begin
+      mode[k] = ZERO;
+      prime_at[k] = -1;
+      if (epoch[k] != null) epoch[k].truncated = 1;
+    end
+    cycles(length);
+    rst_n = 1'b1;
+    core_reset_until = cycle + RESET_CYCLES;
+    for (int k = 0; k < INSTANCES; k++) begin
+      lines_since_reset[k] = 0;
+      bank_lines_seen[k] = 0;
+    end
+  endtask
+
+  task automatic axi_reset(int axi_cycles = RESET_CYCLES);
+    axi_aresetn = 1'b0;
+    axi_resets++;
+    cycles(2 * axi_cycles);
+    axi_aresetn = 1'b1;
+  endtask
+
+  task automatic settle_after_reset();
+    cycles(RESET_CYCLES + 8);
+    for (int k = 0; k < INSTANCES; k++) mode[k] = QUIET;
+  endtask
+
+  // capture control
+  longint enable_window[INSTANCES][2];
+
+  task automatic configure(int k, int interval, int timeout, bit random_widths);
+    logic [31:0] widths;
+    write(instance_address(k, IDLE_INTERVAL), interval);
+    write(instance_address(k, IDLE_TIMEOUT), timeout);
+    for (int w = 0; w < 16; w++) begin
+      widths = random_widths ? ($urandom & 32'h0707_0707) : 0;
+      write(instance_address(k, GLITCH_WIDTH + 4 * w), widths);
+    end
+  endtask
+
+  // The specification leaves the cycle that ENABLE reaches open, so every channel gets one
+  // transition soon after the write's response and the idle counts no longer depend on it.
+  task automatic start_capture(bit active[INSTANCES], int interval[INSTANCES], int timeout[INSTANCES], bit random_widths);
+    logic [31:0] widths[INSTANCES][16];
+    for (int k = 0; k < INSTANCES; k++) begin
+      if (!active[k]) continue;
+      write(instance_address(k, IDLE_INTERVAL), interval[k]);
+      write(instance_address(k, IDLE_TIMEOUT), timeout[k]);
+      for (int w = 0; w < 16; w++) begin
+        widths[k][w] = random_widths ? ($urandom & 32'h0707_0707) : 0;
+        write(instance_address(k, GLITCH_WIDTH + 4 * w), widths[k][w]);
+      end
+      for (int offset = DROP_COUNT; offset <= LINE_DROP_COUNT; offset += 4) write(instance_address(k, 16'(offset)), 0);
+    end
+    open_request = 1;
+    cycles(2);
+    sync_request = 1;
+    cycles(4);
+    for (int k = 0; k < INSTANCES; k++) begin
+      if (!active[k]) continue;
+      epoch[k].idle_interval = interval[k];
+      epoch[k].idle_timeout = timeout[k];
+      for (int c = 0; c < CHANNELS; c++) epoch[k].glitch_width[c] = widths[k][c / 4][8 * (c % 4) +: 8];
+      write(instance_address(k, CTRL), 1);
+      prime_at[k] = cycle + 3;
+      epoch[k].enable_at = prime_at[k] - 1;
+    end
+    cycles(20);
+  endtask
+
+  task automatic stop_capture(bit active[INSTANCES]);
+    for (int k = 0; k < INSTANCES; k++) mode[k] = QUIET;
+    cycles(12);
+    for (int k = 0; k < INSTANCES; k++) begin
+      int id;
+      longint started;
+      if (!active[k]) continue;
+      started = cycle;
+      id = write_start(instance_address(k, CTRL), 0);
+      wait_done(id);
+      epoch[k].stop_lo = started - 12;
+      epoch[k].stop_hi = answered_at[id];
+    end
+  endtask
+
+  task automatic wait_drained(int limit = 20000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64 && waited < limit) begin
+      @(tick);
+      waited++;
+      if (trace_valid === 1'b1) quiet = 0;
+      else quiet++;
+    end
+    if (waited >= limit) error("the trace stream did not drain");
+  endtask
+
+  // compare every active instance with the model, and its counters where the model knows them
+  task automatic check_capture(string label, bit active[INSTANCES], bit counters = 1);
+    logic [31:0] value;
+    group_begin();
+    for (int k = 0; k < INSTANCES; k++) begin
+      trc_epoch e;
+      if (!active[k]) continue;
+      e = epoch[k];
+      if (!e.truncated) begin
+        read(instance_address(k, LINE_DROP_COUNT), value);
+        e.line_drops_read = value;
+      end
+      e.check();
+      if (e.errors > 0) error($sformatf("%s instance %0d: %s", label, k, e.first_error));
+      $display("  instance %0d: %0d lines, %0d records, model %0d records, %0d merge drops, %0d packer drops, %0d marks, worst mark wait %0d, %0d banks, %0d records lost with lines, T offset %0d",
+               k, e.seen_last.size(), e.records_seen, e.rec_word.size(), e.merge_drops, e.packer_drops, e.marks,
+               e.worst_mark_wait, e.banks, e.loose ? e.skipped : 0, e.time_offset);
+      if (!counters || e.truncated) continue;
+      read(instance_address(k, MARK_COUNT), value);
+      if (value !== 32'(e.marks)) error($sformatf("%s instance %0d: MARK_COUNT %0d, model %0d", label, k, value, e.marks));
+      read(instance_address(k, DROP_COUNT), value);
+      if (!e.loose && value !== 32'(e.merge_drops + e.packer_drops)) begin
+        error($sformatf("%s instance %0d: DROP_COUNT %0d, model %0d", label, k, value, e.merge_drops + e.packer_drops));
+      end
+      if (e.loose && (value < e.merge_drops || value > e.merge_drops + e.skipped)) begin
+        error($sformatf("%s instance %0d: DROP_COUNT %0d outside %0d to %0d", label, k, value, e.merge_drops, e.merge_drops + e.skipped));
+      end
+      read(instance_address(k, BANK_COUNT), value);
+      if (value !== 32'(count_last(e))) error($sformatf("%s instance %0d: BANK_COUNT %0d, %0d banks seen", label, k, value, count_last(e)));
+      if (!e.loose && value !== 32'(e.banks)) error($sformatf("%s instance %0d: BANK_COUNT %0d, model %0d", label, k, value, e.banks));
+      read(instance_address(k, LINE_DROP_COUNT), value);
+      if (e.has_dropped_flag() && value == 0) error($sformatf("%s instance %0d: dropped-line flag seen but LINE_DROP_COUNT is 0", label, k));
+      if (value > 0) $display("  instance %0d: LINE_DROP_COUNT %0d, dropped-line flag %0s in the stream", k, value, e.has_dropped_flag() ? "seen" : "not seen");
+      read(instance_address(k, INST_STATUS), value);
+      if (value[4:0] !== 5'b0) error($sformatf("%s instance %0d: STATUS %h after stop and drain, expected 0", label, k, value));
+      read(TOP_DRAIN_LINES + 4 * k, value);
+      if (value !== 32'(lines_since_reset[k])) error($sformatf("%s: DRAIN_LINES[%0d] %0d, %0d lines seen", label, k, value, lines_since_reset[k]));
+      read(TOP_DRAIN_WAIT + 4 * k, value);
+      if (value[9:0] !== 0) error($sformatf("%s: DRAIN_WAIT[%0d] %0d after drain", label, k, value[9:0]));
+    end
+    group_end(label);
+  endtask
+
+  function automatic int count_last(trc_epoch e);
+    int count;
+    count = 0;
+    foreach (e.seen_last[i]) count += e.seen_last[i];
+    return count;
+  endfunction
+
+  function automatic void all(output bit active[INSTANCES]);
+    foreach (active[k]) active[k] = 1;
+  endfunction
+
+  function automatic void only(int k, output bit active[INSTANCES]);
+    foreach (active[j]) active[j] = (j == k);
+  endfunction
+
+  function automatic void same(int value, output int values[INSTANCES]);
+    foreach (values[k]) values[k] = value;
+  endfunction
+
+  // start of every run: lock, AXI reset and core reset from time 0
+  task automatic power_up(bit parity = 0);
+    trc_sampler_feed::lock = 1'b0;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    for (int k = 0; k < INSTANCES; k++) mode[k] = QUIET;
+    cycles(8);
+    trc_sampler_feed::lock = 1'b1;
+    if (parity) cycles(1);
+    cycles(40);
+    running = 1;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    cycles(RESET_CYCLES + 8);
+    trace_checks = 1;
+    axi_checks = 1;
+  endtask
+
+  // run: ordinary traffic, glitches across cycle boundaries, flushes, both banks, sync alignment
+  task automatic test_traffic();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    all(active);
+    same('h1000, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 1);
+    rate = '{1200, 600, 300, 100};
+    most_transitions = '{8, 3, 8, 2};
+    align_at = cycle + 600;
+    foreach (mode[k]) mode[k] = RANDOM;
+    cycles(1200);
+    foreach (mode[k]) mode[k] = QUIET;
+    cycles(400);
+    foreach (mode[k]) mode[k] = RANDOM;
+    cycles(300);
+    stop_capture(active);
+    wait_drained();
+    check_capture("traffic: records, glitches, flushes and banks on all 256 channels", active);
+    check_alignment(active);
+  endtask
+
+  task automatic check_alignment(bit active[INSTANCES]);
+    logic [31:0] want;
+    group_begin();
+    want = transition_word(63, align_at - sync_sample[sync_sample.size() - 1], 4, 1, 0);
+    for (int k = 0; k < INSTANCES; k++) begin
+      bit found;
+      found = 0;
+      foreach (epoch[k].seen_word[i]) begin
+        logic [31:0] w;
+        w = epoch[k].seen_word[i];
+        if (!w[31] && w[30:25] == 63 && w[4:2] == 4 && w[24:5] == want[24:5]) found = 1;
+      end
+      if (!found) error($sformatf("instance %0d: the common edge on channel 63 is not at cycle %0d", k, want[24:5]));
+    end
+    group_end("sync alignment: the same sample has the same cycle in all four instances");
+  endtask
+
+  // run: merge overflow and drop counting, one heavy instance at a time so the drain keeps up
+  task automatic test_merge();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    all(active);
+    same(0, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 0);
+    rate = '{3000, 0, 6000, 200};
+    most_transitions = '{8, 1, 8, 8};
+    full_channels = '{0, MERGE_WIDTH + 1, 0, 0};
+    mode[3] = RANDOM;
+    mode[0] = RANDOM;
+    cycles(200);
+    mode[0] = QUIET;
+    mode[1] = FULL;
+    cycles(200);
+    mode[1] = QUIET;
+    mode[2] = RANDOM;
+    cycles(100);
+    stop_capture(active);
+    wait_drained();
+    check_capture("merge: MERGE_WIDTH limit, order and DROP_COUNT", active);
+  endtask
+
+  // run: idle marks, small interval with MERGE_WIDTH channels busy every cycle
+  task automatic test_marks();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    all(active);
+    active = '{0, 1, 0, 1};
+    same(64, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 0);
+    full_channels = '{0, MERGE_WIDTH, 0, 0};
+    mode = '{QUIET, FULL, QUIET, QUIET};
+    cycles(600);
+    stop_capture(active);
+    wait_drained();
+    check_capture("idle marks: interval, forced marks and MARK_COUNT", active);
+    check_mark_gaps(active, 64);
+  endtask
+
+  task automatic check_mark_gaps(bit active[INSTANCES], int interval);
+    group_begin();
+    for (int k = 0; k < INSTANCES; k++) begin
+      longint last[CHANNELS];
+      longint worst;
+      trc_epoch e;
+      e = epoch[k];
+      if (!active[k]) continue;
+      worst = 0;
+      foreach (last[c]) last[c] = -1;
+      foreach (e.seen_word[i]) begin
+        logic [31:0] w;
+        longint at;
+        w = e.seen_word[i];
+        if (!is_record(w) || w == EMPTY_SLOT) continue;
+        at = longint'(w[24:5]);
+        if (last[w[30:25]] >= 0 && at - last[w[30:25]] > worst) worst = at - last[w[30:25]];
+        last[w[30:25]] = at;
+      end
+      if (worst > interval + MARK_WAIT + 63) error($sformatf("instance %0d: a channel went %0d cycles between records", k, worst));
+      $display("  instance %0d: longest gap between a channel's records %0d cycles (bound %0d)", k, worst, interval + MARK_WAIT + 63);
+    end
+    group_end("idle marks: every quiet channel within interval + 64 + 63");
+  endtask
+
+  // run: one instance at MERGE_WIDTH a cycle for 4,096 cycles, past the packer's carry limit
+  task automatic test_burst();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    only(2, active);
+    same(0, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 0);
+    full_channels[2] = MERGE_WIDTH;
+    mode[2] = FULL;
+    cycles(4096);
+    stop_capture(active);
+    wait_drained();
+    check_capture("full-rate burst: carry-rule drops and DROP_COUNT", active);
+    no_line_drops("full-rate burst", active);
+  endtask
+
+  task automatic no_line_drops(string label, bit active[INSTANCES]);
+    group_begin();
+    for (int k = 0; k < INSTANCES; k++) begin
+      if (active[k] && epoch[k].loose) error($sformatf("%s: instance %0d dropped lines with trace_ready high", label, k));
+    end
+    group_end($sformatf("%s: no line dropped", label));
+  endtask
+
+  // run: four instances at 2 records a cycle for 16,000 cycles
+  task automatic test_share();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    all(active);
+    same('h1000, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 0);
+    full_channels = '{2, 2, 2, 2};
+    mode = '{FULL, FULL, FULL, FULL};
+    cycles(16000);
+    stop_capture(active);
+    wait_drained();
+    check_capture("four instances at 2 a cycle: records in equal records out", active);
+    no_line_drops("four instances at 2 a cycle", active);
+  endtask
+
+  // run: three instances in continuous burst and one pulsing every 300 cycles
+  task automatic test_pulse();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    bit quiet_one[INSTANCES];
+    power_up();
+    all(active);
+    same('h1000, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 0);
+    full_channels = '{MERGE_WIDTH, MERGE_WIDTH, MERGE_WIDTH, 0};
+    pulse_period[3] = 300;
+    mode = '{FULL, FULL, FULL, PULSE};
+    cycles(3000);
+    stop_capture(active);
+    wait_drained();
+    check_capture("three in burst, one pulsing", active);
+    only(3, quiet_one);
+    no_line_drops("pulsing instance", quiet_one);
+  endtask
+
+  // run: trace_ready stalls, a sync in mid-capture and a stall long enough to drop lines
+  task automatic test_stall();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    all(active);
+    same('h1000, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 0);
+    rate = '{900, 500, 300, 150};
+    most_transitions = '{3, 3, 3, 3};
+    mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+    ready_percent = 50;
+    cycles(800);
+    sync_request = 1;
+    cycles(400);
+    ready_hold_low = 1;
+    cycles(1600);
+    ready_hold_low = 0;
+    ready_percent = 100;
+    rate = '{300, 150, 100, 50};
+    cycles(2000);
+    stop_capture(active);
+    wait_drained();
+    check_capture("stalls: sync and dropped-line time records", active);
+    group_begin();
+    if (!epoch[0].loose) error("the long stall dropped no line of instance 0");
+    for (int k = 0; k < INSTANCES; k++) begin
+      if (epoch[k].sync_misses > 0) error($sformatf("instance %0d: first record after a sync without a sync-flagged time record", k));
+    end
+    group_end("stalls: a long stall drops lines and the next line says so");
+  endtask
+
+  // run: register map, both divider parities, write and read in one cycle, DECERR, byte strobes, time base
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] other;
+    int write_id;
+    int read_id;
+    for (int parity = 0; parity < 2; parity++) begin
+      group_begin();
+      if (parity == 1) begin
+        running = 0;
+        trace_checks = 0;
+        axi_checks = 0;
+      end
+      power_up(parity);
+      write(instance_address(2, IDLE_TIMEOUT), 32'h0000_0321);
+      read_expect(instance_address(2, IDLE_TIMEOUT), 32'h0000_0321);
+      read_expect(TOP_ID, ID_VALUE);
+      group_end($sformatf("divider on parity %0d: write and readback before any sync", parity));
+    end
+
+    group_begin();
+    read_expect(TOP_STATUS, 32'h1);
+    read_expect(TOP_TS_HI, 0);
+    for (int k = 0; k < INSTANCES; k++) begin
+      read_expect(TOP_DRAIN_LINES + 4 * k, 0);
+      read_expect(TOP_DRAIN_WAIT + 4 * k, 0);
+      read_expect(instance_address(k, CTRL), 0);
+      read_expect(instance_address(k, IDLE_INTERVAL), 'h1000);
+      read_expect(instance_address(k, INST_STATUS), 0);
+      for (int offset = DROP_COUNT; offset <= LINE_DROP_COUNT; offset += 4) read_expect(instance_address(k, 16'(offset)), 0);
+      read_expect(instance_address(k, GLITCH_WIDTH + 16'h3C), 0);
+      if (k != 2) read_expect(instance_address(k, IDLE_TIMEOUT), 'h100);
+    end
+    group_end("reset values of the top and every instance");
+
+    group_begin();
+    for (int k = 0; k < INSTANCES; k++) write(instance_address(k, IDLE_TIMEOUT), 32'h0000_0100 + 16'h11 * k);
+    for (int k = 0; k < INSTANCES; k++) read_expect(instance_address(k, IDLE_TIMEOUT), 32'h0000_0100 + 16'h11 * k);
+    write(instance_address(1, IDLE_INTERVAL), 32'hFFFF_1234);
+    read_expect(instance_address(1, IDLE_INTERVAL), 32'h0000_1234);
+    read_expect(instance_address(1, IDLE_TIMEOUT) | 16'h3, 32'h0000_0111);
+    write(TOP_ID, 32'h0);
+    read_expect(TOP_ID, ID_VALUE);
+    write(instance_address(0, INST_STATUS), 32'h1F);
+    read_expect(instance_address(0, INST_STATUS), 0);
+    write(16'h0FFC, 32'hFFFF_FFFF);
+    read_expect(16'h0FFC, 0);
+    write(instance_address(3, 16'h0FFC), 32'hFFFF_FFFF);
+    read_expect(instance_address(3, 16'h0FFC), 0);
+    read_expect(instance_address(3, 16'h0020), 0);
+    group_end("read and write of the top and every instance window");
+
+    group_begin();
+    write(instance_address(3, GLITCH_WIDTH + 16'h14), 32'h4433_2211);
+    write(instance_address(3, GLITCH_WIDTH + 16'h14), 32'hAABB_CCDD, 4'b0101);
+    read_expect(instance_address(3, GLITCH_WIDTH + 16'h14), 32'h44BB_22DD);
+    write(instance_address(3, GLITCH_WIDTH + 16'h14), 32'h0000_7700, 4'b0010);
+    read_expect(instance_address(3, GLITCH_WIDTH + 16'h14), 32'h44BB_77DD);
+    read_expect(instance_address(3, GLITCH_WIDTH + 16'h10), 0);
+    group_end("GLITCH_WIDTH byte strobes");
+
+    group_begin();
+    read(16'h5000, value, DECERR);
+    if (value !== 0) $display("  DECERR read data %h", value);
+    read(16'hFFFC, value, DECERR);
+    write(16'h5000, 32'h1, 4'hF, DECERR);
+    write(16'h7008, 32'h1, 4'hF, DECERR);
+    read_expect(instance_address(0, CTRL), 0);
+    read_expect(instance_address(0, IDLE_TIMEOUT), 'h100);
+    group_end("DECERR from 0x5000 up, with no effect");
+
+    group_begin();
+    write_id = write_start(instance_address(2, IDLE_INTERVAL), 32'h0000_0ABC);
+    read_id = read_start(instance_address(2, IDLE_INTERVAL));
+    wait_done(write_id);
+    wait_done(read_id);
+    if (result_resp[write_id] !== OKAY || result_resp[read_id] !== OKAY) error("write and read in one cycle: response not OKAY");
+    if (result_data[read_id] !== 32'h0000_0ABC) error($sformatf("write and read in one cycle: read %h, expected the written 00000abc", result_data[read_id]));
+    if (answered_at[read_id] < answered_at[write_id]) error("write and read in one cycle: the read was answered before the write");
+    write_id = write_start(TOP_STATUS, 32'h2);
+    read_id = read_start(instance_address(1, IDLE_TIMEOUT));
+    wait_done(write_id);
+    wait_done(read_id);
+    if (result_data[read_id] !== 32'h0000_0111) error($sformatf("top write with instance read: read %h", result_data[read_id]));
+    axi_quiet();
+    group_end("a write and a read offered in the same cycle");
+
+    group_begin();
+    sync_request = 1;
+    cycles(4);
+    begin
+      longint synced;
+      longint asked;
+      synced = sync_sample[sync_sample.size() - 1];
+      for (int i = 0; i < 3; i++) begin
+        int id;
+        cycles(37 * i);
+        asked = cycle;
+        id = read_start(TOP_TS_LO);
+        wait_done(id);
+        value = result_data[id];
+        if (longint'(value) < asked - synced - 8 || longint'(value) > answered_at[id] - synced) begin
+          error($sformatf("TS_LO %0d outside %0d to %0d cycles after the sync", value, asked - synced - 8, answered_at[id] - synced));
+        end
+        read_expect(TOP_TS_HI, 0);
+      end
+    end
+    group_end("TS_LO and TS_HI against the cycles since the sync");
+  endtask
+
+  // run: every reset alone in mid-traffic and at each cycle offset of a transfer
+  task automatic test_resets();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    logic [31:0] value;
+    int id;
+    power_up();
+    all(active);
+    same('h1000, interval);
+    same('h100, timeout);
+
+    // AXI reset in mid-traffic leaves capture alone
+    start_capture(active, interval, timeout, 0);
+    rate = '{400, 400, 400, 400};
+    most_transitions = '{4, 4, 4, 4};
+    mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+    for (int k = 0; k < INSTANCES; k++) write(instance_address(k, IDLE_TIMEOUT), 'h100 + k);
+    for (int k = 0; k < INSTANCES; k++) epoch[k].idle_timeout = 'h100 + k;
+    cycles(200);
+    group_begin();
+    for (int offset = 0; offset < 16; offset++) begin
+      id = read_start(instance_address(offset % 4, IDLE_TIMEOUT));
+      cycles(offset);
+      axi_reset();
+      id = read_start(instance_address((offset + 1) % 4, IDLE_TIMEOUT));
+      wait_done(id);
+      if (result_resp[id] !== OKAY || result_data[id] !== 'h100 + (offset + 1) % 4) begin
+        error($sformatf("AXI reset %0d cycles into a read: next read answered %b %h, expected %h", offset, result_resp[id], result_data[id], 'h100 + (offset + 1) % 4));
+      end
+      axi_quiet();
+    end
+    group_end("axi_aresetn at minimum length in each cycle of a read, then a read of another instance");
+    stop_capture(active);
+    wait_drained();
+    check_capture("axi_aresetn in mid-traffic keeps capture", active);
+
+    // core reset in mid-traffic, then an access in its first cycle
+    start_capture(active, interval, timeout, 0);
+    mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+    cycles(300);
+    group_begin();
+    core_reset();
+    id = read_start(instance_address(0, IDLE_TIMEOUT));
+    wait_done(id);
+    if (result_resp[id] !== OKAY || result_data[id] !== 'h100) error($sformatf("read in the first cycle after rst_n: %b %h", result_resp[id], result_data[id]));
+    settle_after_reset();
+    read_expect(instance_address(1, CTRL), 0);
+    read_expect(instance_address(2, DROP_COUNT), 0);
+    read_expect(TOP_DRAIN_LINES, 0);
+    group_end("rst_n in mid-traffic: trace_valid low, registers at reset, access in the first cycle");
+    check_capture("stream before rst_n is a prefix of the model", active, 0);
+
+    // rst_n at minimum length in each cycle of an instance read, an instance write and a top read
+    group_begin();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        write(instance_address(1, IDLE_INTERVAL), 'h2222);
+        case (kind)
+          0: id = read_start(instance_address(1, IDLE_INTERVAL));
+          1: id = write_start(instance_address(1, IDLE_INTERVAL), 'h3333);
+          default: id = read_start(TOP_ID);
+        endcase
+        cycles(offset);
+        core_reset();
+        wait_done(id, 200);
+        check_reset_answer(kind, offset, id);
+        axi_quiet();
+        settle_after_reset();
+        if (kind == 1 && result_resp[id] === OKAY && accepted_at[id] > core_reset_until - RESET_CYCLES) read_expect(instance_address(1, IDLE_INTERVAL), 'h3333);
+        else read_expect(instance_address(1, IDLE_INTERVAL), 'h1000);
+      end
+    end
+    group_end("rst_n at minimum length in each cycle of an instance read, write and top read: one response each");
+
+    // pll_lock loss in mid-traffic
+    start_capture(active, interval, timeout, 0);
+    mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+    cycles(300);
+    group_begin();
+    lose_lock(4);
+    id = read_start(TOP_STATUS);
+    wait_done(id, 600);
+    settle_after_reset();
+    read_expect(TOP_STATUS, 32'h3);
+    read_expect(instance_address(3, IDLE_INTERVAL), 'h1000);
+    write(TOP_STATUS, 32'h2);
+    read_expect(TOP_STATUS, 32'h1);
+    group_end("pll_lock loss in mid-traffic: core reset, LOCK_LOST set");
+    check_capture("stream before lock loss is a prefix of the model", active, 0);
+
+    // both resets together at minimum length from a busy state
+    start_capture(active, interval, timeout, 1);
+    mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+    cycles(150);
+    group_begin();
+    id = read_start(instance_address(2, GLITCH_WIDTH));
+    fork
+      core_reset();
+      axi_reset();
+    join
+    id = read_start(instance_address(2, IDLE_INTERVAL));
+    wait_done(id, 200);
+    if (result_resp[id] !== OKAY || result_data[id] !== 'h1000) error($sformatf("read in the first cycle after both resets: %b %h", result_resp[id], result_data[id]));
+    settle_after_reset();
+    for (int k = 0; k < INSTANCES; k++) begin
+      read_expect(instance_address(k, CTRL), 0);
+      read_expect(instance_address(k, GLITCH_WIDTH), 0);
+      read_expect(instance_address(k, DROP_COUNT), 0);
+      read_expect(instance_address(k, INST_STATUS), 0);
+    end
+    axi_quiet();
+    group_end("rst_n and axi_aresetn together at minimum length: reset values, first access answered");
+  endtask
+
+  function automatic void check_reset_answer(int kind, int offset, int id);
+    logic [31:0] expected;
+    if (result_resp[id] === 2'bxx) return;
+    if (result_resp[id] === SLVERR) begin
+      if (kind != 1 && result_data[id] !== 0) error($sformatf("SLVERR read %0d cycles before reset returned data %h", offset, result_data[id]));
+      return;
+    end
+    if (result_resp[id] !== OKAY) begin
+      error($sformatf("transfer kind %0d, reset %0d cycles in: response %b", kind, offset, result_resp[id]));
+      return;
+    end
+    if (kind == 0 && result_data[id] !== 'h2222 && result_data[id] !== 'h1000) error($sformatf("read %0d cycles before reset: %h", offset, result_data[id]));
+    if (kind == 2 && result_data[id] !== ID_VALUE) error($sformatf("top read %0d cycles before reset: %h", offset, result_data[id]));
+  endfunction
+
+  task automatic lose_lock(int low_cycles);
+    trc_sampler_feed::lock = 1'b0;
+    div_hold = 1;
+    core_reset_from = cycle;
+    core_reset_until = -1;
+    for (int k = 0; k < INSTANCES; k++) begin
+      mode[k] = ZERO;
+      prime_at[k] = -1;
+      if (epoch[k] != null) epoch[k].truncated = 1;
+    end
+    cycles(low_cycles);
+    trc_sampler_feed::lock = 1'b1;
+    cycles(3);
+    div_hold = 0;
+    hold_end = cycle;
+    core_reset_until = cycle + RESET_CYCLES;
+    for (int k = 0; k < INSTANCES; k++) begin
+      lines_since_reset[k] = 0;
+      bank_lines_seen[k] = 0;
+    end
+  endtask
+
+  // run: lock lost in each cycle of a write and of a read, with div_phase held high while unlocked
+  task automatic test_lock();
+    int id;
+    power_up();
+    for (int kind = 0; kind < 2; kind++) begin
+      group_begin();
+      for (int offset = 0; offset < 14; offset++) begin
+        write(instance_address(3, IDLE_INTERVAL), 'h4444);
+        if (kind == 0) id = write_start(instance_address(3, IDLE_INTERVAL), 'h5555);
+        else id = read_start(instance_address(3, IDLE_INTERVAL));
+        cycles(offset);
+        lose_lock(4 + offset % 3);
+        wait_done(id, 600);
+        if (result_resp[id] !== OKAY && result_resp[id] !== SLVERR) error($sformatf("lock lost %0d cycles in: response %b", offset, result_resp[id]));
+        if (kind == 1 && result_resp[id] === SLVERR && result_data[id] !== 0) error($sformatf("SLVERR read data %h", result_data[id]));
+        if (kind == 1 && result_resp[id] === OKAY && result_data[id] !== 'h4444 && result_data[id] !== 'h1000) error($sformatf("read data %h", result_data[id]));
+        axi_quiet();
+        settle_after_reset();
+        read_expect(TOP_STATUS, 32'h3);
+        cycles(50);
+        read_expect(TOP_STATUS, 32'h3);
+        write(TOP_STATUS, 32'h2);
+        read_expect(TOP_STATUS, 32'h1);
+      end
+      group_end($sformatf("pll_lock lost in each cycle of a %s: one response, LOCK_LOST sticky until written 1", kind == 0 ? "write" : "read"));
+    end
+    group_begin();
+    lose_lock(5);
+    settle_after_reset();
+    core_reset();
+    settle_after_reset();
+    read_expect(TOP_STATUS, 32'h1);
+    group_end("rst_n clears LOCK_LOST");
+  endtask
+
+  // run: sustained workload for power and drain throughput
+  task automatic test_workload();
+    bit active[INSTANCES];
+    int interval[INSTANCES];
+    int timeout[INSTANCES];
+    power_up();
+    all(active);
+    same('h400, interval);
+    same('h100, timeout);
+    start_capture(active, interval, timeout, 1);
+    rate = '{800, 700, 600, 500};
+    most_transitions = '{3, 3, 3, 3};
+    mode = '{RANDOM, RANDOM, RANDOM, RANDOM};
+    cycles(4000);
+    stop_capture(active);
+    wait_drained();
+    check_capture("workload: four instances capturing", active);
+    group_begin();
+    if (busy_cycles == 0) begin
+      error("no full bank was drained, so the drain rate is unmeasured");
+    end
+    else begin
+      $display("FIGURE drain_lines_per_kcycle %0d", (busy_lines * 1000) / busy_cycles);
+      if (busy_lines * 1000 / busy_cycles < 1000) error($sformatf("drain moved %0d lines in %0d cycles while a full bank waited (%0d cycles with trace_valid low and trace_ready high in the run)", busy_lines, busy_cycles, gaps));
+    end
+    group_end("drain: one line a cycle while a full bank waits");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "traffic": test_traffic();
+      "merge": test_merge();
+      "marks": test_marks();
+      "burst": test_burst();
+      "share": test_share();
+      "pulse": test_pulse();
+      "stall": test_stall();
+      "axi": test_axi();
+      "resets": test_resets();
+      "lock": test_lock();
+      "workload": test_workload();
+      default: error($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  // watchdog
+  initial begin
+    #(2_000_000.0);
+    $display("BENCH FAIL: watchdog at %0t", $time);
+    $finish;
+  end
+
+  initial begin
+    string reason;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int k = 0; k < INSTANCES; k++) begin
+      mode[k] = QUIET;
+      rate[k] = 0;
+      most_transitions[k] = 1;
+      full_channels[k] = 0;
+      pulse_period[k] = 0;
+      prime_at[k] = -1;
+      lines_total[k] = 0;
+      lines_since_reset[k] = 0;
+      bank_lines_seen[k] = 0;
+      for (int c = 0; c < CHANNELS; c++) level[k][c] = 0;
+    end
+    foreach (trc_sampler_feed::word[n]) trc_sampler_feed::word[n] = 8'h00;
+    $display("test %s, seed %0d, MERGE_WIDTH %0d, core period %0.3f ns", test_name, seed, MERGE_WIDTH, period_ns);
+    run_test(test_name);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_failure);
+    end
+    $finish;
+  end
+
+endmodule

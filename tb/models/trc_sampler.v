@@ -1,0 +1,35 @@
+`timescale 1ns/1ps
+
+module trc_sampler (
+  input  [255:0]  probe,
+  input           pll_ref,
+  input           clk,
+  output [2047:0] sample,
+  output          pll_clk,
+  output          pll_lock
+);
+
+  logic [2047:0] launched = '0;
+  logic [2047:0] pending;
+  logic          locked = 1'b0;
+
+  assign sample = launched;
+  assign pll_clk = pll_ref;
+  assign pll_lock = locked;
+
+  // a package variable is read only by processes, so the lock is taken on each reference edge
+  always @(pll_ref) begin
+    locked = trc_sampler_feed::lock;
+  end
+
+  // the words stand for the probes, so probe itself is not sampled
+  always @(posedge clk) begin
+    for (int n = 0; n < 256; n++) begin
+      pending[8*n +: 8] = trc_sampler_feed::word[n];
+    end
+    trc_sampler_feed::launches = trc_sampler_feed::launches + 1;
+    #0.080;
+    launched = pending;
+  end
+
+endmodule
