@@ -11,7 +11,7 @@ SHELL := /bin/bash
 BUILD := build
 export FLOW_DIR := $(CURDIR)/flow
 
-.PHONY: all flow FORCE
+.PHONY: all flow ci FORCE
 all: flow
 
 # content stamps
@@ -32,3 +32,8 @@ include flow/trc_capture/rules.mk
 -include flow/laterite_trc/rules.mk
 
 flow: $(FLOW_TARGETS)
+-include scripts/checks.mk
+
+# landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh

@@ -363,7 +363,9 @@ transition restarts the channel's count.
 Time records. The packer writes a time record in the first slot of every bank, ahead of the first record
 after a sync (with the sync flag), in the first line written after one or more dropped lines (with the
 dropped-line flag), and ahead of the first record after capture is enabled. T is the local time of the
-cycle in which the time record is written. Two reasons in one cycle give one time record with both flags.
+cycle in which the time record is written. Reasons that meet at the same word give one time record with
+both flags. A bank start that falls later in the same cycle, after a sync or enable time record, gets a time
+record of its own, and the 15-word limit below then counts both.
 
 Decoding. Every record after a time record lies within 2^17 cycles of its T, because ``IDLE_INTERVAL`` and
 ``IDLE_TIMEOUT`` are 16-bit values. With B = T[44:19] x 2^19, the first record after a time record has

@@ -1,0 +1,159 @@
+Laterite-TRC design review
+==========================
+
+The plan was reviewed twice before design work by reviewers who had no part in it, working concrete cases from the
+requirements and the plan. Each row below is a fault that was shown with its failing case, the fix that the plan
+and the specification took, and the test or run that covers it. Bench runs are the ``+test=`` runs of the
+top-level testbench (``tb/laterite_trc_tb.sv``); scripts are in ``scripts/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The AXI divider left reset on a random core edge, so half the time our AXI edges fell 709 ps off the
+       chip's, with about -40 ps of setup slack on AXI inputs that timing against ``axi_clk`` could not see.
+     - high
+     - New input ``div_phase`` from the chip's divider drives the AXI clock gate's enable through a register, so
+       no realignment is needed.
+     - bench ``parity0`` and ``parity1`` (AXI write and readback before any sync, divider started on each
+       parity); ``scripts/check_gate_enable.tcl`` (the gate enable comes only from ``div_phase`` through
+       registers); AXI port timing in the func mode
+   * - 2
+     - ``rst_n`` alone let the AXI block accept a write to an instance in reset, whose response never came;
+       ``axi_aresetn`` alone returned a stale read as the next read's data.
+     - high
+     - All configuration and status lives in the core domain. The AXI block sees the core reset state, holds
+       READY low while it is set and answers forwarded transfers with SLVERR. Requests carry tags, and late
+       responses are dropped. Minimum reset lengths are specified.
+     - bench ``resets`` (``rst_n`` at its minimum length at each cycle offset of an instance read, write and top
+       register access; ``axi_aresetn`` with a read outstanding, then a read of another instance in the first
+       cycle after; every accepted transfer gets one response)
+   * - 3
+     - Lock fell one cycle after a write was accepted, the pending B response was cleared, and the master waited
+       forever. The lock status could never be read as 0.
+     - high
+     - Only ``axi_aresetn`` clears AXI handshake state. While lock is low every READY is low, and an interrupted
+       transfer is answered with SLVERR after relock. A sticky ``LOCK_LOST`` bit records the loss.
+     - bench ``lock`` (lock dropped in each cycle of a write and of a read; one response each; ``LOCK_LOST``
+       reads 1)
+   * - 4
+     - At full load a quiet channel's idle mark waited 2^20 cycles and left with a cycle field that decoded one
+       wrap short.
+     - high
+     - The mark request compares at or above the interval, and a mark that has waited 64 cycles takes the last
+       slot ahead of transitions, the displaced transition being counted as dropped.
+     - bench ``marks`` (small interval, ``MERGE_WIDTH`` channels toggling every cycle, each quiet channel's mark
+       within the bound, every absolute time decoded)
+   * - 5
+     - After a sync in mid-capture, or lines dropped in a long stall, the 20-bit cycle field decoded to the wrong
+       absolute time.
+     - high
+     - Time records carry the upper time bits with sync and dropped-line flags, at the start of every bank,
+       after every sync and after dropped lines.
+     - bench ``syncdrop`` (sync in mid-capture and a stall long enough to drop lines; flags checked and every
+       time decoded)
+   * - 6
+     - Registered ``scan_en`` and ``test_mode`` at the partition boundary shifted every chain by two bits at each
+       top-to-instance hop.
+     - high
+     - ``scan_en`` and ``test_mode`` are buffered only.
+     - ``scripts/check_scan_ports.tcl`` (no flop between those ports and any SE or TE pin); scan shift
+       simulation of the netlist with the hardened instances
+   * - 7
+     - One instance at a line per cycle found no empty bank at cycle 512, losing five lines every 517 cycles.
+     - medium
+     - A handed-over bank is read from the next cycle into a read-ahead line buffer deeper than the status and
+       request latency.
+     - bench ``burst`` (one instance at ``MERGE_WIDTH`` records per cycle for 4,096 cycles) and ``workload``
+       (four instances at 2 per cycle for 16,000 cycles), records in equal records out
+   * - 8
+     - Round-robin by whole banks made a quiet instance's one-line flush wait about 770 cycles, so half its
+       glitches were dropped.
+     - medium
+     - Grants are a quantum of 32 lines, and an idle-timeout flush hands a bank over only when the other bank is
+       empty.
+     - bench ``quiet`` (three instances bursting, one pulsing every 300 cycles; every pulse in the trace)
+   * - 9
+     - Sample pins low on the near pair's spine edge sat beside the macro's halo, and their wires took 74% of the
+       halo strip's vertical tracks.
+     - medium
+     - Sample and sync pins start 60 um above the instance's south edge.
+     - ``scripts/check_floorplan.py`` (every ``smp_`` pin above the macro, halo and S0); global-route congestion
+       of the halo strips; S1 to instance timing at SS and FF
+   * - 10
+     - 625 of the M7 tracks over the macro are reserved for the chip, and a chip bus on one crosses the sampler.
+     - medium
+     - The abstract obstructs M1 to M7 over the macro and its halo, and the integration notes say so.
+     - ``scripts/check_floorplan.py`` (nothing of the top below M8 over the macro but its supply, no top wire on
+       a reserved M7 track)
+   * - 11
+     - The SRAMs' power was counted twice in the IR analysis (Liberty power plus the added 3 mW).
+     - medium
+     - The added SRAM power left the locked limits. Each SRAM counts at least 3 mW, Liberty power included. The
+       sampler's 18 mW is its whole load.
+     - the power report check of each level (every SRAM at 3 mW or more, the sampler at 18 mW); IR at both levels
+   * - 12
+     - The locked cell ceiling lets the capture level pass sign-off's size check at 186,000 synthesized cells,
+       above what one level fits on this machine.
+     - high (as rated)
+     - None in the limits, which are a ceiling at twice the estimate. The first synthesis sets ``MERGE_WIDTH``
+       to come nearest 62,000 cells, and a level over about 110,000 lowers it.
+     - runs table: cell counts of the first synthesis of each level and the ``MERGE_WIDTH`` chosen
+   * - 13
+     - An AXI path from input to output has 1418 - 700 - 700 - 21 = -3 ps.
+     - medium
+     - Every AXI output comes from a register and every input goes first to one.
+     - AXI port timing in the func mode at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - At ``MERGE_WIDTH`` 8 an unbroken full-rate burst gains one word per bank from the time records, and at the
+       eighth bank start the packer holds two lines' worth of words.
+     - medium
+     - The packer takes at most 15 words a cycle (7 carried, one time record, 8 records) and drops the cycle's
+       latest records, counted in ``DROP_COUNT``, when a time record would exceed that. The specification states
+       the lossless burst (seven time records, 1,792 cycles from an empty packer).
+     - bench ``longburst`` (eight or more banks at full rate; drops equal the model's count and
+       ``DROP_COUNT``)
+   * - 15
+     - While the PLL is unlocked ``div_phase`` can be sampled twice at 1, so the gate passes two adjacent core
+       pulses and the AXI registers see a 716 ps period; SLVERR responses are sent on unaligned edges.
+     - high
+     - The gate is never enabled on two successive core edges. When lock falls, the AXI outputs go low and
+       ``axi_clk`` stops. Owed SLVERR responses are sent after relock.
+     - bench ``lock`` (``div_phase`` held at 1 while unlocked; no two AXI events one core cycle apart)
+   * - 16
+     - In the shift mode ``scan_in`` hold was budgeted from the mean clock arrival, which only the PLL provides,
+       so a chain input could capture the next bit in silicon while timing was clean.
+     - high
+     - Shift-mode hold at ``scan_in`` is checked against the pin with the tree's real insertion delay, and the
+       chain inputs get the delay they need.
+     - not built yet: a shift-mode hold check against the ``scan_clk`` pin on the routed top, and the scan shift
+       simulation of the netlist
+   * - 17
+     - The reset caused by lock loss cleared the sticky lock-lost bit, so software read lock 1 and lock-lost 0
+       after an outage that reset capture.
+     - medium
+     - ``LOCK_LOST`` is excluded from the lock-loss reset. It is set when the synchronized lock falls and cleared
+       only by writing 1 or by ``rst_n``.
+     - bench ``lock`` (``LOCK_LOST`` reads 1 after relock until written 1)
