@@ -354,11 +354,13 @@ Merge. At most ``MERGE_WIDTH`` records are written per cycle per instance. Trans
 ``MERGE_WIDTH`` in that order are dropped and counted in ``DROP_COUNT``.
 
 Idle marks. Each channel counts the cycles since its last written record, from 0 when capture is enabled.
-When the count is at or above ``IDLE_INTERVAL`` (and that is not 0), the channel requests a mark, which takes
-a slot that transitions leave free. A mark that has waited ``MARK_WAIT`` (64) cycles is forced: it takes the
-last slot ahead of transitions, and the transition it displaces is counted in ``DROP_COUNT``. One mark is
-forced per cycle, lowest channel first, so no mark waits more than 64 + 63 cycles. A written mark or
-transition restarts the channel's count.
+When the count is at or above ``IDLE_INTERVAL`` (and that is not 0), the channel requests a mark. At most one
+mark is written per cycle. If the transitions leave a slot free, the lowest requesting channel takes the first
+free slot after them. If no slot is free and a request has waited ``MARK_WAIT`` (64) cycles, the lowest such
+channel is forced into the last slot, and the transition it displaces is counted in ``DROP_COUNT``. So no request
+waits more than 64 + 63 cycles. A written mark or transition restarts the channel's count and ends its request.
+Requests are taken from the counts at the start of the cycle, so a channel can take a mark in the same cycle as
+one of its own transitions.
 
 Time records. The packer writes a time record in the first slot of every bank, ahead of the first record
 after a sync (with the sync flag), in the first line written after one or more dropped lines (with the
@@ -382,9 +384,11 @@ writes a line when its eight slots are full. A flush pads the open line with emp
 The packer takes at most 15 words in a cycle: up to 7 carried from the previous cycle, one time record and
 ``MERGE_WIDTH`` records. It writes one line per cycle. If a time record would make more than 15 words,
 the latest records of that cycle are dropped and counted in ``DROP_COUNT`` to keep the carry at 7. At
-``MERGE_WIDTH`` 8 an unbroken full-rate burst therefore carries one more word per time record. It is lossless
-for seven time records (1,792 cycles from an empty packer, counting bank starts only), and the eighth drops one
-transition. A cycle with fewer than eight records drains the carry.
+a width of 8 an unbroken full-rate burst would carry one more word per time record, so it would be lossless
+for seven time records (1,792 cycles from an empty packer, counting bank starts only) and the eighth would drop
+one transition. At the width built here (``MERGE_WIDTH`` 5) a full-rate cycle brings at most six words, so the
+carry never grows and a burst of any length loses nothing in the packer. A cycle with fewer than eight words
+drains the carry.
 
 A bank is handed to the drain when it is full, when capture is stopped (``ENABLE`` written 0, after the flush),
 or on an idle timeout (no record for ``IDLE_TIMEOUT`` cycles, after the flush) when the other bank is empty. A
