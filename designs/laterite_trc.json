@@ -10,8 +10,10 @@
     "rtl/capture/trc_capture_front.v",
     "rtl/capture/trc_cfg_regs.v",
     "rtl/capture/trc_detect.v",
+    "rtl/capture/trc_first_set.v",
     "rtl/capture/trc_group_base.v",
     "rtl/capture/trc_idle_marks.v",
+    "rtl/capture/trc_increment.v",
     "rtl/capture/trc_local_rank.v",
     "rtl/capture/trc_packer.v",
     "rtl/capture/trc_phase_compact.v",

@@ -24,8 +24,7 @@ First review
      - high
      - New input ``div_phase`` from the chip's divider drives the AXI clock gate's enable through a register, so
        no realignment is needed.
-     - bench ``parity0`` and ``parity1`` (AXI write and readback before any sync, divider started on each
-       parity); ``scripts/check_gate_enable.tcl`` (the gate enable comes only from ``div_phase`` through
+     - bench ``axi`` (AXI write and readback before any sync, with the divider started on each parity); ``scripts/check_gate_enable.tcl`` (the gate enable comes only from ``div_phase`` through
        registers); AXI port timing in the func mode
    * - 2
      - ``rst_n`` alone let the AXI block accept a write to an instance in reset, whose response never came;
@@ -44,7 +43,7 @@ First review
      - Only ``axi_aresetn`` clears AXI handshake state. While lock is low every READY is low, and an interrupted
        transfer is answered with SLVERR after relock. A sticky ``LOCK_LOST`` bit records the loss.
      - bench ``lock`` (lock dropped in each cycle of a write and of a read; one response each; ``LOCK_LOST``
-       reads 1)
+       reads 1) and ``resets`` (lock loss in mid-traffic)
    * - 4
      - At full load a quiet channel's idle mark waited 2^20 cycles and left with a cycle field that decoded one
        wrap short.
@@ -59,7 +58,7 @@ First review
      - high
      - Time records carry the upper time bits with sync and dropped-line flags, at the start of every bank,
        after every sync and after dropped lines.
-     - bench ``syncdrop`` (sync in mid-capture and a stall long enough to drop lines; flags checked and every
+     - bench ``stall`` (sync in mid-capture and a stall long enough to drop lines; flags checked and every
        time decoded)
    * - 6
      - Registered ``scan_en`` and ``test_mode`` at the partition boundary shifted every chain by two bits at each
@@ -73,15 +72,15 @@ First review
      - medium
      - A handed-over bank is read from the next cycle into a read-ahead line buffer deeper than the status and
        request latency.
-     - bench ``burst`` (one instance at ``MERGE_WIDTH`` records per cycle for 4,096 cycles) and ``workload``
-       (four instances at 2 per cycle for 16,000 cycles), records in equal records out
+     - bench ``burst`` (one instance at ``MERGE_WIDTH`` records per cycle for 4,096 cycles) and ``share`` (four
+       instances at 2 records per cycle for 16,000 cycles, one quiet cycle in 32), records in equal records out
    * - 8
      - Round-robin by whole banks made a quiet instance's one-line flush wait about 770 cycles, so half its
        glitches were dropped.
      - medium
      - Grants are a quantum of 32 lines, and an idle-timeout flush hands a bank over only when the other bank is
        empty.
-     - bench ``quiet`` (three instances bursting, one pulsing every 300 cycles; every pulse in the trace)
+     - bench ``pulse`` (three instances bursting, one pulsing every 300 cycles; every pulse in the trace)
    * - 9
      - Sample pins low on the near pair's spine edge sat beside the macro's halo, and their wires took 74% of the
        halo strip's vertical tracks.
@@ -132,9 +131,10 @@ Second review
      - medium
      - The packer takes at most 15 words a cycle (7 carried, one time record, 8 records) and drops the cycle's
        latest records, counted in ``DROP_COUNT``, when a time record would exceed that. The specification states
-       the lossless burst (seven time records, 1,792 cycles from an empty packer).
-     - bench ``longburst`` (eight or more banks at full rate; drops equal the model's count and
-       ``DROP_COUNT``)
+       the lossless burst at a width of 8 (seven time records, 1,792 cycles). At the width built (5) a full-rate
+       cycle brings six words at most, so the carry never grows.
+     - bench ``burst`` (4,096 cycles at full rate, ten banks or more; packer drops equal the model's count and
+       ``DROP_COUNT``, which is 0 at ``MERGE_WIDTH`` 5)
    * - 15
      - While the PLL is unlocked ``div_phase`` can be sampled twice at 1, so the gate passes two adjacent core
        pulses and the AXI registers see a 716 ps period; SLVERR responses are sent on unaligned edges.
@@ -156,4 +156,4 @@ Second review
      - medium
      - ``LOCK_LOST`` is excluded from the lock-loss reset. It is set when the synchronized lock falls and cleared
        only by writing 1 or by ``rst_n``.
-     - bench ``lock`` (``LOCK_LOST`` reads 1 after relock until written 1)
+     - bench ``lock`` and ``resets`` (``LOCK_LOST`` reads 1 after relock until written 1)

@@ -392,7 +392,7 @@ drains the carry.
 
 A bank is handed to the drain when it is full, when capture is stopped (``ENABLE`` written 0, after the flush),
 or on an idle timeout (no record for ``IDLE_TIMEOUT`` cycles, after the flush) when the other bank is empty. A
-handed-over bank is read from the next cycle into a read-ahead line buffer of 8 lines at the drain port, and it
+handed-over bank is read from the next cycle into a read-ahead line buffer of 16 lines at the drain port, and it
 is empty again once its last line has been requested and read. A line that finds its bank full and the other
 bank not empty is dropped and counted in ``LINE_DROP_COUNT``. Banks are drained in the order they were handed
 over. The last line of each bank leaves with ``trace_last`` set.

@@ -50,7 +50,7 @@ Each instance serves 64 channels and runs this pipeline:
    the idle counters live, so the counters need no feedback across pipeline stages.
 #. The packer fills 256-bit lines and writes time records at bank starts, after syncs, after dropped lines and
    at enable.
-#. Two banks of four SRAMs hold the lines. A handed-over bank is read ahead into an eight-line buffer at the
+#. Two banks of four SRAMs hold the lines. A handed-over bank is read ahead into a 16-line buffer at the
    drain port.
 #. The configuration registers answer the top's request bus at a fixed latency.
 
@@ -67,6 +67,20 @@ The drain arbiter grants instances in round-robin order, a quantum of up to 32 l
 line request per cycle while the output FIFO has a credit. The request and return paths of all four instances
 are padded to the same round trip, so returning lines share one 256-bit path up the spine without colliding.
 With ``trace_ready`` high the drain moves one line per cycle.
+
+Drain budget
+------------
+
+A bank is free again once its last line has left the SRAMs for the read-ahead buffer. When one instance fills a
+bank at a line per cycle, the drain must therefore read the handed-over bank in the 256 cycles that the other
+bank takes to fill. The SRAM reads start in the cycle after the hand-over, but the first line is only taken from
+the buffer once ``drn_avail`` has reached the arbiter and its request has come back, which is L = 8 cycles (one to
+count the bank, three up to the north end, four back down). With a buffer of D lines the last line leaves the
+SRAMs at h + max(256, L + 256 - D), so D must be at least L. We use 16 lines, which leaves 8 cycles of margin.
+
+Four instances at two records per cycle fill exactly the port's line per cycle, and idle marks and time records
+add about 0.6% on top, so that load is over the drain's capacity and loses lines at any buffer depth once the
+banks fill. The sustained figure in the testbench is therefore taken just below the port's rate.
 
 Clocking
 --------

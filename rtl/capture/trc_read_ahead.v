@@ -4,7 +4,7 @@
 // edge after the hand-over. The first request can reach us no sooner than seven cycles after that, by which
 // time the bank's first line is in the buffer. A request with no line available is ignored.
 module trc_read_ahead #(
-    parameter DEPTH = 16
+    parameter DEPTH = 32
 ) (
     input clk,
     input rst,

@@ -1,24 +1,19 @@
 // Two-flop synchronizer
 module trc_sync2 (
-  input  clk,
-  input  d,
-  output q
+  input      clk,
+  input      d,
+  output reg q
 );
 
-  wire stage1_n;
+  // first stage feeds the second and nothing else
+  reg stage1;
 
-  // The kit flops have QN only, so the first stage stores ~d and the
-  // second stage restores the polarity.
-  DFFHQNx1_ASAP7_75t_R u_stage1 (
-    .CLK (clk),
-    .D   (d),
-    .QN  (stage1_n)
-  );
+  always @(posedge clk) begin
+    stage1 <= d;
+  end
 
-  DFFHQNx1_ASAP7_75t_R u_stage2 (
-    .CLK (clk),
-    .D   (stage1_n),
-    .QN  (q)
-  );
+  always @(posedge clk) begin
+    q <= stage1;
+  end
 
 endmodule

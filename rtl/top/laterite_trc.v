@@ -60,6 +60,7 @@ module laterite_trc (
 
   localparam FIFO_DEPTH = 12;
   localparam DRAIN_ROUND_TRIP = 9;
+  localparam DRAIN_AVAIL_TRIP = 7;
 
   // Clocks
   wire pll_clk;
@@ -513,10 +514,15 @@ module laterite_trc (
   wire  [31:0] lines_se;
   wire  [31:0] lines_nw;
   wire  [31:0] lines_ne;
+  wire   [9:0] wait_sw;
+  wire   [9:0] wait_se;
+  wire   [9:0] wait_nw;
+  wire   [9:0] wait_ne;
 
   trc_drain_arbiter #(
     .DEPTH      (FIFO_DEPTH),
-    .ROUND_TRIP (DRAIN_ROUND_TRIP)
+    .ROUND_TRIP (DRAIN_ROUND_TRIP),
+    .AVAIL_TRIP (DRAIN_AVAIL_TRIP)
   ) u_drain_arbiter (
     .clk      (core_clk),
     .rst      (core_rst),
@@ -525,7 +531,11 @@ module laterite_trc (
     .avail_nw (avail[2]),
     .avail_ne (avail[3]),
     .fill     (fifo_fill),
-    .drn_req  (drn_req)
+    .drn_req  (drn_req),
+    .wait_sw  (wait_sw),
+    .wait_se  (wait_se),
+    .wait_nw  (wait_nw),
+    .wait_ne  (wait_ne)
   );
 
   trc_drain_return u_drain_return (
@@ -627,10 +637,10 @@ module laterite_trc (
     .lines_se        (lines_se),
     .lines_nw        (lines_nw),
     .lines_ne        (lines_ne),
-    .wait_sw         (avail[0]),
-    .wait_se         (avail[1]),
-    .wait_nw         (avail[2]),
-    .wait_ne         (avail[3]),
+    .wait_sw         (wait_sw),
+    .wait_se         (wait_se),
+    .wait_nw         (wait_nw),
+    .wait_ne         (wait_ne),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_write   (cfg_req_write),
     .cfg_req_addr    (cfg_req_addr),

@@ -169,7 +169,10 @@ module trc_axi_slave (
   end
 
   always @(posedge axi_clk) begin
-    if (state == WAIT && rsp_pulse) begin
+    if (!axi_aresetn) begin
+      axi_bresp <= 2'b00;
+      axi_rresp <= 2'b00;
+    end else if (state == WAIT && rsp_pulse) begin
       axi_bresp <= next_resp;
       axi_rresp <= next_resp;
       axi_rdata <= owed_error ? 32'd0 : rsp_rdata;

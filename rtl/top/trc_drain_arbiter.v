@@ -1,13 +1,14 @@
 // Drain arbiter
 //
-// Each instance has lines waiting when its drn_avail, as seen at the north
-// end, is above the requests sent to it within the last round trip. Grants
-// go round-robin (0, 1, 2, 3) to instances with lines waiting, for up to 32
+// An instance has lines waiting while its drn_avail, as seen at the north
+// end, is above its requests that drn_avail does not yet show. Grants go
+// round-robin (0, 1, 2, 3) to instances with lines waiting, for up to 32
 // lines each, and one request leaves per cycle while the output FIFO has
 // room for every line in flight plus the new one.
 module trc_drain_arbiter #(
   parameter DEPTH = 12,
-  parameter ROUND_TRIP = 9
+  parameter ROUND_TRIP = 9,
+  parameter AVAIL_TRIP = 7
 ) (
   input            clk,
   input            rst,
@@ -16,12 +17,18 @@ module trc_drain_arbiter #(
   input      [9:0] avail_nw,
   input      [9:0] avail_ne,
   input      [4:0] fill,
-  output reg [3:0] drn_req
+  output reg [3:0] drn_req,
+  output     [9:0] wait_sw,
+  output     [9:0] wait_se,
+  output     [9:0] wait_nw,
+  output     [9:0] wait_ne
 );
 
   // Requests in flight, one entry per cycle of the round trip
-  // An entry stays counted until its line is in the FIFO, which is also
-  // after the instance's drn_avail has dropped for it at the north end.
+  // A request leaves flight_count in the cycle its drn_avail drop reaches
+  // the north end (AVAIL_TRIP) and flight_total once its line is in the
+  // FIFO (ROUND_TRIP). Holding it in flight_count any longer counts it twice
+  // and stalls the last lines of a bank.
   reg [ROUND_TRIP-1:0] flight_valid;
   reg            [1:0] flight_instance [0:ROUND_TRIP-1];
   reg            [3:0] flight_count [0:3];
@@ -37,13 +44,27 @@ module trc_drain_arbiter #(
   assign avail[3] = avail_ne;
 
   // Lines waiting and FIFO room
-  reg [3:0] waiting;
+  wire [9:0] unrequested [0:3];
+  reg  [3:0] waiting;
   integer k;
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_wait
+      assign unrequested[g] = avail[g] - {6'd0, flight_count[g]};
+    end
+  endgenerate
+
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
-      waiting[k] = avail[k] > {6'd0, flight_count[k]};
+      waiting[k] = unrequested[k] != 10'd0;
     end
   end
+
+  assign wait_sw = unrequested[0];
+  assign wait_se = unrequested[1];
+  assign wait_nw = unrequested[2];
+  assign wait_ne = unrequested[3];
 
   wire room = ({1'b0, fill} + {1'b0, flight_total}) < DEPTH;
 
@@ -93,7 +114,8 @@ module trc_drain_arbiter #(
 
   // In-flight window
   wire                  expire = flight_valid[ROUND_TRIP-1];
-  wire            [1:0] expire_instance = flight_instance[ROUND_TRIP-1];
+  wire                  shown = flight_valid[AVAIL_TRIP-1];
+  wire            [1:0] shown_instance = flight_instance[AVAIL_TRIP-1];
   integer j;
 
   always @(posedge clk) begin
@@ -120,7 +142,7 @@ module trc_drain_arbiter #(
     end else begin
       flight_total <= flight_total + {4'd0, issue} - {4'd0, expire};
       for (j = 0; j < 4; j = j + 1) begin
-        flight_count[j] <= flight_count[j] + {3'd0, issue && pick == j[1:0]} - {3'd0, expire && expire_instance == j[1:0]};
+        flight_count[j] <= flight_count[j] + {3'd0, issue && pick == j[1:0]} - {3'd0, shown && shown_instance == j[1:0]};
       end
     end
   end

@@ -79,9 +79,17 @@ module trc_trace_fifo #(
 
   always @(posedge clk) begin
     if (load) begin
+      trace_data <= head[255:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      trace_last <= 1'b0;
+      trace_instance <= 2'd0;
+    end else if (load) begin
       trace_last <= head[258];
       trace_instance <= head[257:256];
-      trace_data <= head[255:0];
     end
   end
 
