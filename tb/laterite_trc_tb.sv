@@ -4,7 +4,7 @@ module laterite_trc_tb;
 
   import trc_ref_model::*;
 
-  parameter int MERGE_WIDTH = 8;
+  parameter int MERGE_WIDTH = 5;
 
   localparam int INSTANCES = 4;
   localparam int RESET_CYCLES = 16;
@@ -161,6 +161,7 @@ module laterite_trc_tb;
   int rate[INSTANCES];
   int most_transitions[INSTANCES];
   int full_channels[INSTANCES];
+  int full_gap[INSTANCES];
   int pulse_period[INSTANCES];
   longint prime_at[INSTANCES];
   bit level[INSTANCES][CHANNELS];
@@ -198,13 +199,14 @@ module laterite_trc_tb;
       if (c / 4 == sample - prime_at[k]) return steps(start, 8'(1) << (c % 8));
       return {8{start}};
     end
-    if (sample == align_at && c == 63) return steps(start, 8'b0001_0000);
+    // Nothing else moves in the alignment sample, so the merge limit can never drop the common edge.
+    if (sample == align_at) return (c == 63) ? steps(start, 8'b0001_0000) : {8{start}};
     case (mode[k])
       RANDOM: begin
         if ($urandom % 65536 < rate[k]) return steps(start, random_flips(most_transitions[k]));
       end
       FULL: begin
-        if (c < full_channels[k]) return steps(start, 8'(1) << ($urandom % 8));
+        if (c < full_channels[k] && !(full_gap[k] > 0 && sample % full_gap[k] == 0)) return steps(start, 8'(1) << ($urandom % 8));
       end
       PULSE: begin
         if (c == 0 && pulse_period[k] > 0 && sample % pulse_period[k] == 0) return steps(start, 8'b0000_0100);
@@ -433,8 +435,10 @@ module laterite_trc_tb;
       axi_araddr = read_current.addr;
       read_active = 1;
     end
-    axi_bready = ($urandom % 100) < response_ready_percent;
-    axi_rready = ($urandom % 100) < response_ready_percent;
+    // The gate restarts after relock on whichever core edge the synchronized lock allows, so the
+    // bench cannot place AXI edges until div_phase has been low once. Responses wait until then.
+    axi_bready = ($urandom % 100) < response_ready_percent && !responses_held();
+    axi_rready = ($urandom % 100) < response_ready_percent && !responses_held();
 
     // handshakes at the coming edge
     if (axi_edge_next) begin
@@ -451,6 +455,10 @@ module laterite_trc_tb;
       end
     end
   endtask
+
+  function automatic bit responses_held();
+    return div_hold || cycle <= hold_end + 2;
+  endfunction
 
   function automatic void answer(int id, logic [1:0] resp, logic [31:0] data);
     done[id] = 1;
@@ -841,22 +849,31 @@ module laterite_trc_tb;
     for (int k = 0; k < INSTANCES; k++) begin
       longint last[CHANNELS];
       longint worst;
+      int spans;
       trc_epoch e;
       e = epoch[k];
       if (!active[k]) continue;
       worst = 0;
+      spans = 0;
       foreach (last[c]) last[c] = -1;
       foreach (e.seen_word[i]) begin
         logic [31:0] w;
         longint at;
         w = e.seen_word[i];
+
+        // A gap across dropped lines cannot be measured, so every channel starts again after one.
+        if (is_time(w) && w[0]) begin
+          foreach (last[c]) last[c] = -1;
+          spans++;
+          continue;
+        end
         if (!is_record(w) || w == EMPTY_SLOT) continue;
         at = longint'(w[24:5]);
         if (last[w[30:25]] >= 0 && at - last[w[30:25]] > worst) worst = at - last[w[30:25]];
         last[w[30:25]] = at;
       end
       if (worst > interval + MARK_WAIT + 63) error($sformatf("instance %0d: a channel went %0d cycles between records", k, worst));
-      $display("  instance %0d: longest gap between a channel's records %0d cycles (bound %0d)", k, worst, interval + MARK_WAIT + 63);
+      $display("  instance %0d: longest gap between a channel's records %0d cycles (bound %0d), %0d restarts at dropped lines", k, worst, interval + MARK_WAIT + 63, spans);
     end
     group_end("idle marks: every quiet channel within interval + 64 + 63");
   endtask
@@ -898,7 +915,13 @@ module laterite_trc_tb;
     same('h1000, interval);
     same('h100, timeout);
     start_capture(active, interval, timeout, 0);
+
+    // Two records a cycle on all four is 1.006 lines a cycle once marks and time records are
+    // counted, above the drain's one line, so the specification itself drops lines there. One
+    // quiet cycle in 32 brings the load to 0.975, and a bank then takes about 1,050 cycles to
+    // fill while the drain empties the other three instances' banks and its own in 1,024.
     full_channels = '{2, 2, 2, 2};
+    full_gap = '{32, 32, 32, 32};
     mode = '{FULL, FULL, FULL, FULL};
     cycles(16000);
     stop_capture(active);
@@ -1323,6 +1346,7 @@ module laterite_trc_tb;
       rate[k] = 0;
       most_transitions[k] = 1;
       full_channels[k] = 0;
+      full_gap[k] = 0;
       pulse_period[k] = 0;
       prime_at[k] = -1;
       lines_total[k] = 0;

@@ -347,6 +347,7 @@ package trc_ref_model;
         int start;
         bit need_time;
         bit stopping;
+        bit started_inside;
         sample = first + offset;
         if (sample == enable_at) enable_pending = 1;
         while (sync_index < syncs.size() && syncs[sync_index] <= sample) begin
@@ -419,6 +420,24 @@ package trc_ref_model;
           end
         end
 
+        // A line that fills the bank starts the next one in the same cycle, so the words left over
+        // follow a time record of their own, and the 15-word limit takes this cycle's latest records.
+        if (words.size() > 8 && lines_in_bank == BANK_LINES - 1) begin
+          words.insert(8, time_word(sample - sync_base(sample), 0, 0));
+          words_time.insert(8, sample - sync_base(sample));
+          words_tr.insert(8, 1);
+          while (words.size() > PACKER_WORDS) begin
+            void'(words.pop_back());
+            void'(words_time.pop_back());
+            void'(words_tr.pop_back());
+            packer_drops++;
+          end
+          started_inside = 1;
+        end
+        else begin
+          started_inside = 0;
+        end
+
         carry.delete();
         carry_time.delete();
         carry_tr.delete();
@@ -448,7 +467,7 @@ package trc_ref_model;
           line_last[line_last.size() - 1] = 1;
           banks++;
           lines_in_bank = 0;
-          bank_start = 1;
+          bank_start = !started_inside;
         end
 
         // idle timeout: flush, then hand over if the drain shows it did
@@ -570,7 +589,9 @@ package trc_ref_model;
       logic [31:0] time_record;
       bit after_time;
       int since_time;
+      bit flag_shown;
       decoder = new();
+      flag_shown = 0;
       model_index = 0;
       sync_index = 0;
       since_time = 1000;
@@ -601,11 +622,13 @@ package trc_ref_model;
         // the carry rule drops the last records of the cycle that took a time record
         if (model_index != from && !after_time && !(since_time <= PACKER_WORDS && model_index - from <= 1)) begin
           fail($sformatf("word %0d (%s): %0d model records missing with no time record before it", i, describe(w), model_index - from));
+          show_context(i);
           return;
         end
         if (after_time && time_record[0] && model_index == from) begin
           fail($sformatf("word %0d: dropped-line flag with no record missing", i));
-          if (errors == 1) show_context(i);
+          if (!flag_shown) show_context(i);
+          flag_shown = 1;
         end
         if (after_time && !time_record[0] && model_index - from > 1) begin
           fail($sformatf("word %0d (%s): %0d records missing at a time record without the dropped-line flag", i, describe(w), model_index - from));

@@ -17,8 +17,10 @@ module trc_sampler (
   assign pll_clk = pll_ref;
   assign pll_lock = locked;
 
-  // a package variable is read only by processes, so the lock is taken on each reference edge
-  always @(pll_ref) begin
+  // The lock is taken 10 ps after each falling reference edge. On a rising edge it would race
+  // the synchronizer's first flop, and simulators settle that race differently.
+  always @(negedge pll_ref) begin
+    #0.010;
     locked = trc_sampler_feed::lock;
   end
 
