@@ -1,0 +1,194 @@
+# Scan enable and test mode reach every SE and TE pin through buffers and inverters alone
+
+proc check_fail {message} {
+  puts "check_scan_ports: FAIL ($message)"
+  exit 1
+}
+
+proc cell_kind {master} {
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return block
+  }
+  if {[regexp {^(BUF|HB[0-9])} $name]} {
+    return buffer
+  }
+  if {[regexp {^(INV|CKINV)} $name]} {
+    return inverter
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] || [$master isSequential]} {
+    return sequential
+  }
+  return logic
+}
+
+# Walks back from a net to the port that drives it. Returns {port inversions depth} or raises an
+# error that names the first cell or net that is not a plain buffer path.
+proc trace_to_port {net} {
+  set inversions 0
+  set depth 0
+  while {1} {
+    if {$net eq "NULL"} {
+      error "unconnected"
+    }
+    set drivers {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        lappend drivers [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [list pin $iterm]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "net [$net getName] has [llength $drivers] drivers"
+    }
+    lassign [lindex $drivers 0] kind driver
+    if {$kind eq "port"} {
+      return [list $driver $inversions $depth]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    if {$kind ni {buffer inverter}} {
+      error "$kind cell [$inst getName] ([$master getName]) drives net [$net getName]"
+    }
+    if {$kind eq "inverter"} {
+      incr inversions
+    }
+    incr depth
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "[$inst getName] ([$master getName]) has [llength $inputs] inputs"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+# design
+# CHECK_LEFS lists the LEF files, technology first. CHECK_DEF names a placed DEF, or CHECK_VERILOG
+# and CHECK_TOP a netlist. Anything that cannot be read ends the check with exit 1.
+if {[catch {
+  if {![info exists ::env(CHECK_LEFS)] || [llength $::env(CHECK_LEFS)] == 0} {
+    error "CHECK_LEFS is not set"
+  }
+  foreach lef $::env(CHECK_LEFS) {
+    if {![file readable $lef]} {
+      error "cannot read $lef"
+    }
+    read_lef $lef
+  }
+  if {[info exists ::env(CHECK_DEF)]} {
+    set source $::env(CHECK_DEF)
+    if {![file readable $source]} {
+      error "cannot read $source"
+    }
+    read_def $source
+  } elseif {[info exists ::env(CHECK_VERILOG)] && [info exists ::env(CHECK_TOP)]} {
+    set source $::env(CHECK_VERILOG)
+    if {![file readable $source]} {
+      error "cannot read $source"
+    }
+    read_verilog $source
+    link_design $::env(CHECK_TOP)
+  } else {
+    error "neither CHECK_DEF nor CHECK_VERILOG with CHECK_TOP is set"
+  }
+} message]} {
+  check_fail $message
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  check_fail "no design in $source"
+}
+puts "check_scan_ports: [$block getName] from $source"
+
+# pins to check
+# Every SE and TE pin of a cell wants scan_en. A hardened partition's own scan_en and test_mode
+# pins want the ports of the same name.
+set targets {}
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kind [cell_kind $master]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$kind eq "block"} {
+      if {$pin in {scan_en test_mode}} {
+        lappend targets [list $iterm $pin]
+        dict incr counts "partition $pin pins"
+      }
+    } elseif {$pin in {SE TE}} {
+      lappend targets [list $iterm scan_en]
+      if {[string match ICG* [$master getName]]} {
+        dict incr counts "clock gate $pin pins"
+      } else {
+        dict incr counts "flop $pin pins"
+      }
+    }
+  }
+}
+if {![dict exists $counts "flop SE pins"]} {
+  check_fail "no scan flop found; the check needs the netlist after the scan swap"
+}
+
+# walk back
+set faults {}
+set deepest 0
+set cache [dict create]
+foreach target $targets {
+  lassign $target iterm wanted
+  set where "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set net [$iterm getNet]
+  set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+  if {$key ne "" && [dict exists $cache $key]} {
+    set result [dict get $cache $key]
+  } else {
+    if {[catch {trace_to_port $net} found]} {
+      set result [list error $found]
+    } else {
+      set result [list ok {*}$found]
+    }
+    if {$key ne ""} {
+      dict set cache $key $result
+    }
+  }
+  if {[lindex $result 0] eq "error"} {
+    lappend faults "$where: [lindex $result 1]"
+    continue
+  }
+  lassign $result status port inversions depth
+  if {$port ne $wanted} {
+    lappend faults "$where: reaches port $port, not $wanted"
+  } elseif {$inversions % 2} {
+    lappend faults "$where: $wanted arrives inverted ($inversions inverters)"
+  }
+  set deepest [expr {max($deepest, $depth)}]
+}
+
+# results
+dict for {kind count} $counts {
+  puts "check_scan_ports: $count $kind"
+}
+puts "check_scan_ports: longest buffer path $deepest cells"
+foreach fault [lrange $faults 0 19] {
+  puts "check_scan_ports: fault $fault"
+}
+if {[llength $faults] > 20} {
+  puts "check_scan_ports: [expr {[llength $faults] - 20}] more faults"
+}
+if {[llength $faults] > 0} {
+  check_fail "[llength $faults] of [llength $targets] pins"
+}
+puts "check_scan_ports: PASS ([llength $targets] pins)"
+exit 0

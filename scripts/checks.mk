@@ -1,0 +1,169 @@
+# Project checks beyond sign-off; each reads what the flow has built and fails on anything missing
+
+include tools/equiv.mk
+include tools/sim.mk
+
+CHECKS ?= $(BUILD)/checks
+CHECK_STAGE ?= placed
+CAP_DIR := $(BUILD)/trc_capture
+TOP_DIR := $(BUILD)/laterite_trc
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR := $(ASAP7)/lib/NLDM
+
+CHECK_CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x64.lef
+CHECK_TOP_LEFS = $(CHECK_CELL_LEFS) $(CAP_DIR)/trc_capture.lef macros/trc_sampler/trc_sampler.lef
+
+# Netlists under check. A synthesized top can stand in for the placed one with
+# TOP_CHECK_VERILOG=FILE, but it has no scan flops yet.
+CAP_CHECK_DEF ?= $(CAP_DIR)/$(CHECK_STAGE).def
+TOP_CHECK_DEF ?= $(TOP_DIR)/$(CHECK_STAGE).def
+TOP_CHECK_VERILOG ?=
+TOP_CHECK_SOURCE = $(if $(TOP_CHECK_VERILOG),CHECK_VERILOG=$(TOP_CHECK_VERILOG) CHECK_TOP=laterite_trc,CHECK_DEF=$(TOP_CHECK_DEF))
+
+.PHONY: checks check-scan-ports check-scan-ports-capture check-scan-ports-top check-gate-enable xcheck xcheck-netlist
+.PHONY: equiv equiv-capture equiv-top test-checks
+
+# $(call netlist_check,SCRIPT,NAME,ENVIRONMENT) runs a netlist check with its log in CHECKS and
+# passes only on the script's own PASS line.
+define netlist_check
+	@mkdir -p $(CHECKS)
+	@$(3) $(VIEW_RUN) scripts/$(1).tcl > $(CHECKS)/$(2).log 2>&1; status=$$?; \
+	  grep '^$(1):' $(CHECKS)/$(2).log || tail -n 20 $(CHECKS)/$(2).log; \
+	  test $$status -eq 0 && grep -q '^$(1): PASS' $(CHECKS)/$(2).log
+endef
+
+# scan enable and test mode, review finding 6
+check-scan-ports: check-scan-ports-capture check-scan-ports-top
+
+check-scan-ports-capture:
+	$(call netlist_check,check_scan_ports,scan_ports_capture,CHECK_LEFS="$(CHECK_CELL_LEFS)" CHECK_DEF=$(CAP_CHECK_DEF))
+
+check-scan-ports-top:
+	$(call netlist_check,check_scan_ports,scan_ports_top,CHECK_LEFS="$(CHECK_TOP_LEFS)" $(TOP_CHECK_SOURCE))
+
+# AXI clock gate enable, review finding 1
+check-gate-enable:
+	$(call netlist_check,check_gate_enable,gate_enable,CHECK_LEFS="$(CHECK_TOP_LEFS)" $(TOP_CHECK_SOURCE))
+
+# four-state reset run
+XCHECK_RTL ?= rtl
+XCHECK_FILES = tb/trc_sampler_feed.sv tests/xcheck/laterite_trc_xcheck.sv tb/models/trc_sampler.v \
+  tb/models/fakeram_256x64.v $(sort $(wildcard $(XCHECK_RTL)/top/*.v $(XCHECK_RTL)/common/*.v $(XCHECK_RTL)/capture/*.v))
+XCHECK_CELLS = $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020, \
+  $(ASAP7)/verilog/stdcell/asap7sc7p5t_$(group).v)
+
+xcheck:
+	@mkdir -p $(CHECKS)
+	@for file in $(XCHECK_FILES) $(XCHECK_CELLS); do test -r $$file || { echo "xcheck: FAIL (cannot read $$file)"; exit 1; }; done
+	@$(call sim_four_state,laterite_trc_xcheck,$(XCHECK_FILES),$(XCHECK_CELLS)) > $(CHECKS)/xcheck.log 2>&1; status=$$?; \
+	  grep 'xcheck: ' $(CHECKS)/xcheck.log || tail -n 20 $(CHECKS)/xcheck.log; \
+	  test $$status -eq 0 && grep -q 'xcheck: PASS' $(CHECKS)/xcheck.log
+
+# The same run on the top's synthesized netlist, with the partitions as RTL. The kit has
+# simulation models of its RVT cells only, so the LVT and SLVT models are made from them by
+# name, without the primitives that the RVT files already define.
+XCHECK_NETLIST ?= $(TOP_DIR)/synth.v
+XCHECK_KIT_CELLS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+XCHECK_VT_CELLS := $(foreach vt,L SL,$(patsubst $(ASAP7)/verilog/stdcell/%,$(CHECKS)/cells/%, \
+  $(subst _RVT_,_$(vt)VT_,$(XCHECK_KIT_CELLS))))
+XCHECK_NETLIST_FILES = tb/trc_sampler_feed.sv tests/xcheck/laterite_trc_xcheck.sv tb/models/trc_sampler.v \
+  tb/models/fakeram_256x64.v $(XCHECK_NETLIST) $(sort $(wildcard rtl/capture/*.v rtl/common/*.v))
+
+$(XCHECK_VT_CELLS) &: $(XCHECK_KIT_CELLS)
+	@mkdir -p $(CHECKS)/cells
+	@for file in $(XCHECK_KIT_CELLS); do \
+	  for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file \
+	      > $(CHECKS)/cells/$$(basename $$file | sed "s/_RVT_/_$${vt}VT_/"); \
+	  done; \
+	done
+
+xcheck-netlist: $(XCHECK_VT_CELLS)
+	@for file in $(XCHECK_NETLIST_FILES); do test -r $$file || { echo "xcheck: FAIL (cannot read $$file)"; exit 1; }; done
+	@$(call sim_four_state_netlist,laterite_trc_xcheck,$(XCHECK_NETLIST_FILES),$(XCHECK_KIT_CELLS) $(XCHECK_VT_CELLS)) \
+	  > $(CHECKS)/xcheck_netlist.log 2>&1; status=$$?; \
+	  grep 'xcheck: ' $(CHECKS)/xcheck_netlist.log || tail -n 20 $(CHECKS)/xcheck_netlist.log; \
+	  test $$status -eq 0 && grep -q 'xcheck: PASS' $(CHECKS)/xcheck_netlist.log
+
+# all but equivalence, one line each
+CHECK_TARGETS := check-scan-ports-capture check-scan-ports-top check-gate-enable xcheck xcheck-netlist
+
+checks:
+	@mkdir -p $(CHECKS)
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.out 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$target: passed, $$(grep -h 'PASS' $(CHECKS)/$$target.out | tail -n 1)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$target: FAILED, $$(grep -v '^make' $(CHECKS)/$$target.out | tail -n 1)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# equivalence
+# The last layout netlist is the newest database of a level, unless named. Those before placement
+# have no scan chains yet and are passed over.
+EQUIV_DIR := $(CHECKS)/equiv
+EQUIV_EARLY_STAGES ?= floorplan pdn
+equiv_odbs = $(filter-out $(foreach stage,$(EQUIV_EARLY_STAGES),$(1)/$(stage).odb),$(wildcard $(1)/*.odb))
+newest_odb = $(or $(if $(call equiv_odbs,$(1)),$(firstword $(shell ls -t $(call equiv_odbs,$(1))))),$(1)/placed.odb)
+EQUIV_CAP_ODB ?= $(call newest_odb,$(CAP_DIR))
+EQUIV_TOP_ODB ?= $(call newest_odb,$(TOP_DIR))
+# A netlist given here is checked as it is, instead of one written from the database. Synthesis
+# is deterministic, so a netlist that no longer matches the flow's synth.v means a stale layout,
+# which fails at once unless EQUIV_FORCE is set.
+EQUIV_FORCE ?=
+EQUIV_CAP_NETLIST ?=
+EQUIV_TOP_NETLIST ?=
+
+EQUIV_CELL_LIBS = $(sort $(wildcard $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
+EQUIV_CAP_SYNTH_ARGS = $(patsubst $(CAP_DIR),$(EQUIV_DIR)/trc_capture,$(CAP_SYNTH_ARGS))
+EQUIV_TOP_RTL = $(or $(TOP_RTL),$(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/capture/trc_capture.v \
+  macros/trc_sampler/trc_sampler.v)
+# The top's own synthesis arguments are taken once the flow has them.
+EQUIV_TOP_SYNTH_ARGS ?= $(if $(TOP_SYNTH_ARGS),$(patsubst $(TOP_DIR),$(EQUIV_DIR)/laterite_trc,$(TOP_SYNTH_ARGS)), \
+  -top laterite_trc -out $(EQUIV_DIR)/laterite_trc -sdc constraints/laterite_trc/flow.sdc -blackbox trc_capture \
+  -macro_lib macros/trc_sampler/trc_sampler_SS.lib $(EQUIV_TOP_RTL))
+
+# $(call equiv_level,LEVEL,SYNTH_ARGS,ODB,NETLIST,FLOW_SYNTH) synthesizes the level again with its stages
+# and writes the netlist of the layout database, unless one is given.
+define equiv_level
+	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)
+	@$(call equiv_synth,$(EQUIV_DIR)/$(1)/stages) $(2) > $(EQUIV_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/$(1)/synth.log; echo "equiv $(1): FAIL (synthesis)"; false; }
+	@cmp -s $(EQUIV_DIR)/$(1)/synth.v $(5) || { echo "equiv $(1): $(if $(EQUIV_FORCE),note,FAIL) (the RTL now \
+	  synthesizes to another netlist than $(5), so the layout is older than the RTL)"; $(if $(EQUIV_FORCE),true,false); }
+	@$(if $(4),cp $(4) $(EQUIV_DIR)/$(1)/netlist.v,NETLIST_ODB=$(3) NETLIST_FILE=$(EQUIV_DIR)/$(1)/netlist.v \
+	  $(EQUIV_NETLIST_RUN) > $(EQUIV_DIR)/$(1)/netlist.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/$(1)/netlist.log; echo "equiv $(1): FAIL (no netlist from $(3))"; false; })
+endef
+
+equiv: equiv-capture equiv-top
+
+equiv-capture:
+	$(call equiv_level,trc_capture,$(EQUIV_CAP_SYNTH_ARGS),$(EQUIV_CAP_ODB),$(EQUIV_CAP_NETLIST),$(CAP_DIR)/synth.v)
+	@$(EQUIV_CHECK_RUN) --top trc_capture --run-dir $(EQUIV_DIR)/trc_capture/run \
+	  --netlist $(EQUIV_DIR)/trc_capture/netlist.v --stages $(EQUIV_DIR)/trc_capture/stages \
+	  $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(CHECK_LIB_DIR)/fakeram_256x64.lib) \
+	  --clock clk $(EQUIV_SCAN_OPTIONS) $(CAP_RTL)
+
+# core_clk and axi_clk start at the sampler's pll_clk pin, so scan_clk is the only clock among the
+# top's inputs. With three clocks in the design the control rule is off, which leaves glitches on
+# clocks and resets and the crossings unchecked here.
+equiv-top:
+	$(call equiv_level,laterite_trc,$(EQUIV_TOP_SYNTH_ARGS),$(EQUIV_TOP_ODB),$(EQUIV_TOP_NETLIST),$(TOP_DIR)/synth.v)
+	@$(EQUIV_CHECK_RUN) --top laterite_trc --run-dir $(EQUIV_DIR)/laterite_trc/run \
+	  --netlist $(EQUIV_DIR)/laterite_trc/netlist.v --stages $(EQUIV_DIR)/laterite_trc/stages \
+	  $(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
+	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off \
+	  $(EQUIV_TOP_SCAN_OPTIONS) $(EQUIV_TOP_RTL)
+
+# each check shown failing on a bad input
+# The equivalence case needs the flow's results, the others only the sources.
+test-checks:
+	@status=0; \
+	for case in netlist_checks xcheck equiv; do bash tests/cases/$$case/run.sh || status=1; done; \
+	exit $$status
