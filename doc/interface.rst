@@ -355,10 +355,11 @@ Merge. At most ``MERGE_WIDTH`` records are written per cycle per instance. Trans
 
 Idle marks. Each channel counts the cycles since its last written record, from 0 when capture is enabled.
 When the count is at or above ``IDLE_INTERVAL`` (and that is not 0), the channel requests a mark. At most one
-mark is written per cycle. If the transitions leave a slot free, the lowest requesting channel takes the first
-free slot after them. If no slot is free and a request has waited ``MARK_WAIT`` (64) cycles, the lowest such
-channel is forced into the last slot, and the transition it displaces is counted in ``DROP_COUNT``. So no request
-waits more than 64 + 63 cycles. A written mark or transition restarts the channel's count and ends its request.
+mark is written per cycle. A request that has waited ``MARK_WAIT`` (64) cycles comes first: the lowest such
+channel takes the first free slot after the transitions, or, if no slot is free, is forced into the last slot,
+and the transition it displaces is counted in ``DROP_COUNT``. Otherwise, if a slot is free, the lowest requesting
+channel takes it. Every cycle thus serves one waited request while there is one, so no request waits more than
+64 + 63 cycles. A channel's wait counts the cycles since its request was raised. A written mark or transition restarts the channel's count and ends its request.
 Requests are taken from the counts at the start of the cycle, so a channel can take a mark in the same cycle as
 one of its own transitions.
 
@@ -529,8 +530,9 @@ Requests that meet
      - one transfer is outstanding at a time; the write is taken first and the read after the write's
        response, so the read returns the written value
    * - configuration write during capture
-     - takes effect in the cycle it reaches the register; a new ``GLITCH_WIDTH`` judges every transition
-       detected after that, including one that ends a pulse begun earlier
+     - takes effect no later than the cycle in which its response leaves the instance; a new
+       ``GLITCH_WIDTH`` judges every transition detected after that, including one that ends a pulse begun
+       earlier
    * - counter write in a cycle with an increment
      - the counter becomes that cycle's increment, so no event is lost
    * - counter at its maximum

@@ -1,8 +1,8 @@
 // Front of the capture partition: detectors, merge network and idle marks.
 // Samples are checked for transitions and glitches, each phase's transitions
-// are compacted to MERGE_WIDTH candidates, the phases are merged into slots in
-// (phase, channel) order, and idle marks fill what is left. A group leaves
-// every cycle, five cycles after its samples are at in_data.
+// are compacted to MERGE_WIDTH candidates, and the phases are merged into
+// slots in (phase, channel) order. At most one idle mark follows them. A group
+// leaves every cycle, five cycles after its samples are at in_data.
 module trc_capture_front #(
     parameter MERGE_WIDTH = 8
 ) (
@@ -44,13 +44,12 @@ module trc_capture_front #(
     // group bases of each phase's transitions
     wire [511:0] base;
     wire [511:0] hit_all;
-    wire [31:0]  taken;
+    wire [63:0]  all_count;
     wire [255:0] group_count;
 
     generate
         for (phase = 0; phase < 8; phase = phase + 1) begin : g_count
             wire [63:0] hit;
-            wire [7:0]  all;
             for (channel = 0; channel < 64; channel = channel + 1) begin : g_channel
                 if (phase == 0) begin : g_first
                     assign hit[channel] = in_data[8*channel] ^ level_before[channel];
@@ -66,13 +65,9 @@ module trc_capture_front #(
             trc_group_base u_base (
                 .bits  (hit),
                 .base  (base[64*phase +: 64]),
-                .all   (all),
+                .all   (all_count[8*phase +: 8]),
                 .count (group_count[32*phase +: 32])
             );
-
-            assign taken[4*phase +: 4] = all[MERGE_WIDTH-1] ? MERGE_WIDTH[3:0]
-                                       : {1'b0, all[3] & ~all[7], (all[1] & ~all[3]) | (all[5] & ~all[7]),
-                                          (all[0] & ~all[1]) | (all[2] & ~all[3]) | (all[4] & ~all[5]) | (all[6] & ~all[7])};
         end
     endgenerate
 
@@ -80,7 +75,7 @@ module trc_capture_front #(
     reg [63:0]  s1_level;
     reg [511:0] s1_glitch;
     reg [511:0] s1_base;
-    reg [31:0]  s1_taken;
+    reg [63:0]  s1_all_count;
     reg [255:0] s1_group_count;
     reg         s1_sync;
     reg         s1_enable;
@@ -90,7 +85,7 @@ module trc_capture_front #(
         s1_level <= level_before;
         s1_glitch <= glitch;
         s1_base <= base;
-        s1_taken <= taken;
+        s1_all_count <= all_count;
         s1_group_count <= group_count;
     end
 
@@ -135,8 +130,32 @@ module trc_capture_front #(
         end
     endgenerate
 
+    // slot offsets from the phase counts clipped at MERGE_WIDTH
+    localparam [7:0] CLIP = ~(8'hFF << MERGE_WIDTH);
+
+    wire [63:0] clipped;
+    wire [63:0] running;
+
+    generate
+        for (phase = 0; phase < 8; phase = phase + 1) begin : g_clip
+            assign clipped[8*phase +: 8] = s1_all_count[8*phase +: 8] & CLIP;
+        end
+    endgenerate
+
+    trc_thermo_prefix u_offset (
+        .item (clipped),
+        .sum  (running)
+    );
+
+    wire [7:0] kept_all = running[63:56] & CLIP;
+    wire [3:0] kept = {kept_all[7], kept_all[3] & ~kept_all[7], (kept_all[1] & ~kept_all[3]) | (kept_all[5] & ~kept_all[7]),
+                       (kept_all[0] & ~kept_all[1]) | (kept_all[2] & ~kept_all[3]) | (kept_all[4] & ~kept_all[5])
+                       | (kept_all[6] & ~kept_all[7])};
+
     reg [8*MERGE_WIDTH*8-1:0] s2_candidate;
-    reg [31:0]                s2_taken;
+    reg [63:0]                s2_clipped;
+    reg [63:0]                s2_offset;
+    reg [3:0]                 s2_kept;
     reg [55:0]                s2_phase_total;
     reg [63:0]                s2_last_level;
     reg                       s2_sync;
@@ -144,24 +163,25 @@ module trc_capture_front #(
 
     always @(posedge clk) begin
         s2_candidate <= candidate;
-        s2_taken <= s1_taken;
+        s2_clipped <= clipped;
+        s2_offset <= {running[55:0], 8'd0};
+        s2_kept <= kept;
         s2_phase_total <= phase_total;
         s2_last_level <= last_level;
     end
 
     // stage 3: merge of the phases
     wire [MERGE_WIDTH*11-1:0] slot;
-    wire [3:0]                kept;
     wire [9:0]                total;
 
     trc_phase_merge #(
         .MERGE_WIDTH (MERGE_WIDTH)
     ) u_merge (
         .candidate   (s2_candidate),
-        .taken       (s2_taken),
+        .clipped     (s2_clipped),
+        .offset      (s2_offset),
         .phase_total (s2_phase_total),
         .slot        (slot),
-        .kept        (kept),
         .total       (total)
     );
 
@@ -174,7 +194,7 @@ module trc_capture_front #(
 
     always @(posedge clk) begin
         s3_slot <= slot;
-        s3_kept <= kept;
+        s3_kept <= s2_kept;
         s3_total <= total;
         s3_last_level <= s2_last_level;
     end
@@ -182,9 +202,9 @@ module trc_capture_front #(
     // stage 4: idle marks
     wire [MERGE_WIDTH*6-1:0] slot_channel;
     wire [3:0]               written;
-    wire [3:0]               mark_count;
+    wire                     mark_valid;
+    wire [5:0]               mark_channel;
     wire [63:0]              marked;
-    wire [191:0]             position;
 
     generate
         for (s = 0; s < MERGE_WIDTH; s = s + 1) begin : g_slot_channel
@@ -198,33 +218,32 @@ module trc_capture_front #(
         .clk          (clk),
         .rst          (rst),
         .enable       (s3_enable),
+        .enable_next  (s2_enable),
         .interval     (cfg_idle_interval),
         .slot_channel (slot_channel),
         .kept         (s3_kept),
         .written      (written),
-        .mark_count   (mark_count),
-        .marked       (marked),
-        .position     (position)
+        .mark_valid   (mark_valid),
+        .mark_channel (mark_channel),
+        .marked       (marked)
     );
 
     reg [MERGE_WIDTH*11-1:0] s4_slot;
     reg [3:0]                s4_written;
-    reg [3:0]                s4_mark_count;
-    reg [63:0]               s4_marked;
-    reg [191:0]              s4_position;
-    reg [63:0]               s4_last_level;
-    reg [9:0]                s4_drop;
+    reg                      s4_mark_valid;
+    reg [5:0]                s4_mark_channel;
+    reg                      s4_mark_level;
+    reg [9:0]                s4_total;
     reg                      s4_sync;
     reg                      s4_enable;
 
     always @(posedge clk) begin
         s4_slot <= s3_slot;
         s4_written <= written;
-        s4_mark_count <= mark_count;
-        s4_marked <= marked;
-        s4_position <= position;
-        s4_last_level <= s3_last_level;
-        s4_drop <= s3_enable ? s3_total - {6'd0, written} : 10'd0;
+        s4_mark_valid <= mark_valid;
+        s4_mark_channel <= mark_channel;
+        s4_mark_level <= |(marked & s3_last_level);
+        s4_total <= s3_total;
     end
 
     // control pipeline
@@ -253,39 +272,30 @@ module trc_capture_front #(
     // stage 5: records and local time
     // The time counter runs at the outputs, so it resets LATENCY cycles behind
     // zero: the samples at in_data in the first cycle out of reset read T = 0.
-    wire [44:0] time_next = s4_sync ? 45'd0 : mrg_time + 45'd1;
+    wire [44:0] time_up;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    trc_increment #(
+        .WIDTH (45)
+    ) u_time (
+        .value    (mrg_time),
+        .sum      (time_up),
+        .all_ones ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire [44:0] time_next = s4_sync ? 45'd0 : time_up;
     wire [19:0] cycle = time_next[19:0];
 
-    // mark list in channel order
-    reg [MERGE_WIDTH*7-1:0] mark;
-    integer entry;
-    integer source;
-    always @* begin
-        mark = {MERGE_WIDTH*7{1'b0}};
-        for (entry = 0; entry < MERGE_WIDTH; entry = entry + 1) begin
-            for (source = 0; source < 64; source = source + 1) begin
-                if (s4_marked[source] && s4_position[3*source +: 3] == entry[2:0]) begin
-                    mark[7*entry +: 7] = mark[7*entry +: 7] | {source[5:0], s4_last_level[source]};
-                end
-            end
-        end
-    end
-
-    // transitions first, then marks
+    // transitions first, then the mark
     reg [MERGE_WIDTH*32-1:0] record;
     integer target;
-    integer index;
     always @* begin
-        record = {MERGE_WIDTH*32{1'b0}};
         for (target = 0; target < MERGE_WIDTH; target = target + 1) begin
             if (target < s4_written) begin
                 record[32*target +: 32] = {1'b0, s4_slot[11*target+5 +: 6], cycle, s4_slot[11*target +: 5]};
             end else begin
-                for (index = 0; index <= target; index = index + 1) begin
-                    if (target[3:0] - index[3:0] == s4_written) begin
-                        record[32*target +: 32] = {1'b1, mark[7*index+1 +: 6], cycle, 3'b000, mark[7*index], 1'b0};
-                    end
-                end
+                record[32*target +: 32] = {1'b1, s4_mark_channel, cycle, 3'b000, s4_mark_level, 1'b0};
             end
         end
     end
@@ -302,9 +312,9 @@ module trc_capture_front #(
             mrg_time <= time_next;
             mrg_sync <= s4_sync;
             mrg_enabled <= s4_enable;
-            mrg_count <= s4_written + s4_mark_count;
-            mrg_drop_inc <= s4_drop;
-            mrg_mark_inc <= s4_mark_count;
+            mrg_count <= s4_written + {3'd0, s4_mark_valid};
+            mrg_drop_inc <= s4_enable ? s4_total - {6'd0, s4_written} : 10'd0;
+            mrg_mark_inc <= {3'd0, s4_mark_valid};
         end
     end
 

@@ -26,8 +26,15 @@ module trc_detect (
             assign level[channel] = last_level;
 
             // width limit against the steps back to the previous cycles
-            wire [8:0] margin = {1'b0, width} - {1'b0, distance};
-            wire       margin_high = ~margin[8] & (margin[7:3] != 5'd0);
+            // With width 8u + v and distance 8k + r, the first transition at
+            // phase p is a glitch when u - k is 2 or more, or 1 and
+            // 8 + v > r + p, or 0 and v > r + p. Splitting the comparison
+            // keeps an 8-bit subtraction off this path.
+            wire [5:0] high_gap = {1'b0, width[7:3]} - {1'b0, distance[7:3]};
+            wire [3:0] low_gap = {1'b0, width[2:0]} - {1'b0, distance[2:0]};
+            wire       gap_far = ~high_gap[5] & (high_gap[4:1] != 4'd0);
+            wire       gap_one = high_gap == 6'd1;
+            wire       gap_zero = high_gap == 6'd0;
 
             // widths 1 to 7 inside the cycle
             wire [7:1] short;
@@ -36,7 +43,11 @@ module trc_detect (
             end
 
             for (phase = 0; phase < 8; phase = phase + 1) begin : g_phase
-                wire first_short = margin_high | (~margin[8] & (margin[2:0] > phase));
+                localparam [3:0] STEPS = phase;
+                localparam [3:0] STEPS_LESS_EIGHT = phase + 8;
+                wire low_over = $signed(low_gap) > $signed(STEPS);
+                wire low_over_eight = $signed(low_gap) > $signed(STEPS_LESS_EIGHT);
+                wire first_short = gap_far | (gap_one & low_over_eight) | (gap_zero & low_over);
                 wire [7:0] near;
                 assign near[0] = 1'b0;
                 for (step = 1; step < 8; step = step + 1) begin : g_step
@@ -61,20 +72,16 @@ module trc_detect (
                 end
             end
 
+            // next distance, saturating at 255
+            wire [7:0] distance_next = (|change) ? {4'd0, after_last}
+                                     : (distance[7:3] == 5'd31) ? 8'd255
+                                     : {distance[7:3] + 5'd1, distance[2:0]};
+
+            // The reset is the last gate of each input, because the reset net
+            // is the latest arrival here.
             always @(posedge clk) begin
-                if (rst) begin
-                    last_level <= 1'b0;
-                    distance <= 8'd255;
-                end else begin
-                    last_level <= w[7];
-                    if (|change) begin
-                        distance <= {4'd0, after_last};
-                    end else if (distance > 8'd247) begin
-                        distance <= 8'd255;
-                    end else begin
-                        distance <= distance + 8'd8;
-                    end
-                end
+                last_level <= w[7] & ~rst;
+                distance <= distance_next | {8{rst}};
             end
         end
     endgenerate

@@ -1,53 +1,32 @@
 // Merge of the eight phase candidate lists into MERGE_WIDTH slots.
 // Phase p's candidates start at the slot offset given by the clipped counts of
 // the phases before it, so the slots hold the first transitions of the cycle
-// by phase and then channel. Offsets saturate at MERGE_WIDTH, which keeps any
-// later phase out of the slots.
+// by phase and then channel. Counts and offsets come in thermometer code from
+// the stage before, so a slot only decodes offsets and selects.
 module trc_phase_merge #(
     parameter MERGE_WIDTH = 8
 ) (
     input  wire [8*MERGE_WIDTH*8-1:0] candidate,
-    input  wire [31:0]                taken,
+    input  wire [63:0]                clipped,
+    input  wire [63:0]                offset,
     input  wire [55:0]                phase_total,
     output reg  [MERGE_WIDTH*11-1:0]  slot,
-    output wire [3:0]                 kept,
     output wire [9:0]                 total
 );
 
-    localparam [6:0] WIDTH = MERGE_WIDTH[6:0];
-
-    wire [6:0] count [0:7];
-    wire [6:0] offset [0:7];
+    // offset of each phase equal to b, for b below MERGE_WIDTH
+    wire [63:0] offset_at;
 
     genvar phase;
+    genvar value;
     generate
-        for (phase = 0; phase < 8; phase = phase + 1) begin : g_count
-            assign count[phase] = {3'd0, taken[4*phase +: 4]};
+        for (phase = 0; phase < 8; phase = phase + 1) begin : g_offset
+            wire [8:0] at_least = {offset[8*phase +: 8], 1'b1};
+            for (value = 0; value < 8; value = value + 1) begin : g_value
+                assign offset_at[8*phase + value] = at_least[value] & ~at_least[value+1];
+            end
         end
     endgenerate
-
-    // prefix sums of the clipped phase counts
-    wire [6:0] sum_01 = count[0] + count[1];
-    wire [6:0] sum_23 = count[2] + count[3];
-    wire [6:0] sum_45 = count[4] + count[5];
-    wire [6:0] sum_67 = count[6] + count[7];
-    wire [6:0] sum_0_2 = sum_01 + count[2];
-    wire [6:0] sum_0_3 = sum_01 + sum_23;
-    wire [6:0] sum_0_4 = sum_0_3 + count[4];
-    wire [6:0] sum_0_5 = sum_0_3 + sum_45;
-    wire [6:0] sum_0_6 = sum_0_5 + count[6];
-    wire [6:0] sum_0_7 = sum_0_5 + sum_67;
-
-    assign offset[0] = 7'd0;
-    assign offset[1] = count[0];
-    assign offset[2] = (sum_01 > WIDTH) ? WIDTH : sum_01;
-    assign offset[3] = (sum_0_2 > WIDTH) ? WIDTH : sum_0_2;
-    assign offset[4] = (sum_0_3 > WIDTH) ? WIDTH : sum_0_3;
-    assign offset[5] = (sum_0_4 > WIDTH) ? WIDTH : sum_0_4;
-    assign offset[6] = (sum_0_5 > WIDTH) ? WIDTH : sum_0_5;
-    assign offset[7] = (sum_0_6 > WIDTH) ? WIDTH : sum_0_6;
-
-    assign kept = (sum_0_7 > WIDTH) ? MERGE_WIDTH[3:0] : sum_0_7[3:0];
 
     // exact transition count for the drop counter
     wire [7:0] total_01 = {1'b0, phase_total[6:0]} + {1'b0, phase_total[13:7]};
@@ -68,7 +47,7 @@ module trc_phase_merge #(
         for (target = 0; target < MERGE_WIDTH; target = target + 1) begin
             for (source = 0; source < 8; source = source + 1) begin
                 for (index = 0; index <= target; index = index + 1) begin
-                    if (index < taken[4*source +: 4] && offset[source] == target[6:0] - index[6:0]) begin
+                    if (clipped[8*source + index] && offset_at[8*source + target - index]) begin
                         slot[11*target +: 11] = slot[11*target +: 11]
                             | {candidate[8*(MERGE_WIDTH*source+index)+2 +: 6], source[2:0],
                                candidate[8*(MERGE_WIDTH*source+index) +: 2]};
