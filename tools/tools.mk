@@ -11,3 +11,6 @@ EQUIV := eqcheck
 SYNTH_RUN = $(SYNTH) tools/synth.tcl -threads $(THREADS) -sdc_dir /opt/signoff
 PNR_RUN   = $(PNR) -exit -no_splash -threads $(THREADS)
 VIEW_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# Layout stages source this file, when it is set, for options of the tool's own.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
