@@ -8,6 +8,8 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF_FILE)
 
-# Cells and macros only: the grid and rails would hide them.
-gui::set_display_controls "Layers/*" visible false
+# Cells and macros only, unless the wires are asked for: the grid and rails would hide them.
+if {![info exists ::env(SHOW_WIRES)]} {
+  gui::set_display_controls "Layers/*" visible false
+}
 save_image -resolution 0.1 $::env(IMAGE_FILE)

@@ -6,7 +6,7 @@ source $flow_dir/common/scan.tcl
 
 load_stage $build_dir/floorplan.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp33_ASAP7_*}
+set_dont_use $dont_use_cells
 
 # global placement
 global_placement -timing_driven -density $place_density
@@ -14,6 +14,11 @@ global_placement -timing_driven -density $place_density
 # scan chains
 set lengths [stitch_scan_chains $scan_chain_count $scan_in_port $scan_out_port $scan_sync_first_stage]
 puts "place: scan chains of [join $lengths {, }] flops"
+
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic. The scan outputs exist only
+# once the chains are stitched, so the buffers come after that.
+buffer_ports
 
 # electrical repair
 # The scan enable reaches every flop and gets its own buffer tree here.

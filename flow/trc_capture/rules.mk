@@ -1,21 +1,28 @@
-# Make rules of trc_capture: synthesis, floorplan with early views, placement with views
+# Make rules of trc_capture: synthesis, floorplan and placement with early views, clock tree,
+# routing, GDS and the final views
 
 CAP := $(BUILD)/trc_capture
 CAP_FLOW := flow/trc_capture
 CAP_SDC ?= constraints/trc_capture/flow.sdc
 CAP_SDC_FILES = $(sort $(CAP_SDC) $(wildcard $(dir $(CAP_SDC))*.sdc) constraints/common.sdc)
-MERGE_WIDTH ?= 8
+MERGE_WIDTH ?= 5
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 CAP_RTL := $(sort $(wildcard rtl/capture/*.v rtl/common/*.v))
 CAP_LAYOUT_SCRIPTS := $(CAP_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage.tcl
-CAP_ENV = BUILD_DIR=$(CURDIR)/$(CAP) SDC_FILE=$(CURDIR)/$(CAP_SDC)
+CAP_REPORT := $(CAP_FLOW)/report.tcl
+CAP_VIEWS := $(foreach corner,SS TT FF,$(CAP)/trc_capture_$(corner).lib)
+CAP_ENV = BUILD_DIR=$(CURDIR)/$(CAP) SDC_FILE=$(CURDIR)/$(CAP_SDC) $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS))
 
-.PHONY: synth floorplan place capture
+.PHONY: synth floorplan place cts route gds views capture
 synth: $(CAP)/synth.v
 floorplan: $(CAP)/floorplan.odb $(CAP)/trc_capture.lef
 place: $(CAP)/placed.odb $(CAP)/placed.png
-capture: place
+cts: $(CAP)/cts.odb
+route: $(CAP)/final.odb $(CAP)/final.png
+gds: $(CAP)/final.gds
+views: $(CAP_VIEWS)
+capture: place cts route gds views
 FLOW_TARGETS += capture
 
 # $(call layout,SCRIPT,LOG,ENV) runs one layout script with its log in the build folder.
@@ -62,3 +69,64 @@ $(CAP)/placed.png: $(CAP)/placed.odb flow/common/picture.tcl
 	DEF_FILE=$(CAP)/placed.def IMAGE_FILE=$@ $(VIEW_RUN) flow/common/picture.tcl > $(CAP)/picture.log 2>&1 \
 	  || { tail -n 30 $(CAP)/picture.log; false; }
 	@test -s $@
+
+# clock tree at SS, then repair at SS and FF
+$(CAP)/tree.stamp: $(CAP)/placed.odb FORCE
+	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/tree.tcl $(LAYOUT_HOOKS),$(PNR_RUN))
+
+$(CAP)/tree.odb: $(CAP)/tree.stamp
+	$(call layout,tree,tree)
+	@grep '^tree:' $(CAP)/tree.log
+
+$(CAP)/cts.stamp: $(CAP)/tree.odb FORCE
+	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/cts.tcl,$(PNR_RUN))
+
+$(CAP)/cts.odb: $(CAP)/cts.stamp
+	$(call layout,cts,cts)
+	@grep '^cts:' $(CAP)/cts.log
+
+# global routing with repair, then detailed routing and fill
+$(CAP)/groute.stamp: $(CAP)/cts.odb FORCE
+	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/groute.tcl,$(PNR_RUN))
+
+$(CAP)/groute.odb: $(CAP)/groute.stamp
+	$(call layout,groute,groute)
+	@grep '^groute:' $(CAP)/groute.log
+
+$(CAP)/route.stamp: $(CAP)/groute.odb FORCE
+	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/route.tcl,$(PNR_RUN))
+
+$(CAP)/final.odb $(CAP)/final.def &: $(CAP)/route.stamp
+	$(call layout,route,route)
+	@grep '^route: [a-z_]* ' $(CAP)/route.log
+
+$(CAP)/final.png: $(CAP)/final.def flow/common/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ SHOW_WIRES=1 $(VIEW_RUN) flow/common/picture.tcl > $(CAP)/picture_final.log 2>&1 \
+	  || { tail -n 30 $(CAP)/picture_final.log; false; }
+	@test -s $@
+
+# GDS
+# The SRAM has no layout in the platform and stays an empty cell, a black box to sign-off.
+CAP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+CAP_GDS_LEFS := $(CAP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(CAP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CAP_PLATFORM)/lef/fakeram_256x64.lef
+CAP_GDS_CELLS := $(foreach vt,L R SL,$(CAP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CAP)/final.gds: $(CAP)/final.def flow/common/gds.py
+	$(PYTHON_EXE) flow/common/gds.py --def $< --tech $(CAP_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CAP_GDS_LEFS)) $(addprefix --gds ,$(CAP_GDS_CELLS)) \
+	  --top trc_capture --allow-empty fakeram_256x64 --out $@ > $(CAP)/gds.log 2>&1 \
+	  || { tail -n 30 $(CAP)/gds.log; false; }
+	@grep '^gds:' $(CAP)/gds.log
+
+# final views, one corner a session
+# The early views of the floorplan and placement share the LEF and the SS view's name, so a new
+# placement, even one that leaves the routing as it was, brings the final views back over them.
+# The top reads the views under lower-case names, which become copies.
+$(CAP_VIEWS) &: $(CAP)/final.odb $(CAP)/placed.odb $(CAP_FLOW)/abstract.tcl $(CAP_REPORT)
+	$(call layout,abstract,abstract_final_SS,STAGE=final CORNER=SS LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_SS.lib)
+	$(call layout,abstract,abstract_final_TT,STAGE=final CORNER=TT LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_TT.lib)
+	$(call layout,abstract,abstract_final_FF,STAGE=final CORNER=FF LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_FF.lib)
+	for corner in SS TT FF; do cp $(CAP)/trc_capture_$$corner.lib $(CAP)/trc_capture_$${corner,,}.lib; done
+	@grep -h '^abstract:' $(foreach corner,SS TT FF,$(CAP)/abstract_final_$(corner).log)

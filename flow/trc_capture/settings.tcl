@@ -34,14 +34,15 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # pins
 # East edge only, by interface, from the south. The samples start 60 um up, clear of the top's
-# sampler, its halo and station S0 beside the near pair of partitions. The scan ports take the
-# stretch below them, each chain's ends side by side; the chains are cut to fit after placement.
+# sampler, its halo and station S0 beside the near pair of partitions. Nothing may stand below
+# 60 um, because the top cannot reach a pin there past the sampler's keep-out, so the scan ports
+# go to the north end, each chain's ends side by side.
 set pin_layers {M4 M6}
 set pin_bands {
-  scan   4.0   58.0
   smp    60.0  128.0
   drain  130.0 176.0
-  config 178.0 198.0
+  config 178.0 192.0
+  scan   193.0 198.0
 }
 set pin_depth 0.3
 
@@ -56,7 +57,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 # No chain may end on the first stage of a synchronizer, which the crossing check rejects. The
 # partition has none today; the pattern is trc_sync2's first stage.
-set scan_sync_first_stage {*u_stage1}
+set scan_sync_first_stage {*u_lock_sync*stage1*}
 
 # placement
 # A density just above the floorplan's utilization spreads the cells evenly and leaves the
@@ -64,3 +65,50 @@ set scan_sync_first_stage {*u_stage1}
 set place_density 0.68
 # Repair aims a little past zero so that the tree and routing have something to spend.
 set setup_margin 10
+
+# The specification's share of SLVT cells, which synthesis checks too
+set slvt_limit 0.32
+
+# cells kept out of every repair
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp33_ASAP7_*}
+
+# clock tree
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 with 19, so the tree is
+# built and timed with M5's values. LVT buffers keep the insertion short without adding to the
+# SLVT count. The slew aim is the sign-off limit at TT, met at SS with room to spare.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+# The read-ahead buffer's eight clock gates sit mid-height and clock registers along the whole
+# partition, so their trunks run 90 um each way. Left unbuffered they reach 73 ps of slew at SS.
+set clock_buffer_distance 50
+# Sign-off holds the registers on port paths to 30 ps of the mean clock arrival at every corner.
+set port_skew_limit 30
+set sram_clock_pin clk
+
+# timing repair behind the tree
+# Hold is repaired at SS and FF together. Extraction of the routed wires takes about 6 ps off
+# what repair on the global routes leaves at FF, and the top's flat timing reads hold inside a
+# partition a few picoseconds worse again, so the margin is 15 ps to keep about 10 after routing.
+set repair_corners {SS FF}
+set hold_margin 15
+
+# global routing
+# The sample pins crowd the east edge, and at the foot of their band (x 100 to 130 um, y 60 to
+# 80 um) the routes turn north and south on the vertical layers. At a merge width of 8, with the
+# platform's quarter held back on every layer, 450 tracks overflowed there, all on M3 and M5 and
+# each beside free tracks. Holding back 15% on those two left 27, and detailed routing converged
+# in the same six passes. At a width of 5 both settings leave under ten.
+set global_route_adjustments {M2-M6 0.25 M3 0.15 M5 0.15}
+
+# fill
+# Decap cells carry M1 shapes, so the rows are filled before detailed routing, not after. Every
+# threshold flavour has its own fill, because a gap takes the implant of its neighbours.
+set filler_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$vt
+  }
+}
