@@ -338,8 +338,22 @@ def read_path(design, section, net, layer, width, words, index):
             continue
         if word in ("NEW", "+", ";") or word in ("ROUTED", "FIXED", "COVER", "SHIELD"):
             return index
+        if word == "RECT" and previous is not None and index + 6 < len(words) and words[index + 1] == "(":
+            # a patch, given relative to the last point of the path
+            try:
+                dx1, dy1, dx2, dy2 = (int(value) for value in words[index + 2:index + 6])
+            except ValueError:
+                raise InputError(f"unreadable patch in net {net}: {' '.join(words[index:index + 7])}")
+            x, y = previous
+            target.append({"net": net, "layer": layer, "rect": (x + dx1, y + dy1, x + dx2, y + dy2)})
+            index += 7
+            continue
         if word == "RECT":
             return index
+        if word == "VIRTUAL":
+            points, index = parse_points(words, index + 1)
+            previous = points[-1][0] if points else previous
+            continue
         if word == "MASK":
             index += 2
             continue
@@ -392,7 +406,8 @@ def below_m8(layer):
 # settings
 
 def read_settings(path):
-    """Reads the 'set NAME VALUE' lines of a flow's settings; any other line is an error."""
+    """Reads the 'set NAME VALUE' lines of a flow's settings; loops are passed over, and any other
+    line is an error."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -403,6 +418,16 @@ def read_settings(path):
         line = lines[index].strip()
         index += 1
         if not line or line.startswith("#"):
+            continue
+        # Settings may build a list in a loop. Such a block sets nothing that is checked here, so
+        # it is passed over whole.
+        if line.split()[0] in ("foreach", "for", "while", "if", "lappend"):
+            depth = line.count("{") - line.count("}")
+            while depth > 0:
+                if index >= len(lines):
+                    raise InputError(f"{path}: unclosed brace in '{line}'")
+                depth += lines[index].count("{") - lines[index].count("}")
+                index += 1
             continue
         match = re.fullmatch(r"set\s+(\w+)\s+(.*)", line)
         if not match:
@@ -820,51 +845,47 @@ def trace_chain(design, masters, start_net, end_pin, partition_hops, limit=20000
     for net, data in design["nets"].items():
         for inst, pin in data["connections"]:
             pins_of.setdefault(inst, {})[pin] = net
-    net = start_net
-    flops = 0
-    passed = []
+
+    # A chain net may also feed functional buffers and inverters, so every branch that a chain
+    # could take is searched depth first, and a net is entered only once.
+    stack = [(start_net, 0, ())]
     seen = set()
     steps = 0
-    while steps < limit:
+    while stack and steps < limit:
         steps += 1
+        net, flops, passed = stack.pop()
         if net in seen:
-            return None
+            continue
         seen.add(net)
         data = design["nets"].get(net)
         if data is None:
-            return None
+            continue
         if any(inst == "PIN" and pin == end_pin for inst, pin in data["connections"]):
-            return flops, passed
-        next_net = None
+            return flops, list(passed)
+        branches = []
         for inst, pin in data["connections"]:
             if inst == "PIN":
                 continue
             component = design["components"].get(inst)
             if component is None:
                 continue
-            master = component["master"]
             if inst in partition_hops and pin.startswith("scan_in["):
                 out = pins_of.get(inst, {}).get(pin.replace("scan_in", "scan_out"))
                 if out is not None:
-                    next_net = out
-                    passed.append((inst, pin))
-                    break
+                    branches.append((out, flops, passed + ((inst, pin),)))
+                continue
             for pattern, in_pin, out_pins in FOLLOW:
-                if pattern.search(master) and pin == in_pin:
+                if pattern.search(component["master"]) and pin == in_pin:
                     for out_pin in out_pins:
                         out = pins_of.get(inst, {}).get(out_pin)
                         if out is not None:
-                            next_net = out
-                            if in_pin == "SI":
-                                flops += 1
+                            branches.append((out, flops + (in_pin == "SI"), passed))
                             break
-                if next_net is not None:
                     break
-            if next_net is not None and pin == "SI":
-                break
-        if next_net is None:
-            return None
-        net = next_net
+        # Scan inputs are tried first, so the walk stays on the chain where it can.
+        stack.extend(sorted(branches, key=lambda branch: branch[1] > flops or bool(branch[2] != passed)))
+    if steps >= limit:
+        raise InputError(f"scan chain from {start_net}: no end after {limit} steps")
     return None
 
 

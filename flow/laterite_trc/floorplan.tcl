@@ -188,8 +188,14 @@ foreach band $pin_bands {
     $band [llength $ports] $x [expr {$x + $width}]]
   set x [expr {$x + $width + $pin_band_gap}]
 }
+set strap_excludes {}
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+for {set x $m5_strap_offset} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  lappend strap_excludes -exclude [format "top:%.3f-%.3f" [expr {$x - $pin_strap_clearance}] \
+    [expr {$x + $pair_width + $pin_strap_clearance}]]
+}
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
-  -exclude left:* -exclude right:* -exclude bottom:*
+  -exclude left:* -exclude right:* -exclude bottom:* {*}$strap_excludes
 
 report_design_area
 save_stage floorplan

@@ -64,7 +64,8 @@ puts [format "pdn: %d x %d bumps from (%.3f, %.3f), VDDA in columns %s" \
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 set m7_group [expr {$m7_track_pitch * $m7_reserved_period}]
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.032 -spacing [expr {$m7_track_pitch - 0.032}] \

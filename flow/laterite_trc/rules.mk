@@ -1,4 +1,4 @@
-# Make rules of laterite_trc: floorplan, power grid, placement, pictures and the floorplan check
+# Make rules of laterite_trc: floorplan, power grid, placement, clock tree, routing, GDS, pictures and checks
 
 TOP := $(BUILD)/laterite_trc
 TOP_FLOW := flow/laterite_trc
@@ -11,14 +11,21 @@ TOP_BLOCK_VIEWS := $(CAP)/trc_capture.lef $(CAP)/trc_capture_ss.lib \
   $(SAMPLER_VIEWS)/trc_sampler.lef $(SAMPLER_VIEWS)/trc_sampler_SS.lib
 TOP_ENV = BUILD_DIR=$(CURDIR)/$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
   SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS)
+TOP_STAGE_SCRIPTS := $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/report.tcl
+TOP_CORNER_VIEWS = $(sort $(CAP)/trc_capture_ss.lib $(wildcard $(CAP)/trc_capture_ff.lib)) \
+  $(SAMPLER_VIEWS)/trc_sampler_SS.lib $(SAMPLER_VIEWS)/trc_sampler_FF.lib
 TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_LEF)/fakeram_256x64.lef $(CAP)/trc_capture.lef $(SAMPLER_VIEWS)/trc_sampler.lef
 
-.PHONY: top-floorplan top-place top check-floorplan test-floorplan-check
+.PHONY: top-floorplan top-place top-cts top-route top-gds top check-floorplan check-route \
+  test-floorplan-check
 top-floorplan: $(TOP)/pdn.odb
-top-place: $(TOP)/placed.odb $(TOP)/placed.png $(CAP)/placed.png
-top: top-place
+top-place: $(TOP)/placed.odb $(TOP)/placed.png
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/final.odb $(TOP)/final.png
+top-gds: $(TOP)/final.gds
+top: top-gds
 FLOW_TARGETS += top
 
 # $(call top_layout,SCRIPT) runs one layout script with its log in the build folder.
@@ -62,20 +69,68 @@ $(TOP)/pdn.odb $(TOP)/bumps.txt &: $(TOP)/pdn.stamp
 
 # placement
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/place.tcl,$(PNR_RUN))
+	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/place.tcl \
+	  $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/report.tcl flow/common/scan.tcl,$(PNR_RUN))
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.stamp
 	$(call top_layout,place)
-	@grep -E '^(worst slack|tns)' $(TOP)/place.log
+	@grep '^scan:' $(TOP)/place.log
 
-$(TOP)/placed.png: $(TOP)/placed.def $(TOP_FLOW)/picture.tcl
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.4 \
-	  $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -n 30 $(TOP)/picture.log; false; }
+# clock tree, then repair behind it at SS and FF
+$(TOP)/tree.stamp: $(TOP)/placed.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/tree.tcl,$(PNR_RUN))
+
+$(TOP)/tree.odb: $(TOP)/tree.stamp
+	$(call top_layout,tree)
+	@grep '^insertion:' $(TOP)/tree.log
+
+$(TOP)/cts.stamp: $(TOP)/tree.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/cts.tcl,$(PNR_RUN))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call top_layout,cts)
+
+# routing
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/route.tcl,$(PNR_RUN))
+
+$(TOP)/routed.odb: $(TOP)/route.stamp
+	$(call top_layout,route)
+
+# fill and final database, DEF and extracted timing
+$(TOP)/final.stamp: $(TOP)/routed.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/final.tcl,$(PNR_RUN))
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
+	$(call top_layout,final)
+
+$(TOP)/final.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
+	  $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/final_picture.log 2>&1 \
+	  || { tail -n 30 $(TOP)/final_picture.log; false; }
 	@test -s $@
+
+# GDS
+# The partition's GDS comes from its own flow, with its SRAMs as empty cells. The sampler has no
+# layout and stays an empty cell too, a black box to sign-off.
+TOP_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/final.gds: $(TOP)/final.def $(CAP)/final.gds flow/common/gds.py
+	$(PYTHON_EXE) flow/common/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS) $(CAP)/final.gds) \
+	  --top laterite_trc --allow-empty 'trc_sampler|fakeram_256x64' --out $@ > $(TOP)/gds.log 2>&1 \
+	  || { tail -n 30 $(TOP)/gds.log; false; }
+	@grep '^gds:' $(TOP)/gds.log
 
 # floorplan check of both placed levels; it reads what is built and fails on anything missing
 check-floorplan:
 	python3 scripts/check_floorplan.py --top $(TOP)/placed.def --partition $(CAP)/placed.def \
+	  --partition-floorplan $(CAP)/floorplan.def --top-settings $(TOP_FLOW)/settings.tcl \
+	  --partition-settings flow/trc_capture/settings.tcl $(addprefix --lef ,$(TOP_LEFS))
+
+# The same check on the routed top: reserved M7 tracks, the sampler's keep-out and the chains.
+check-route: $(TOP)/final.def
+	python3 scripts/check_floorplan.py --top $(TOP)/final.def --partition $(CAP)/placed.def \
 	  --partition-floorplan $(CAP)/floorplan.def --top-settings $(TOP_FLOW)/settings.tcl \
 	  --partition-settings flow/trc_capture/settings.tcl $(addprefix --lef ,$(TOP_LEFS))
 

@@ -41,9 +41,13 @@ set s0_band_top 60.0
 # pins
 # North edge, by interface from west to east, within the spine's rows. Each band gets a share
 # of the edge for its ports plus ten more, so that the small bands are not crowded, and the pin
-# placer spreads the band over it.
+# placer spreads the band over it. The pins are on M3 because the grid's M5 straps run to the
+# die edge, where the pin placer, which runs before the grid, put M5 pins on top of them.
 set pin_layers_h M4
-set pin_layers_v M5
+set pin_layers_v M3
+# The via stacks from the rails to the M5 straps hold M3 too, so no pin may stand within 0.2 um
+# of a strap pair.
+set pin_strap_clearance 0.2
 set pin_bands {axi trace control scan}
 set pin_band_gap 1.0
 set pin_band_pad 10
@@ -66,6 +70,11 @@ set m7_reserved_period 3
 set m7_reserved_index 2
 
 # power
+# M5 straps, a VDD and VSS pair every 5.4 um
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 # Bumps at an assumed 40 um pitch over the outline, centred on the die, VDD and VSS in a
 # checkerboard. Each column has a VDD strap 4 um west of the bump centre and a VSS strap 4 um
 # east on M9, each row the same pair on M8, so that every bump sits over a strap of its net.
@@ -78,12 +87,37 @@ set vdda_bump_columns {west east}
 set vdda_bump_rows 2
 
 # scan
+# Each top chain passes its own segment first, then the partitions in this order.
 set scan_chain_count 8
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
+set scan_partition_order {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_band 2.16
+
+# cells kept out of every repair
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp33_ASAP7_*}
 
 # placement
 set place_density 0.55
 set setup_margin 10
+
+# clock tree
+# As in the partition, the tree runs on M5 with LVT buffers. The sampler's clock pin comes off
+# the net for the build and is then fed by a copy of the S0 leaf buffer nearest to it.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set sampler_clock_pin clk
+
+# timing repair behind the tree
+set repair_corners {SS FF}
+set hold_margin 10
+
+# fill
+# Each threshold flavour needs fill of its own, or the rows of its cells stay open.
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

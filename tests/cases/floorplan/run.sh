@@ -8,7 +8,8 @@ passed=0
 failed=0
 
 run_check() {
-  python3 scripts/check_floorplan.py --top "$1" --partition $base/partition.def \
+  local partition=${3:-$base/partition.def}
+  python3 scripts/check_floorplan.py --top "$1" --partition $partition \
     --partition-floorplan $base/partition.def --top-settings "$2" \
     --partition-settings $base/partition_settings.tcl --lef $base/blocks.lef
 }
@@ -49,6 +50,22 @@ echo "$output" | tail -n 2
 detail=""
 echo "$output" | grep -q "cannot read DEF" || detail="(no read error)"
 expect missing_def 2 $status "$detail"
+
+# a chain input that also feeds a functional buffer, ahead of the chain's own buffer
+output=$(run_check $base/top.def $base/top_settings.tcl $cases/chain_branch/partition.def)
+status=$?
+echo "$output" | grep 'scan chains of trc_capture'
+detail=""
+echo "$output" | grep -q '^PASS scan chains of trc_capture' || detail="(chain not followed)"
+expect chain_branch 1 $status "$detail"
+
+# the same chain with the buffer's output left open
+output=$(run_check $base/top.def $base/top_settings.tcl $cases/chain_branch/broken.def)
+status=$?
+echo "$output" | grep 'scan chains of trc_capture'
+detail=""
+echo "$output" | grep -q '^FAIL scan chains of trc_capture' || detail="(broken chain passed)"
+expect chain_broken 1 $status "$detail"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

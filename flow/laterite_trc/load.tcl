@@ -1,0 +1,33 @@
+# Loading of a saved stage of laterite_trc with the blocks' views at each corner
+
+# Returns the partition's timing view at a corner. Until the partition's flow writes the fast
+# one, the slow view stands in for it, which the log says.
+proc capture_view {corner} {
+  set view $::env(CAPTURE_DIR)/trc_capture_[string tolower $corner].lib
+  if {[file exists $view]} {
+    return $view
+  }
+  puts "load: no partition view at $corner, the slow one stands in"
+  return $::capture_lib
+}
+
+# Reads the libraries of the given corners, the blocks' views, the database and the constraints.
+proc load_top_stage {odb corners {tree_built 0}} {
+  set ::lib_corners $corners
+  set ::clock_tree_built $tree_built
+  uplevel #0 [list source $::flow_dir/common/platform.tcl]
+  foreach corner $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    read_liberty {*}$options [capture_view $corner]
+    read_liberty {*}$options $::env(SAMPLER_DIR)/trc_sampler_$corner.lib
+  }
+  read_db $odb
+  read_sdc $::sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform/setRC.tcl
+}

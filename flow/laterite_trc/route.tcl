@@ -1,0 +1,34 @@
+# Routing of laterite_trc on M1 to M7: global route, repair on its wires, detailed route
+
+source $::env(FLOW_DIR)/laterite_trc/settings.tcl
+source $flow_dir/common/stage.tcl
+source $flow_dir/laterite_trc/load.tcl
+source $flow_dir/laterite_trc/report.tcl
+
+load_top_stage $build_dir/cts.odb $repair_corners 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# global route
+# The router may not add tracks of its own on crowded upper layers, since those could land on
+# the M7 tracks that are the chip's.
+global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+read_sdc $sdc_file
+report_stage groute_start $repair_corners
+
+# repair on global routes
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute $repair_corners
+save_stage groute
+
+# detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex [split $signal_layers -] end]
+save_stage routed
