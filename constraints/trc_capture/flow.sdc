@@ -27,6 +27,13 @@ set_input_delay {*}$core_outside -min 30 $boundary_inputs
 set_output_delay {*}$core_outside -max 250 $boundary_outputs
 set_output_delay {*}$core_outside -min 0 $boundary_outputs
 
+# The same ports also shift, with their inputs timed from scan_clk down to 0 ps, so repair
+# must see that hold check too.
+set_input_delay {*}$scan_outside -max 2000 -add_delay $boundary_inputs
+set_input_delay {*}$scan_outside -min 0 -add_delay $boundary_inputs
+set_output_delay {*}$scan_outside -max 2000 -add_delay $boundary_outputs
+set_output_delay {*}$scan_outside -min 0 -add_delay $boundary_outputs
+
 # scan chains
 set_input_delay {*}$scan_outside -max 2000 $scan_inputs
 set_input_delay {*}$scan_outside -min 0 $scan_inputs

@@ -13,8 +13,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join $here .. common.sdc]
 
 # drivers and loads
-# The clock port has no driving cell, so the block's timing views carry none of it.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
