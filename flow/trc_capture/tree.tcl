@@ -100,7 +100,10 @@ foreach sram $srams {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {$px + round(1.0 * $dbu)}] $py
+  # Halfway between the leaf and the SRAM, so neither the feed nor the buffer's own wire is long
+  # enough to break the clock-pin slew limit when the nearest ungated leaf is far away.
+  lassign [$nearest getLocation] lx ly
+  $buffer setLocation [expr {($lx + $px) / 2}] [expr {($ly + $py) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "tree: %s hung on %s, %.1f um from its pin" $name [$nearest getName] [expr {$best / double($dbu)}]]
 }
