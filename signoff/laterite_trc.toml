@@ -1,4 +1,4 @@
-include = "signoff/laterite_trc.limits.toml"
+include = ["signoff/laterite_trc.limits.toml", "signoff/laterite_trc.power.toml"]
 design = "designs/laterite_trc.json"
 patience = 4
 

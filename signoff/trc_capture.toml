@@ -41,3 +41,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition carries the test-mode port of the plan; nothing inside depends on it, since its clock gates take scan_en and it has no synchronizer or clock mux"

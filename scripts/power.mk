@@ -1,0 +1,63 @@
+# Supply feed points of the top, power and IR figures of both levels, and the Vt mix
+
+POWER_CAP_DIR := $(BUILD)/trc_capture
+POWER_TOP_DIR := $(BUILD)/laterite_trc
+POWER_CHECKS ?= $(BUILD)/checks/power
+
+.PHONY: power-sources check-power-sources check-power check-targets test-power-checks
+
+# feed points
+# The bump list and the grid are written together by the top's power grid stage. The pitch and the
+# four VDDA bumps are the plan's assumptions, so a grid that departs from them stops here.
+BUMP_LIST := $(POWER_TOP_DIR)/bumps.txt
+BUMP_GRID_DEF ?= $(POWER_TOP_DIR)/pdn.def
+BUMP_PITCH := 40
+VDDA_BUMPS := 4
+POWER_SOURCES := signoff/laterite_trc.power.toml
+power_sources = python3 scripts/power_sources.py --bumps $(BUMP_LIST) --def $(BUMP_GRID_DEF) \
+  --pitch $(BUMP_PITCH) --vdda-bumps $(VDDA_BUMPS) --output $(1)
+
+power-sources:
+	$(call power_sources,$(POWER_SOURCES))
+
+# the committed table against one written afresh from the grid as it stands, first lines aside
+check-power-sources:
+	@mkdir -p $(POWER_CHECKS)
+	@$(call power_sources,$(POWER_CHECKS)/fresh.power.toml)
+	@grep -v '^#' $(POWER_CHECKS)/fresh.power.toml > $(POWER_CHECKS)/fresh.table
+	@grep -v '^#' $(POWER_SOURCES) > $(POWER_CHECKS)/committed.table
+	@diff $(POWER_CHECKS)/committed.table $(POWER_CHECKS)/fresh.table \
+	  && echo "check-power-sources: PASS, $(POWER_SOURCES) matches the grid" \
+	  || { echo "check-power-sources: FAIL, $(POWER_SOURCES) is stale: make power-sources"; false; }
+
+# power and IR reports
+# Each level is read from its last whole sign-off run. The top sees the SRAMs only inside the
+# partitions, each of which must bring at least its eight SRAMs' 24 mW from its own run.
+SIGNOFF_REPORTS := $(BUILD)/signoff
+POWER_LEVELS ?= trc_capture laterite_trc
+SUPPLY_VOLTS := 0.7
+POWER_ARGS_trc_capture := --at-least fakeram_256x64 8 3.0 --vdd-share-pct 1.0
+POWER_ARGS_laterite_trc := --at-least trc_capture 4 24.0 --exactly trc_sampler 1 18.0 --vdd-share-pct 2.0 \
+  --analog-macro u_sampler --analog-net VDDA --analog-drop-pct 2.0
+
+check-power:
+	@status=0; \
+	$(foreach level,$(POWER_LEVELS),python3 scripts/check_power.py --level $(level) \
+	  --report $(SIGNOFF_REPORTS)/$(level) --volts $(SUPPLY_VOLTS) $(POWER_ARGS_$(level)) || status=1;) \
+	exit $$status
+
+# Vt mix of each level's final layout
+# The partition's utilization at the floorplan is judged by the floorplan check, not here.
+TARGETS_CAP_DEF ?= $(POWER_CAP_DIR)/final.def
+TARGETS_TOP_DEF ?= $(POWER_TOP_DIR)/final.def
+MAX_SLVT_PCT := 32
+
+check-targets:
+	python3 scripts/check_targets.py --level trc_capture=$(TARGETS_CAP_DEF) --level laterite_trc=$(TARGETS_TOP_DEF) \
+	  --macro fakeram_256x64 --macro trc_capture --macro trc_sampler --max-slvt-pct $(MAX_SLVT_PCT)
+
+# each check shown failing on bad inputs
+test-power-checks:
+	@status=0; \
+	for case in power targets; do bash tests/cases/$$case/run.sh || status=1; done; \
+	exit $$status
