@@ -12,4 +12,4 @@ read_def $::env(DEF_FILE)
 if {![info exists ::env(SHOW_WIRES)]} {
   gui::set_display_controls "Layers/*" visible false
 }
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}] $::env(IMAGE_FILE)

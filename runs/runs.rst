@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at SS (setup) and FF (hold) unless noted; overflow in
+global-route edges; DRC as router violations or sign-off DRC markers; area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - trc_capture
+     - synthesis
+     - -585 (estimate)
+     - -1,172,617
+     - 
+     - 
+     - 
+     - 
+   * - 001
+     - laterite_trc
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 001
+     - trc_capture
+     - placement (MERGE_WIDTH 8)
+     - -184.4
+     - -167,525
+     - 
+     - 
+     - 
+     - 116.1 x 204.1
+   * - 002
+     - trc_capture
+     - synthesis, widths 4 to 8
+     - -131 to -298 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 003
+     - trc_capture
+     - GDS, whole sign-off
+     - +33.9
+     - 0
+     - +12.4
+     - 16
+     - 0
+     - 24,106 (118.1 x 204.1)
