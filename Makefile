@@ -11,7 +11,7 @@ SHELL := /bin/bash
 BUILD := build
 export FLOW_DIR := $(CURDIR)/flow
 
-.PHONY: all flow ci FORCE
+.PHONY: all flow ci signoff FORCE
 all: flow
 
 # content stamps
@@ -33,7 +33,14 @@ include flow/trc_capture/rules.mk
 
 flow: $(FLOW_TARGETS)
 -include scripts/checks.mk
+-include scripts/power.mk
+-include scripts/signoff_own.mk
+-include tools/bench.mk
 
 # landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh
+
+# whole sign-off of both levels and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh

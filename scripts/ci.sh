@@ -46,8 +46,12 @@ for level in $levels; do
   step "early-$level" signoff run "signoff/$level.toml" --early "$placed" --out "$out/$level.early"
 done
 
-# own checks
+# own checks, and their bad-input cases
+step sampler-views python3 scripts/check_sampler_views.py
 step floorplan make check-floorplan
+step checks make checks
+step check-targets make check-targets
+step bad-inputs make test-checks test-floorplan-check test-power-checks
 step flow-gate python3 scripts/flow_gate.py --pending signoff/pending $levels
 step equivalence make equiv
 

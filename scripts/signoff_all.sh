@@ -1,0 +1,48 @@
+#!/bin/bash
+# Whole sign-off: rebuild both levels, run the sign-off command on each, then the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${SIGNOFF_CORES:-6}
+out=build/signoff
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s)"
+  fi
+  grep -E '^SIGNOFF|passed, [0-9]+ failed' "$out/$name.log" | tail -n 3 | sed 's/^/   | /'
+}
+
+# layouts of both levels, the partition first since the top is built on its views
+step flow make flow
+
+# one whole sign-off run at a time
+step signoff-trc_capture signoff run signoff/trc_capture.toml -j "$cores"
+step signoff-laterite_trc signoff run signoff/laterite_trc.toml -j "$cores"
+
+# own checks
+step checks make checks
+step signoff-own make signoff-own
+step check-power make check-power
+step check-targets make check-targets
+step floorplan make check-floorplan
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
