@@ -498,18 +498,31 @@ module laterite_trc_tb;
     return op.id;
   endfunction
 
+  // A waiter only sets a deadline and the main loop gives up on the transfer there. Verilator
+  // inlines every call of a task, so the timeout code is kept out of the 200-odd waits.
+  longint deadline[int];
+  int patience[int];
+
   task automatic wait_done(int id, int limit = 400);
-    int waited;
-    waited = 0;
-    while (!done[id] && waited < limit) begin
-      @(tick);
-      waited++;
-    end
-    if (!done[id]) begin
-      error($sformatf("AXI transfer %0d got no response in %0d core cycles", id, limit));
-      forget(id);
-    end
+    deadline[id] = cycle + limit;
+    patience[id] = limit;
+    while (!done[id]) @(tick);
   endtask
+
+  function automatic void expire_waits();
+    int settled[$];
+    foreach (deadline[id]) begin
+      if (!done[id] && cycle >= deadline[id]) begin
+        error($sformatf("AXI transfer %0d got no response in %0d core cycles", id, patience[id]));
+        forget(id);
+      end
+      if (done[id]) settled.push_back(id);
+    end
+    foreach (settled[i]) begin
+      deadline.delete(settled[i]);
+      patience.delete(settled[i]);
+    end
+  endfunction
 
   task automatic write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, logic [1:0] expect_resp = OKAY);
     int id;
@@ -564,6 +577,7 @@ module laterite_trc_tb;
       monitor_trace();
       axi_engine();
     end
+    expire_waits();
     drive_stimulus();
     -> tick;
   end
@@ -694,13 +708,19 @@ module laterite_trc_tb;
                e.worst_mark_wait, e.banks, e.loose ? e.skipped : 0, e.time_offset);
       if (!counters || e.truncated) continue;
       read(instance_address(k, MARK_COUNT), value);
-      if (value !== 32'(e.marks)) error($sformatf("%s instance %0d: MARK_COUNT %0d, model %0d", label, k, value, e.marks));
+      if (e.marks_least == e.marks && value !== 32'(e.marks)) error($sformatf("%s instance %0d: MARK_COUNT %0d, model %0d", label, k, value, e.marks));
+      if (e.marks_least != e.marks && (value < e.marks_least || value > e.marks)) begin
+        error($sformatf("%s instance %0d: MARK_COUNT %0d outside %0d to %0d", label, k, value, e.marks_least, e.marks));
+      end
       read(instance_address(k, DROP_COUNT), value);
-      if (!e.loose && value !== 32'(e.merge_drops + e.packer_drops)) begin
+      if (!e.loose && e.drops_least == e.merge_drops && value !== 32'(e.merge_drops + e.packer_drops)) begin
         error($sformatf("%s instance %0d: DROP_COUNT %0d, model %0d", label, k, value, e.merge_drops + e.packer_drops));
       end
-      if (e.loose && (value < e.merge_drops || value > e.merge_drops + e.skipped)) begin
-        error($sformatf("%s instance %0d: DROP_COUNT %0d outside %0d to %0d", label, k, value, e.merge_drops, e.merge_drops + e.skipped));
+      if (!e.loose && e.drops_least != e.merge_drops && (value < e.drops_least || value > e.merge_drops + e.packer_drops)) begin
+        error($sformatf("%s instance %0d: DROP_COUNT %0d outside %0d to %0d", label, k, value, e.drops_least, e.merge_drops + e.packer_drops));
+      end
+      if (e.loose && (value < e.drops_least || value > e.merge_drops + e.skipped)) begin
+        error($sformatf("%s instance %0d: DROP_COUNT %0d outside %0d to %0d", label, k, value, e.drops_least, e.merge_drops + e.skipped));
       end
       read(instance_address(k, BANK_COUNT), value);
       if (value !== 32'(count_last(e))) error($sformatf("%s instance %0d: BANK_COUNT %0d, %0d banks seen", label, k, value, count_last(e)));
@@ -830,18 +850,44 @@ module laterite_trc_tb;
     int interval[INSTANCES];
     int timeout[INSTANCES];
     power_up();
-    all(active);
     active = '{0, 1, 0, 1};
     same(64, interval);
     same('h100, timeout);
     start_capture(active, interval, timeout, 0);
+
+    // Instance 1 has no free slot, so every mark is forced, until one cycle in nine goes quiet and a
+    // waited request must take the free slot ahead of lower channels. Instance 3 never waits 64
+    // cycles, so the lowest request wins there. Its channel 0 pulses every 65 cycles, exactly when
+    // its count reaches 64, so it takes a mark beside its own transition.
     full_channels = '{0, MERGE_WIDTH, 0, 0};
-    mode = '{QUIET, FULL, QUIET, QUIET};
+    pulse_period[3] = 65;
+    mode = '{QUIET, FULL, QUIET, PULSE};
     cycles(600);
+    full_gap[1] = 9;
+    cycles(400);
     stop_capture(active);
     wait_drained();
     check_capture("idle marks: interval, forced marks and MARK_COUNT", active);
     check_mark_gaps(active, 64);
+    check_mark_beside_transition(3, 0);
+  endtask
+
+  task automatic check_mark_beside_transition(int k, int channel);
+    longint transition_at;
+    int found;
+    group_begin();
+    transition_at = -1;
+    found = 0;
+    foreach (epoch[k].seen_word[i]) begin
+      logic [31:0] w;
+      w = epoch[k].seen_word[i];
+      if (!is_record(w) || w == EMPTY_SLOT || w[30:25] != channel) continue;
+      if (!w[31]) transition_at = w[24:5];
+      else if (transition_at == w[24:5]) found++;
+    end
+    if (found == 0) error($sformatf("instance %0d: channel %0d never took a mark in a cycle of its own transition", k, channel));
+    $display("  instance %0d: channel %0d took %0d marks beside its own transition", k, channel, found);
+    group_end("idle marks: a request taken in the cycle of the channel's own transition");
   endtask
 
   task automatic check_mark_gaps(bit active[INSTANCES], int interval);
@@ -850,11 +896,13 @@ module laterite_trc_tb;
       longint last[CHANNELS];
       longint worst;
       int spans;
+      int gaps;
       trc_epoch e;
       e = epoch[k];
       if (!active[k]) continue;
       worst = 0;
       spans = 0;
+      gaps = 0;
       foreach (last[c]) last[c] = -1;
       foreach (e.seen_word[i]) begin
         logic [31:0] w;
@@ -869,9 +917,11 @@ module laterite_trc_tb;
         end
         if (!is_record(w) || w == EMPTY_SLOT) continue;
         at = longint'(w[24:5]);
+        if (last[w[30:25]] >= 0) gaps++;
         if (last[w[30:25]] >= 0 && at - last[w[30:25]] > worst) worst = at - last[w[30:25]];
         last[w[30:25]] = at;
       end
+      if (gaps == 0) error($sformatf("instance %0d: no channel has two records, so no gap was measured", k));
       if (worst > interval + MARK_WAIT + 63) error($sformatf("instance %0d: a channel went %0d cycles between records", k, worst));
       $display("  instance %0d: longest gap between a channel's records %0d cycles (bound %0d), %0d restarts at dropped lines", k, worst, interval + MARK_WAIT + 63, spans);
     end
@@ -1311,22 +1361,22 @@ module laterite_trc_tb;
     group_end("drain: one line a cycle while a full bank waits");
   endtask
 
-  task automatic run_test(string name);
-    case (name)
-      "traffic": test_traffic();
-      "merge": test_merge();
-      "marks": test_marks();
-      "burst": test_burst();
-      "share": test_share();
-      "pulse": test_pulse();
-      "stall": test_stall();
-      "axi": test_axi();
-      "resets": test_resets();
-      "lock": test_lock();
-      "workload": test_workload();
-      default: error($sformatf("no test named %s", name));
-    endcase
-  endtask
+  // One process per run, so the simulator compiles eleven coroutines of moderate size in parallel
+  // rather than one that holds every inlined call of the whole bench.
+  bit run_started = 0;
+  bit run_finished = 0;
+
+  initial begin wait (run_started); if (test_name == "traffic") begin test_traffic(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "merge") begin test_merge(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "marks") begin test_marks(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "burst") begin test_burst(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "share") begin test_share(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "pulse") begin test_pulse(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "stall") begin test_stall(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "axi") begin test_axi(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "resets") begin test_resets(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "lock") begin test_lock(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "workload") begin test_workload(); run_finished = 1; end end
 
   // watchdog
   initial begin
@@ -1356,7 +1406,13 @@ module laterite_trc_tb;
     end
     foreach (trc_sampler_feed::word[n]) trc_sampler_feed::word[n] = 8'h00;
     $display("test %s, seed %0d, MERGE_WIDTH %0d, core period %0.3f ns", test_name, seed, MERGE_WIDTH, period_ns);
-    run_test(test_name);
+    if (!(test_name inside {"traffic", "merge", "marks", "burst", "share", "pulse", "stall", "axi", "resets", "lock", "workload"})) begin
+      error($sformatf("no test named %s", test_name));
+    end
+    else begin
+      run_started = 1;
+      wait (run_finished);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end

@@ -107,8 +107,10 @@ package trc_ref_model;
     longint rec_sample[$];
     int group_first[$];
     longint merge_drops;
+    longint drops_least;
+    int cycle_drops[$];
     longint marks;
-    longint mark_late[CHANNELS];
+    longint marks_least;
     longint worst_mark_wait;
 
     // packer results
@@ -190,12 +192,10 @@ package trc_ref_model;
       logic [7:0] word[CHANNELS];
       logic [31:0] found[$];
       int found_channel[$];
-      bit requesting[CHANNELS];
+      longint request_from[CHANNELS];
       longint stop_at;
-      int forced;
+      int mark;
       int kept;
-      int free;
-      int taken;
       int first_event;
       int end_event;
       int last_phase[CHANNELS];
@@ -205,6 +205,7 @@ package trc_ref_model;
       rec_time.delete();
       rec_sample.delete();
       group_first.delete();
+      cycle_drops.delete();
       merge_drops = 0;
       marks = 0;
       worst_mark_wait = 0;
@@ -212,7 +213,7 @@ package trc_ref_model;
         level[c] = 0;
         distance[c] = 255;
         last_record[c] = 0;
-        mark_late[c] = 0;
+        request_from[c] = -1;
       end
 
       for (int offset = 0; offset < cycle_event.size(); offset++) begin
@@ -223,10 +224,12 @@ package trc_ref_model;
         first_event = cycle_event[offset];
         end_event = (offset + 1 < cycle_event.size()) ? cycle_event[offset + 1] : event_word.size();
         group_first.push_back(rec_word.size());
+        cycle_drops.push_back(0);
         foreach (word[c]) word[c] = {8{level[c]}};
         for (int e = first_event; e < end_event; e++) word[event_channel[e]] = event_word[e];
         if (enable_at >= 0 && sample == enable_at) begin
           foreach (last_record[c]) last_record[c] = sample;
+          foreach (request_from[c]) request_from[c] = -1;
         end
 
         // transitions in phase, then channel order
@@ -265,16 +268,24 @@ package trc_ref_model;
 
         if (!enabled(sample, stop_at)) continue;
 
-        // idle marks, one forced per cycle
-        forced = -1;
-        foreach (requesting[c]) begin
-          requesting[c] = idle_interval != 0 && sample - last_record[c] >= idle_interval;
-          if (forced < 0 && idle_interval != 0 && sample - last_record[c] >= idle_interval + MARK_WAIT) forced = c;
+        // idle marks, at most one a cycle, a waited request ahead of the others
+        // A wait counts from the first cycle of the request, so it is count - IDLE_INTERVAL while the interval holds still.
+        mark = -1;
+        foreach (request_from[c]) begin
+          if (idle_interval == 0 || sample - last_record[c] < idle_interval) request_from[c] = -1;
+          else if (request_from[c] < 0) request_from[c] = sample;
+        end
+        for (int c = 0; c < CHANNELS && mark < 0; c++) begin
+          if (request_from[c] >= 0 && sample - request_from[c] >= MARK_WAIT) mark = c;
+        end
+        for (int c = 0; c < CHANNELS && mark < 0 && found.size() < merge_width; c++) begin
+          if (request_from[c] >= 0) mark = c;
         end
         kept = found.size();
-        if (kept > merge_width - (forced >= 0 ? 1 : 0)) kept = merge_width - (forced >= 0 ? 1 : 0);
+        if (kept > merge_width) kept = merge_width;
+        if (mark >= 0 && kept == merge_width) kept = merge_width - 1;
         merge_drops += found.size() - kept;
-        free = merge_width - kept - (forced >= 0 ? 1 : 0);
+        cycle_drops[offset] = found.size() - kept;
         foreach (wrote[c]) wrote[c] = 0;
         for (int i = 0; i < kept; i++) begin
           rec_word.push_back(found[i]);
@@ -282,28 +293,29 @@ package trc_ref_model;
           rec_sample.push_back(sample);
           wrote[found_channel[i]] = 1;
         end
-        taken = 0;
-        for (int c = 0; c < CHANNELS; c++) begin
-          bit take;
-          take = (c == forced);
-          if (!take && requesting[c] && taken < free) begin
-            take = 1;
-            taken++;
-          end
-          if (take) begin
-            longint waited;
-            waited = sample - last_record[c] - idle_interval;
-            if (waited > worst_mark_wait) worst_mark_wait = waited;
-            rec_word.push_back(mark_word(c, cycle, word[c][7]));
-            rec_time.push_back(cycle);
-            rec_sample.push_back(sample);
-            marks++;
-            wrote[c] = 1;
-          end
+        if (mark >= 0) begin
+          if (sample - request_from[mark] > worst_mark_wait) worst_mark_wait = sample - request_from[mark];
+          rec_word.push_back(mark_word(mark, cycle, word[mark][7]));
+          rec_time.push_back(cycle);
+          rec_sample.push_back(sample);
+          marks++;
+          wrote[mark] = 1;
         end
         foreach (wrote[c]) begin
           if (wrote[c]) last_record[c] = sample;
         end
+      end
+    endfunction
+
+    // marks and merge drops of the cycles before a stop
+    function void count_before(longint stop_at, output longint mark_count, output longint drop_count);
+      mark_count = 0;
+      drop_count = 0;
+      foreach (rec_word[i]) begin
+        if (rec_word[i][31] && (stop_at < 0 || rec_sample[i] < stop_at)) mark_count++;
+      end
+      foreach (cycle_drops[offset]) begin
+        if (stop_at < 0 || first + offset < stop_at) drop_count += cycle_drops[offset];
       end
     endfunction
 
@@ -550,12 +562,16 @@ package trc_ref_model;
     endfunction
 
     // Rules that hold for any drain: legal codes, padding only at the end of a line, a time record
-    // first in every bank, and every record's absolute time decodable from the stream.
+    // first in every bank, every record's absolute time decodable from the stream, and the order
+    // within a cycle (transitions by phase and channel, then at most one idle mark).
     function void check_structure();
       trc_decoder decoder;
       bit bank_first;
+      longint previous_time;
+      logic [31:0] previous;
       decoder = new();
       bank_first = 1;
+      previous_time = -1;
       for (int line = 0; line < seen_last.size(); line++) begin
         bit padded;
         padded = 0;
@@ -569,11 +585,29 @@ package trc_ref_model;
           if (!is_legal(w)) fail($sformatf("line %0d slot %0d holds a reserved code %h", line, slot, w));
           if (w == EMPTY_SLOT) padded = 1;
           else if (padded) fail($sformatf("line %0d slot %0d follows an empty slot", line, slot));
-          if (is_time(w)) decoder.take_time(w);
+          if (is_time(w)) begin
+            decoder.take_time(w);
+
+            // cycles restart at a sync, and a gap of dropped lines hides the order across it
+            if (w[1] || w[0]) previous_time = -1;
+          end
           else if (w != EMPTY_SLOT) begin
             longint t;
             t = decoder.take_record(w);
             if (t < 0) fail($sformatf("line %0d slot %0d: record before any time record", line, slot));
+            if (t >= 0 && previous_time >= 0) begin
+              if (t < previous_time) begin
+                fail($sformatf("line %0d slot %0d: %s at time %0d follows a record at %0d", line, slot, describe(w), t, previous_time));
+              end
+              else if (t == previous_time && previous[31]) begin
+                fail($sformatf("line %0d slot %0d: %s follows the idle mark of its cycle (%s)", line, slot, describe(w), describe(previous)));
+              end
+              else if (t == previous_time && !w[31] && {w[4:2], w[30:25]} <= {previous[4:2], previous[30:25]}) begin
+                fail($sformatf("line %0d slot %0d: %s out of phase and channel order after %s", line, slot, describe(w), describe(previous)));
+              end
+            end
+            previous_time = t;
+            previous = w;
             records_seen++;
           end
         end
@@ -679,6 +713,8 @@ package trc_ref_model;
       merge();
       loose = has_dropped_flag() || line_drops_read > 0;
       if (loose) begin
+        count_before(stop_lo, marks_least, drops_least);
+        count_before(stop_hi, marks, merge_drops);
         pack(stop_lo);
         check_records_loose();
         return;
@@ -703,6 +739,13 @@ package trc_ref_model;
       end
       if (best_mismatch != "") begin
         fail(best_mismatch);
+        count_before(stop_lo, marks_least, drops_least);
+        count_before(stop_hi, marks, merge_drops);
+      end
+      else begin
+        count_before(chosen, marks, merge_drops);
+        marks_least = marks;
+        drops_least = merge_drops;
       end
       pack(chosen);
       void'(matching_lines(mismatch));
