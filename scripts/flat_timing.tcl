@@ -1,0 +1,161 @@
+# Flat timing of laterite_trc with the four partitions in place of their timing views
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {name} {
+  set path [need $name]
+  if {![file readable $path]} {
+    error "cannot read $path ($name)"
+  }
+  return $path
+}
+
+set platform [need FLOW_HOME]/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set step [need FLAT_STEP]
+
+# netlist and parasitics of one level
+# Only the top needs its own extraction, since the partition flow keeps its SPEF.
+if {$step eq "netlist"} {
+  read_db [need_file FLAT_ODB]
+  write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} [need FLAT_NETLIST]
+  if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(FLAT_SPEF)
+  }
+  puts "flat_timing: wrote [need FLAT_NETLIST]"
+  exit 0
+}
+if {$step ne "timing"} {
+  error "FLAT_STEP must be netlist or timing, not $step"
+}
+
+set corner [need FLAT_CORNER]
+set mode [need FLAT_MODE]
+set sdc [need_file FLAT_SDC]
+set sampler_lib [need_file FLAT_SAMPLER_DIR]/trc_sampler_$corner.lib
+set top_netlist [need_file FLAT_TOP_NETLIST]
+set capture_netlist [need_file FLAT_CAPTURE_NETLIST]
+set top_spef [need_file FLAT_TOP_SPEF]
+set capture_spef [need_file FLAT_CAPTURE_SPEF]
+set partitions {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
+
+# cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef [need_file FLAT_SAMPLER_DIR]/trc_sampler.lef
+# FF has a second, later SIMPLE file for RVT alone, so the dates are named.
+foreach vt {L R SL} {
+  foreach lib [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$lib
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $sampler_lib
+
+# both levels linked flat
+read_verilog $capture_netlist
+read_verilog $top_netlist
+link_design -hier laterite_trc
+foreach name $partitions {
+  if {![llength [get_cells -quiet $name/*]]} {
+    error "no cells under $name after linking"
+  }
+}
+
+# parasitics
+read_spef $top_spef
+foreach name $partitions {
+  read_spef -path $name $capture_spef
+}
+# Tie cells and a few constant nets carry no wire. A SPEF that missed a partition would leave
+# tens of thousands of drivers bare, so more than a thousand stops the run.
+with_output_to_variable annotation report_parasitic_annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no annotation count from report_parasitic_annotation"
+}
+if {$unannotated > 1000} {
+  error "$unannotated drivers have no parasitics"
+}
+
+# constraints behind the tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# whole design
+set lines {}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing [sta::endpoint_violation_count min]
+lappend lines [format "%s %s setup: worst %.1f ps, %d failing endpoints" $mode $corner $setup $setup_failing]
+lappend lines [format "%s %s hold: worst %.1f ps, %d failing endpoints" $mode $corner $hold $hold_failing]
+set worst [expr {min($setup, $hold)}]
+lappend lines "$mode $corner parasitics: $unannotated drivers without"
+
+# sampler to station S0
+set s0_cells [get_cells -quiet u_station_s0*]
+set s0_data [get_pins -quiet -of_objects $s0_cells -filter "name == D"]
+set s0_clocks [get_pins -quiet -of_objects $s0_cells -filter "name == CLK"]
+set samples [get_pins -quiet u_sampler/sample*]
+if {![llength $s0_data] || ![llength $samples]} {
+  error "no sampler pins or S0 registers in the netlist"
+}
+foreach {side label} {max setup min hold} {
+  set ends [find_timing_paths -from $samples -to $s0_data -path_delay $side -group_path_count 1]
+  if {![llength $ends]} {
+    error "no $label path from u_sampler/sample to S0"
+  }
+  set slack [[lindex $ends 0] slack]
+  set slack [sta::time_sta_ui $slack]
+  lappend lines [format "%s %s sampler to S0 %s: worst %.1f ps, endpoint %s" $mode $corner $label $slack \
+    [get_full_name [[lindex $ends 0] pin]]]
+  set worst [expr {min($worst, $slack)}]
+}
+
+# sampler clock against the S0 clock pins
+# The clock that reaches the pins depends on the mode, so it is read from the first arrival line.
+proc clock_rise {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set sampler_clock [clock_rise [get_pins u_sampler/clk]]
+set arrivals [lmap pin $s0_clocks {clock_rise $pin}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+lappend lines [format "%s %s sampler clk at %.1f ps, S0 clock pins %.1f to %.1f ps (mean %.1f), sampler %+.1f ps from the mean" \
+  $mode $corner $sampler_clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+  [expr {$sampler_clock - $mean}]]
+
+# report
+set report [need FLAT_REPORT]
+set channel [open $report w]
+puts $channel [join $lines \n]
+close $channel
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+report_checks -from $samples -to $s0_data -path_delay min_max -format full_clock_expanded -digits 1 >> $report
+foreach line $lines {
+  puts "flat_timing: $line"
+}
+if {$worst < 0} {
+  puts [format "flat_timing: FAIL %s %s, worst slack %.1f ps" $mode $corner $worst]
+  exit 2
+}
+puts "flat_timing: PASS $mode $corner"
+exit 0

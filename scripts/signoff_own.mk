@@ -1,0 +1,128 @@
+# Project checks beyond sign-off on the routed levels: flat timing, sample latency and scan shift
+
+include tools/own_sim.mk
+
+CHECKS ?= $(BUILD)/checks
+OWN_WORK ?= $(BUILD)/work_own
+OWN_TOP_ODB ?= $(BUILD)/laterite_trc/final.odb
+OWN_CAP_ODB ?= $(BUILD)/trc_capture/final.odb
+OWN_CAP_DIR ?= $(BUILD)/trc_capture
+OWN_NETLISTS = $(OWN_WORK)/netlists
+OWN_ASAP7 := $(FLOW_HOME)/platforms/asap7
+OWN_LEFS := $(foreach vt,L R SL,$(OWN_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(OWN_ASAP7)/lef/fakeram_256x64.lef macros/trc_sampler/trc_sampler.lef
+
+.PHONY: flat-timing latency-report scan-shift signoff-own own-netlists test-own-checks
+
+# $(call own_need,CHECK,FILES) fails the check at once when an input is missing.
+own_need = @for file in $(2); do test -r $$file || { echo "$(1): FAIL (cannot read $$file)"; exit 1; }; done
+
+# netlists and the top's parasitics
+# The top flow extracts for its own timing but writes no SPEF, so the top is extracted here with
+# the platform's rules, which serve every corner as they do in the partition.
+own-netlists:
+	$(call own_need,netlists,$(OWN_TOP_ODB) $(OWN_CAP_ODB))
+	@mkdir -p $(OWN_NETLISTS)
+	@FLAT_STEP=netlist FLAT_ODB=$(OWN_TOP_ODB) FLAT_NETLIST=$(OWN_NETLISTS)/laterite_trc.v \
+	  FLAT_SPEF=$(OWN_NETLISTS)/laterite_trc.spef $(PNR_RUN) scripts/flat_timing.tcl \
+	  > $(OWN_NETLISTS)/laterite_trc.log 2>&1 || { tail -n 5 $(OWN_NETLISTS)/laterite_trc.log; exit 1; }
+	@FLAT_STEP=netlist FLAT_ODB=$(OWN_CAP_ODB) FLAT_NETLIST=$(OWN_NETLISTS)/trc_capture.v \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(OWN_NETLISTS)/trc_capture.log 2>&1 \
+	  || { tail -n 5 $(OWN_NETLISTS)/trc_capture.log; exit 1; }
+	@# Verilator refuses a net named like an instance, as the lockup latches' nets are.
+	@perl -pe 's/\b(scan_(?:lockup|retime)_[0-9_]+)\b(?!\s*\()/$${1}_net/g' $(OWN_NETLISTS)/laterite_trc.v \
+	  > $(OWN_NETLISTS)/laterite_trc_sim.v
+
+# flat timing
+# One session per mode and corner. FLAT_NAMED=1 takes the netlists already written.
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_TOP_NETLIST ?= $(OWN_NETLISTS)/laterite_trc.v
+FLAT_CAPTURE_NETLIST ?= $(OWN_NETLISTS)/trc_capture.v
+FLAT_TOP_SPEF ?= $(OWN_NETLISTS)/laterite_trc.spef
+FLAT_SDC_DIR ?= constraints/laterite_trc
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+.PHONY: $(FLAT_RUNS)
+$(FLAT_RUNS): flat-timing-%:
+	@mkdir -p $(CHECKS)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	FLAT_STEP=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc \
+	  FLAT_SAMPLER_DIR=macros/trc_sampler FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_CAPTURE_NETLIST=$(FLAT_CAPTURE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_CAPTURE_SPEF=$(OWN_CAP_DIR)/final_$$corner.spef FLAT_REPORT=$(CHECKS)/flat_timing_$*.rpt \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$*.log 2>&1; status=$$?; \
+	grep '^flat_timing:' $(CHECKS)/flat_timing_$*.log || tail -n 5 $(CHECKS)/flat_timing_$*.log; \
+	test $$status -eq 0 && grep -q '^flat_timing: PASS' $(CHECKS)/flat_timing_$*.log
+
+flat-timing: $(if $(FLAT_NAMED),,own-netlists)
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory $$run FLAT_NAMED=1 || status=1; done; \
+	exit $$status
+
+# netlist simulations
+# The LVT and SLVT cell models come from the four-state checks' rule.
+.PHONY: own-cells
+own-cells:
+	@$(MAKE) -s --no-print-directory $(XCHECK_VT_CELLS) > /dev/null
+
+OWN_SIM_CELLS = $(XCHECK_KIT_CELLS) $(XCHECK_VT_CELLS)
+OWN_SIM_MODELS := tb/trc_sampler_feed.sv tb/models/trc_sampler.v tb/models/fakeram_256x64.v
+OWN_SIM_NETLISTS = $(OWN_NETLISTS)/laterite_trc_sim.v $(OWN_NETLISTS)/trc_capture.v
+OWN_TRACE_NETLISTS = $(OWN_NETLISTS)/laterite_trc.v $(OWN_NETLISTS)/trc_capture.v
+
+# sample and sync latency
+LATENCY_WORK = $(OWN_WORK)/latency
+LATENCY_LIMIT := 4
+
+latency-report: own-netlists own-cells
+	@mkdir -p $(LATENCY_WORK) $(CHECKS)
+	@python3 scripts/latency_report.py $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) $(addprefix --lef ,$(OWN_LEFS)) \
+	  --probes $(LATENCY_WORK)/latency_probes.svh
+	@$(NETLIST_SIM_BUILD) --top-module latency_tb -Mdir $(LATENCY_WORK)/obj +incdir+$(LATENCY_WORK) \
+	  $(OWN_SIM_MODELS) tests/latency/latency_tb.sv $(OWN_SIM_NETLISTS) $(OWN_SIM_CELLS) \
+	  > $(LATENCY_WORK)/build.log 2>&1 || { grep -m 5 '%Error' $(LATENCY_WORK)/build.log; echo "latency: FAIL (build)"; exit 1; }
+	@$(LATENCY_WORK)/obj/Vlatency_tb $(NETLIST_SIM_RUN_OPTIONS) > $(LATENCY_WORK)/sim.log 2>&1 \
+	  || { tail -n 5 $(LATENCY_WORK)/sim.log; echo "latency: FAIL (simulation)"; exit 1; }
+	@python3 scripts/latency_report.py $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) --log $(LATENCY_WORK)/sim.log \
+	  --report $(CHECKS)/latency.txt --limit $(LATENCY_LIMIT)
+
+# scan shift
+SCAN_WORK = $(OWN_WORK)/scan
+SCAN_SYNC_FIRST_STAGE := *sync*stage1*
+SCAN_BIN = $(SCAN_WORK)/obj/Vscan_shift_tb
+
+scan-shift: own-netlists own-cells
+	@mkdir -p $(SCAN_WORK) $(CHECKS)
+	@python3 scripts/scan_shift.py --top laterite_trc $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) \
+	  $(addprefix --lef ,$(OWN_LEFS)) --sync-first-stage '$(SCAN_SYNC_FIRST_STAGE)' \
+	  --plusargs $(SCAN_WORK)/plusargs.txt --report $(CHECKS)/scan_chains.txt
+	@$(NETLIST_SIM_BUILD) --top-module scan_shift_tb -Mdir $(SCAN_WORK)/obj $(OWN_SIM_MODELS) \
+	  tests/scan/scan_shift_tb.sv $(OWN_SIM_NETLISTS) $(OWN_SIM_CELLS) \
+	  > $(SCAN_WORK)/build.log 2>&1 || { grep -m 5 '%Error' $(SCAN_WORK)/build.log; echo "scan_shift: FAIL (build)"; exit 1; }
+	@$(SCAN_BIN) $(NETLIST_SIM_RUN_OPTIONS) $$(cat $(SCAN_WORK)/plusargs.txt) > $(CHECKS)/scan_shift.log 2>&1; \
+	  status=$$?; grep '^scan_shift:' $(CHECKS)/scan_shift.log || tail -n 5 $(CHECKS)/scan_shift.log; \
+	  test $$status -eq 0 && grep -q '^scan_shift: PASS' $(CHECKS)/scan_shift.log
+
+# all of them, one line each
+OWN_TARGETS := flat-timing latency-report scan-shift checks
+
+signoff-own:
+	@mkdir -p $(CHECKS)
+	@passed=0; failed=0; \
+	for target in $(OWN_TARGETS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.out 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "$$target: $$result in $$(( $$(date +%s) - start )) s, $$(grep -v '^make' $(CHECKS)/$$target.out | tail -n 1)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# each check shown failing on a bad input
+test-own-checks:
+	@status=0; \
+	for case in flat_timing latency scan_shift; do bash tests/cases/$$case/run.sh || status=1; done; \
+	exit $$status
