@@ -5,3 +5,9 @@
 proc clock_tree_options {} {
   return [list -max_skew $::clock_max_skew -no_inverters]
 }
+
+# The repair also buffers nets into and over the partitions against crosstalk, which no limit
+# of ours asks for, and at global route that took about 10,000 buffers.
+proc repair_settings {} {
+  set_signoff_parts -noise_cures 0
+}
