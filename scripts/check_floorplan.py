@@ -800,11 +800,30 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
                 if not intruders else f"{len(intruders)} cells, such as {', '.join(intruders[:5])}")
 
     # wiring below M8: the sampler's own supply inside its outline, and in the north strip only the
-    # wires of nets that reach a sampler pin
-    sampler_pins = set(masters[top["components"][sampler_name]["master"]]["pins"])
+    # wires of nets that reach a sampler pin. Such a wire may reach into the outline only onto a pin
+    # of its own net on its own layer, where the router ends it.
+    component = top["components"][sampler_name]
+    sampler_master = masters[component["master"]]
+    sampler_pins = set(sampler_master["pins"])
     sampler_nets = {net for net, data in top["nets"].items()
                     if any(inst == sampler_name or (inst == "*" and pin in sampler_pins)
                            for inst, pin in data["connections"])}
+    size = tuple(round(v * units) for v in sampler_master["size"])
+    pin_shapes = {}
+    for net, data in top["nets"].items():
+        for inst, pin in data["connections"]:
+            if inst != sampler_name:
+                continue
+            for layer, rect in sampler_master["pins"].get(pin, {"shapes": []})["shapes"]:
+                placed = transform(tuple(round(v * units) for v in rect), component["location"],
+                                   component["orient"], size)
+                pin_shapes.setdefault((net, layer), []).append(placed)
+
+    def on_own_pin(net, layer, rect):
+        below = (rect[0], rect[1], rect[2], min(rect[3], sampler[3]))
+        if below[1] >= below[3]:
+            return True
+        return any(inside(below, shape) for shape in pin_shapes.get((net, layer), []))
     stray = []
     for kind in ("special", "wires"):
         for item in top[kind]:
@@ -814,7 +833,7 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
                 if item["net"] in sampler_nets:
                     if kind == "special" and inside(rect, sampler):
                         continue
-                    if kind == "wires" and inside(rect, north_strip):
+                    if kind == "wires" and on_own_pin(item["net"], layer, rect):
                         continue
                 stray.append(f"{item['net']} on {layer} at ({microns(top, rect[0]):.3f}, {microns(top, rect[1]):.3f})")
     for name, pin in top["pins"].items():

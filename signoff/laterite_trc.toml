@@ -48,5 +48,5 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches in front of each partition on the scan chains, where the clock arrival changes"
+names = ["scan_lockup_*", "scan_retime_*"]
+reason = "lockup latches in front of each partition on the scan chains, where the clock arrival changes, and a latch open while the clock is high at the head of each chain, which takes scan_in half a period after the port edge so that hold at the port needs no delay cells"

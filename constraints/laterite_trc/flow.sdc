@@ -48,7 +48,9 @@ set_input_delay {*}$core_outside -max 280 $chip_inputs
 set_input_delay {*}$core_outside -min 0 $chip_inputs
 
 # scan chains
-# Hold at scan_in counts from scan_clk at the port, as in the shift mode, so repair pads the chain inputs.
+# Hold at scan_in counts from scan_clk at the port, as in the shift mode. Each chain input goes to a
+# latch that is open while the clock is high, which closes half a period after the edge that
+# launched the bit, so hold there needs no delay cells. Setup borrows up to that closing edge.
 set_input_delay -clock scan_clk -max 2500 $scan_inputs
 set_input_delay -clock scan_clk -min 0 $scan_inputs
 set_input_delay {*}$core_outside -max 280 -add_delay $scan_inputs
@@ -57,6 +59,11 @@ set_output_delay {*}$scan_outside -max 2000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 set_output_delay {*}$core_outside -max 300 -add_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0 -add_delay $scan_outputs
+
+# Chains shift on scan_clk alone. On core_clk the partitions' flops take D and never scan_in, so
+# the half-cycle paths from the lockup latches into the partitions' scan_in pins are false there.
+# The same paths on scan_clk stay timed.
+set_false_path -from [get_clocks core_clk] -to [get_pins {u_capture_*/scan_in[*]}]
 
 # scan enable, switched only between shifts
 set_input_delay {*}$scan_outside -max 2000 [get_ports scan_en]

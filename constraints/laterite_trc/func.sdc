@@ -6,6 +6,11 @@ source [file join $here ports.sdc]
 # core clock from the sampler's PLL
 create_clock -name core_clk -period 709 [get_pins u_sampler/pll_clk]
 
+# PLL reference
+# The reference runs at the core rate and reaches only the sampler, which has no timing arc from it. It is
+# declared so that the reference period the PLL needs is stated beside the clock it produces.
+create_clock -name pll_ref -period 709 [get_ports pll_ref]
+
 # AXI clock
 # The gate passes every other core pulse, so axi_clk rises on core edges 1, 5, 9 and so on.
 # A flat netlist names the gate's cell u_axi_clock_gate.u_icg, a hierarchical one u_axi_clock_gate/u_icg.
@@ -50,5 +55,11 @@ set_input_delay {*}$core_outside -max 280 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 300 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# scan hops into the partitions
+# In this mode scan_en is 0, so the partitions' flops take D and never scan_in, and the
+# half-cycle paths from the lockup latches into the partitions' scan_in pins carry nothing.
+# The shift mode times the same paths on scan_clk.
+set_false_path -from [get_clocks core_clk] -to [get_pins {u_capture_*/scan_in[*]}]
 
 source [file join $here pll_lock.sdc]

@@ -9,6 +9,7 @@ load_top_stage $build_dir/tree.odb $repair_corners 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+load_tool_hooks
 
 # port budgets
 # The reference register of each budget is picked from the latencies, so the constraints are

@@ -30,7 +30,10 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # extracted timing
+# The port budgets' reference register is picked from the latencies, so the constraints are read
+# again on the extracted wires.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $sdc_file
 report_tree final $repair_corners
 foreach corner $repair_corners {
   report_insertion $corner

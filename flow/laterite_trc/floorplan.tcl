@@ -87,8 +87,7 @@ place_inst -name $sampler_inst -location [list $sampler_x 0] -orientation R0 -st
 puts [format "floorplan: %s at (%.3f, 0.000) R0" $sampler_inst $sampler_x]
 
 # sampler keep-out
-# Nothing of ours below M8 over the sampler and its side halos. The north halo strip gets no
-# routing blockage, since the sample wires leave the macro through it, and no rows.
+# Nothing of ours below M8 over the sampler and its side halos, and no rows in the halo.
 set spine_west $capture_width
 set spine_east $east_x
 for {set level 1} {$level <= 7} {incr level} {
@@ -98,6 +97,15 @@ for {set level 1} {$level <= 7} {incr level} {
     [expr {round($spine_east * $dbu)}] [expr {round($sampler_height * $dbu)}]
 }
 create_blockage -region [list $spine_west 0 $spine_east [expr {$sampler_height + $sampler_halo}]]
+
+# The north halo strip is blocked on every layer but M3 and M5, which the sample wires take out
+# of the macro. Left open, pin access of the first S0 row used the M2 track just below the row
+# edge, and its wires and vias stood 30 nm inside the halo.
+foreach level {1 2 4 6 7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$level] \
+    [expr {round($spine_west * $dbu)}] [expr {round($sampler_height * $dbu)}] \
+    [expr {round($spine_east * $dbu)}] [expr {round(($sampler_height + $sampler_halo) * $dbu)}]
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -31,3 +31,23 @@ proc load_top_stage {odb corners {tree_built 0}} {
   }
   source $::platform/setRC.tcl
 }
+
+# Sources the layout tool's hook file, when one is given, and applies its repair settings.
+# Options that only some tools take live there, so these scripts run unchanged without it.
+proc load_tool_hooks {} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    return
+  }
+  uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+  if {[llength [info procs ::repair_settings]]} {
+    repair_settings
+  }
+}
+
+# Returns the tree builder's options from the hook file, or none.
+proc tool_tree_options {} {
+  if {[llength [info procs ::clock_tree_options]]} {
+    return [clock_tree_options]
+  }
+  return {}
+}

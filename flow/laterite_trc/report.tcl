@@ -140,7 +140,70 @@ proc report_insertion {corner {clock core_clk}} {
     puts [format "insertion: %s clk at %.1f ps, its registers %+.1f ps from the top's mean" \
       $name $arrival [expr {$arrival + $latency - $mean}]]
   }
+  foreach inst [lsort -dictionary [lmap cell [get_cells $::retime_pattern] {get_full_name $cell}]] {
+    set arrival [rise_arrival $inst/CLK $clock [lindex $options 0]]
+    puts [format "insertion: %s at %.1f ps, %+.1f ps from the top's mean" $inst $arrival \
+      [expr {$arrival - $mean}]]
+  }
   set arrival [rise_arrival $::sampler_inst/$::sampler_clock_pin $clock [lindex $options 0]]
   puts [format "insertion: %s/%s at %.1f ps, %+.1f ps from the top's mean" \
     $::sampler_inst $::sampler_clock_pin $arrival [expr {$arrival - $mean}]]
+}
+
+# Prints, for each clock and corner, the least setup margin at the retiming latches and their
+# least hold slack. A latch that borrows shows 0 slack, so its margin is the time it could still
+# borrow. No path at all is an error.
+proc report_scan_inputs {corners {clocks {core_clk scan_clk}}} {
+  set pins [get_pins $::retime_pattern/D]
+  foreach corner $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach clock $clocks {
+      set least [dict create]
+      foreach delay {max min} {
+        with_output_to_variable text [list report_checks -path_delay $delay -from [get_clocks $clock] \
+          -to $pins -group_path_count 100 -endpoint_path_count 1 -digits 1 {*}$options]
+        set paths [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end]
+        if {[llength $paths] == 0} {
+          error "report: no $delay path from $clock to $::retime_pattern at $corner"
+        }
+        foreach path $paths {
+          if {[regexp {max time borrow\s+([-0-9.]+)\s+-+\s+actual time borrow\s+([-0-9.]+)} $path -> most actual]} {
+            set margin [expr {$most - $actual}]
+          } elseif {![regexp {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $path -> margin]} {
+            error "report: no slack in a $delay path from $clock at $corner"
+          }
+          if {![dict exists $least $delay] || $margin < [dict get $least $delay]} {
+            dict set least $delay $margin
+          }
+        }
+      }
+      puts [format "scan_in: %s at %s, setup margin %.1f ps, hold slack %.1f ps" $clock $corner \
+        [dict get $least max] [dict get $least min]]
+    }
+  }
+}
+
+# Returns the gcell edges of a global route's congestion report and the tracks by which they are
+# over capacity. The report lists every edge at or over capacity, so an edge may count with no
+# track over. A missing report or an unread line is an error.
+proc count_overflow {file} {
+  if {![file readable $file]} {
+    error "report: no congestion report at $file"
+  }
+  set channel [open $file]
+  set edges 0
+  set tracks 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {capacity:\s*(\d+)\s+usage:\s*(\d+)} $line -> capacity usage]} {
+      incr edges
+      incr tracks [expr {max(0, $usage - $capacity)}]
+    } elseif {[string match {*capacity*} $line]} {
+      error "report: unread line in $file: $line"
+    }
+  }
+  close $channel
+  return [list $edges $tracks]
 }

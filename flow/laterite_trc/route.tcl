@@ -8,11 +8,14 @@ source $flow_dir/laterite_trc/report.tcl
 load_top_stage $build_dir/cts.odb $repair_corners 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+load_tool_hooks
 
 # global route
 # The router may not add tracks of its own on crowded upper layers, since those could land on
 # the M7 tracks that are the chip's.
 global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
+lassign [count_overflow $build_dir/congestion.rpt] edges tracks
+puts "groute: first route, $edges gcell edges at or over capacity, $tracks tracks over"
 estimate_parasitics -global_routing
 read_sdc $sdc_file
 report_stage groute_start $repair_corners
@@ -24,8 +27,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
+lassign [count_overflow $build_dir/congestion.rpt] edges tracks
 estimate_parasitics -global_routing
-report_stage groute $repair_corners
+read_sdc $sdc_file
+report_stage groute $repair_corners [list "overflow_edges $edges" "overflow_tracks $tracks"]
 save_stage groute
 
 # detailed route

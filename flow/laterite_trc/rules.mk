@@ -10,8 +10,8 @@ TOP_LAYOUT_SCRIPTS := $(TOP_FLOW)/settings.tcl flow/common/platform.tcl flow/com
 TOP_BLOCK_VIEWS := $(CAP)/trc_capture.lef $(CAP)/trc_capture_ss.lib \
   $(SAMPLER_VIEWS)/trc_sampler.lef $(SAMPLER_VIEWS)/trc_sampler_SS.lib
 TOP_ENV = BUILD_DIR=$(CURDIR)/$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
-  SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS)
-TOP_STAGE_SCRIPTS := $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/report.tcl
+  SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)))
+TOP_STAGE_SCRIPTS := $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/report.tcl $(LAYOUT_HOOKS)
 TOP_CORNER_VIEWS = $(sort $(CAP)/trc_capture_ss.lib $(wildcard $(CAP)/trc_capture_ff.lib)) \
   $(SAMPLER_VIEWS)/trc_sampler_SS.lib $(SAMPLER_VIEWS)/trc_sampler_FF.lib
 TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -23,7 +23,7 @@ TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 top-floorplan: $(TOP)/pdn.odb
 top-place: $(TOP)/placed.odb $(TOP)/placed.png
 top-cts: $(TOP)/cts.odb
-top-route: $(TOP)/final.odb $(TOP)/final.png
+top-route: $(TOP)/final.odb $(TOP)/groute.png $(TOP)/final.png $(TOP)/scan_inputs.rpt
 top-gds: $(TOP)/final.gds
 top: top-gds
 FLOW_TARGETS += top
@@ -69,8 +69,8 @@ $(TOP)/pdn.odb $(TOP)/bumps.txt &: $(TOP)/pdn.stamp
 
 # placement
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/place.tcl \
-	  $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/report.tcl flow/common/scan.tcl,$(PNR_RUN))
+	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/place.tcl \
+	  $(TOP_FLOW)/scan.tcl flow/common/scan.tcl,$(PNR_RUN))
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.stamp
 	$(call top_layout,place)
@@ -104,11 +104,27 @@ $(TOP)/final.stamp: $(TOP)/routed.odb FORCE
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
 	$(call top_layout,final)
 
-$(TOP)/final.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+# pictures of the placement, of the cells after repair on global routes, and of the final layout
+$(TOP)/placed.png $(TOP)/groute.png $(TOP)/final.png: $(TOP)/%.png: $(TOP)/%.def $(TOP_FLOW)/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
-	  $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/final_picture.log 2>&1 \
-	  || { tail -n 30 $(TOP)/final_picture.log; false; }
+	  $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/$*_picture.log 2>&1 \
+	  || { tail -n 30 $(TOP)/$*_picture.log; false; }
 	@test -s $@
+
+$(TOP)/groute.def: $(TOP)/routed.odb
+
+# scan inputs in each sign-off mode, on the extracted layout
+TOP_SCAN_MODES := func:core_clk shift:scan_clk
+$(TOP)/scan_inputs.rpt: $(TOP)/final.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/scan_inputs.tcl \
+    $(foreach mode,$(TOP_SCAN_MODES),$(dir $(TOP_SDC))$(firstword $(subst :, ,$(mode))).sdc)
+	rm -f $@.new
+	$(foreach mode,$(TOP_SCAN_MODES),$(TOP_ENV) MODE_SDC=$(CURDIR)/$(dir $(TOP_SDC))$(firstword $(subst :, ,$(mode))).sdc \
+	  MODE_CLOCK=$(lastword $(subst :, ,$(mode))) $(PNR_RUN) $(TOP_FLOW)/scan_inputs.tcl \
+	  > $(TOP)/scan_inputs_$(firstword $(subst :, ,$(mode))).log 2>&1 \
+	  || { tail -n 30 $(TOP)/scan_inputs_$(firstword $(subst :, ,$(mode))).log; exit 1; }; \
+	  sed -n 's/^scan_in: /$(firstword $(subst :, ,$(mode))): /p' $(TOP)/scan_inputs_$(firstword $(subst :, ,$(mode))).log >> $@.new;)
+	mv $@.new $@
+	@cat $@
 
 # GDS
 # The partition's GDS comes from its own flow, with its SRAMs as empty cells. The sampler has no

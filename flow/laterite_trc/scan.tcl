@@ -48,23 +48,27 @@ proc serpentine_south {flops band} {
 
 # Stitches the top's chains. The top's scan flops are cut into one vertical strip per chain with
 # equal numbers of flops, and chain i takes the strip in the place of scan_in[i] among the ports
-# from the west. Each segment runs from the north edge to the south end of the spine, then
-# through chain i of every partition in the given order, and ends on scan_out[i].
+# from the west. Each segment starts at a retiming latch by its scan_in port, runs from the north
+# edge to the south end of the spine, then through chain i of every partition in the given order,
+# and ends on scan_out[i].
 #
 # A lockup latch sits in front of each partition, where the clock arrival changes. The latch
-# launches on the falling edge, and the flow's constraints time that against core_clk as well,
-# which leaves half a period, less the partition's setup at scan_in, for the wire behind it. So
-# the latch stands by the partition's pin, and the long wire comes before it. The chain end gets
-# no latch: scan_out has only 300 ps of the period after the clock in the functional budget, less
-# than the half period by which a latch would hold it back, and the tester strobes it in shift
-# long after any of our edges.
-proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_master clock_net band} {
+# launches on the falling edge, which leaves half a period, less the partition's setup at
+# scan_in, for the wire behind it. So the latch stands by the partition's pin, and the long wire
+# comes before it. Only scan_clk times that hop, since on core_clk the partitions take D. The
+# chain end gets no latch: scan_out has only 300 ps of the period after the clock in the
+# functional budget, less than the half period by which a latch would hold it back, and the
+# tester strobes it in shift long after any of our edges.
+proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_master retime_master \
+    clock_net band} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latch_cell [$db findMaster $latch_master]
-  if {$latch_cell eq "NULL"} {
-    error "scan: no master $latch_master"
+  set retime_cell [$db findMaster $retime_master]
+  if {$latch_cell eq "NULL" || $retime_cell eq "NULL"} {
+    error "scan: no master $latch_master or $retime_master"
   }
+  set retime_row [$retime_cell getHeight]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -98,19 +102,39 @@ proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_ma
     set last [expr {($strip + 1) * $total / $count - 1}]
     set order [serpentine_south [lrange $flops $first $last] $band]
 
-    # segment end rule
+    # chain head and end
+    # The head must be a flop on the core tree, since the retiming latch shares its clock.
+    set head [lsearch -exact [lmap inst $order {[[$inst findITerm CLK] getNet] getName}] [$clock_net getName]]
+    if {$head < 0} {
+      error "scan: strip $strip has no flop on [$clock_net getName]"
+    }
+    set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
     set end [expr {[llength $order] - 1}]
-    while {$end >= 0 && [bad_chain_end [lindex $order $end] $sync_patterns]} {
+    while {$end > 0 && [bad_chain_end [lindex $order $end] $sync_patterns]} {
       incr end -1
     }
-    if {$end < 0} {
+    if {$end == 0} {
       error "scan: strip $strip has no flop that may end a segment"
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
-    # top segment
+    # retiming latch
+    # No PLL deskews scan_clk in shift, so scan_in changes at the port a whole insertion delay
+    # before the first flop's clock. A latch open while the clock is high takes the bit half a
+    # period after the port edge, and the first flop takes it from the latch at the next rising
+    # edge. It stands at the port, clocked from the first flop's own net.
     set chain [lindex $ports $strip 0]
-    set previous [port_net $block "$in_port\[$chain\]"]
+    set head_flop [lindex $order 0]
+    set port_place [[$block findBTerm "$in_port\[$chain\]"] getFirstPinLocation]
+    set die_top [[$block getDieArea] yMax]
+    set dbu [$block getDbUnitsPerMicron]
+    set retime [lockup_latch "scan_retime_$chain" $retime_cell [[$head_flop findITerm CLK] getNet] \
+      [expr {[lindex $port_place 1] / double($dbu)}] [expr {($die_top - 2 * $retime_row) / double($dbu)}]]
+    [$retime findITerm D] connect [port_net $block "$in_port\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_retime_net_$chain"]
+    [$retime findITerm Q] connect $previous
+
+    # top segment
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -130,7 +154,7 @@ proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_ma
       set place [block_pin_place $inst "$in_port\[$chain\]"]
       set latch [lockup_latch "scan_lockup_${chain}_$hop" $latch_cell $clock_net {*}$place]
       [$latch findITerm D] connect $previous
-      set into [odb::dbNet_create $block "scan_lockup_${chain}_$hop"]
+      set into [odb::dbNet_create $block "scan_lockup_net_${chain}_$hop"]
       [$latch findITerm Q] connect $into
       set scan_in [$inst findITerm "$in_port\[$chain\]"]
       set old [$scan_in getNet]

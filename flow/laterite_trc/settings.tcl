@@ -51,6 +51,8 @@ set pin_strap_clearance 0.2
 set pin_bands {axi trace control scan}
 set pin_band_gap 1.0
 set pin_band_pad 10
+set pin_band_depth 6.0
+set pin_band_density 50
 
 # taps
 # Rows stop 6 um from every block: the sampler's halo, and room at the partitions' pin edges.
@@ -95,13 +97,19 @@ set scan_out_port scan_out
 set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
 set scan_partition_order {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
 set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_retime_master DHLx1_ASAP7_75t_R
 set scan_band 2.16
 
 # cells kept out of every repair
-set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp33_ASAP7_*}
+# HB4xp67 is kept out too. Placed flipped (FS) among the port registers under the north pins,
+# it left an M1 corner spacing fault at the same spot inside the cell in five places, which no
+# padding cured. Hold repair has HB1 to HB3 for the same work.
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp33_ASAP7_* HB4xp67_ASAP7_75t_*}
 
 # placement
 set place_density 0.55
+set port_buffer BUFx2_ASAP7_75t_R
+set analog_ports {probe* pll_ref}
 set setup_margin 10
 
 # clock tree
@@ -112,6 +120,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
+set retime_pattern scan_retime_*
+set retime_clock_buffer BUFx2_ASAP7_75t_L
 set sampler_clock_pin clk
 
 # timing repair behind the tree

@@ -9,6 +9,7 @@ load_top_stage $build_dir/placed.odb SS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+load_tool_hooks
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,12 +29,14 @@ $sampler_clock disconnect
 # The partitions' clock pins carry their internal insertion delay in their timing view, and the
 # builder balances each pin that much earlier than the registers.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tool_tree_options]
 
-# sampler on the S0 branch
-# A copy of the S0 leaf buffer nearest to the pin drives it from the same parent net, so the
-# samples launch with the S0 flops' clock.
+# sampler behind an S0 leaf
+# The samples change 50 ps after the sampler's clock, and S0 spreads over many leaves, so at FF
+# hold into S0 came within 7 ps and repair put about 1,100 delay cells into the S0 rows. A copy
+# of the S0 leaf buffer nearest to the pin now drives it from that leaf's own net, which puts the
+# sampler's clock one buffer after the S0 flops. Setup from the sampler has some 500 ps to spare.
 lassign [$sampler_clock getAvgXY] found pin_x pin_y
 set nearest ""
 set best 0
@@ -67,13 +70,41 @@ if {$nearest eq ""} {
 set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sampler]
 set net [odb::dbNet_create $block clknet_sampler]
 $net setSigType CLOCK
-[$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+[$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
 [$buffer findITerm Y] connect $net
 $sampler_clock connect $net
 $buffer setLocation $pin_x [expr {round($s0_band_top * $dbu)}]
 $buffer setPlacementStatus PLACED
-puts [format "tree: %s/%s on a copy of %s, %.1f um away" $sampler_inst $sampler_clock_pin \
+puts [format "tree: %s/%s behind a copy of %s, %.1f um away" $sampler_inst $sampler_clock_pin \
   [$nearest getName] [expr {$best / double($dbu)}]]
+
+# retiming latches
+# Each latch closes half a period after the core edge, and the 280 ps functional budget of
+# scan_in leaves only the rest of that half period, less uncertainty and derates. A buffer of
+# its own on the clock pin moves the latch a little after the top registers' mean, within the
+# port registers' skew limit. Later is safe there, since the latch only hands on to the first
+# flop at the next rising edge.
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![string match $retime_pattern [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $retime_clock_buffer] \
+    clkbuf_[$inst getName]]
+  set net [odb::dbNet_create $block clknet_[$inst getName]]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr delayed
+}
+puts "tree: $delayed retiming latches on a clock buffer of their own"
 global_connect
 detailed_placement
 check_placement

@@ -67,5 +67,19 @@ detail=""
 echo "$output" | grep -q '^FAIL scan chains of trc_capture' || detail="(broken chain passed)"
 expect chain_broken 1 $status "$detail"
 
+# a sample wire that ends on its own sampler pin, then one that runs on into the sampler
+for variant in own_pin past_pin; do
+  output=$(run_check $cases/sample_wire/$variant.def $base/top_settings.tcl)
+  status=$?
+  echo "$output" | grep 'over the sampler and its halo'
+  detail=""
+  if [ $variant == own_pin ]; then
+    echo "$output" | grep -q '^PASS nothing of ours below M8' || detail="(wire on its pin refused)"
+  else
+    echo "$output" | grep -q '^FAIL nothing of ours below M8' || detail="(wire into the sampler passed)"
+  fi
+  expect sample_wire_$variant 1 $status "$detail"
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
