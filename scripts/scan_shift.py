@@ -152,6 +152,7 @@ def trace_segment(module, start, end_port, modules, elements):
 
     net = start
     inversions = 0
+    visited = set()
     while True:
         found = next_element(module, net, is_target)
         ports = [item for item in found if item[0] is None]
@@ -163,6 +164,9 @@ def trace_segment(module, start, end_port, modules, elements):
             raise Failure(f'{module.name}: the chain after {where} reaches {len(cells)} scan elements and '
                           f'ports {[item[1] for item in ports]}, not one')
         name, pin, passed = cells[0]
+        if name in visited:
+            raise Failure(f'{module.name}: the chain returns to {name}')
+        visited.add(name)
         inversions += passed
         cell, connections = module.instances[name]
         if cell in modules:
@@ -171,7 +175,7 @@ def trace_segment(module, start, end_port, modules, elements):
             inside = []
             inversions += trace_segment(inner, f'scan_in[{chain}]', f'scan_out[{chain}]', modules, inside)
             elements.append(('end', name))
-            elements.extend((kind, f'{name}/{element}') for kind, element in inside)
+            elements.extend((item[0], f'{name}/{item[1]}') + item[2:] for item in inside)
             elements.append(('end', name))
             net = connections[f'scan_out'][7 - int(chain)] if len(connections['scan_out']) == 8 \
                 else connections[f'scan_out[{chain}]'][0]
@@ -181,8 +185,19 @@ def trace_segment(module, start, end_port, modules, elements):
             inversions += 1
             net = connections['QN'][0]
         else:
-            elements.append(('latch', name))
+            elements.append(('latch', name, 'high' if cell.startswith('DHL') else 'low'))
             net = connections['Q'][0]
+
+
+def scan_flops(module, modules, prefix=''):
+    """Hierarchical names of every scan flop below a module."""
+    names = set()
+    for name, (cell, _) in module.instances.items():
+        if cell.startswith('SDFH'):
+            names.add(prefix + name)
+        elif cell in modules:
+            names |= scan_flops(modules[cell], modules, f'{prefix}{name}/')
+    return names
 
 
 def main():
@@ -204,14 +219,20 @@ def main():
         lines = []
         plusargs = []
         faults = []
+        chained = {}
         for chain in range(args.chains):
             elements = []
             inversions = trace_segment(top, f'scan_in[{chain}]', f'scan_out[{chain}]', modules, elements)
-            flops = sum(kind == 'flop' for kind, _ in elements)
-            latches = sum(kind == 'latch' for kind, _ in elements)
+            flops = sum(item[0] == 'flop' for item in elements)
+            latches = ''.join(item[2][0].upper() for item in elements if item[0] == 'latch') or '-'
+            for item in elements:
+                if item[0] == 'flop':
+                    if item[1] in chained:
+                        faults.append(f'{item[1]} is on chains {chained[item[1]]} and {chain}')
+                    chained[item[1]] = chain
             ends = []
             last = None
-            for kind, name in elements + [('end', args.top)]:
+            for kind, name, *_ in elements + [('end', args.top)]:
                 if kind == 'end' and last and last not in ends:
                     ends.append(last)
                 if kind == 'flop':
@@ -219,8 +240,13 @@ def main():
             for name in ends:
                 if any(fnmatch.fnmatch(name, pattern) for pattern in args.sync_first_stage):
                     faults.append(f'chain {chain} segment ends on the synchronizer stage {name}')
-            lines.append(f'{chain:5d} {flops:7d} {latches:7d} {inversions % 2:6d}  {ends[-1]}')
+            lines.append(f'{chain:5d} {flops:7d} {latches:>7s} {inversions % 2:6d}  {ends[-1]}')
             plusargs += [f'+length{chain}={flops}', f'+invert{chain}={inversions % 2}']
+        # A flop dropped from the chains shortens one of them, and the simulation alone would accept it.
+        unchained = sorted(scan_flops(top, modules) - set(chained))
+        if unchained:
+            faults.append(f'{len(unchained)} scan flops are on no chain, the first {unchained[0]}')
+        lines.append(f'total {len(chained):7d}')
         with open(args.plusargs, 'w') as output:
             output.write('\n'.join(plusargs) + '\n')
         with open(args.report, 'w') as output:

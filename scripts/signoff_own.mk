@@ -65,43 +65,60 @@ flat-timing: $(if $(FLAT_NAMED),,own-netlists)
 own-cells:
 	@$(MAKE) -s --no-print-directory $(XCHECK_VT_CELLS) > /dev/null
 
-OWN_SIM_CELLS = $(XCHECK_KIT_CELLS) $(XCHECK_VT_CELLS)
+# The kit's sequential models update their outputs in the same step as the clock edge, which races
+# through the delay-free clock tree. Our own models of those cells take their place.
+OWN_SIM_CELLS = $(foreach file,$(XCHECK_KIT_CELLS) $(XCHECK_VT_CELLS),$(if $(findstring _SEQ_,$(notdir $(file))),,$(file))) \
+  tests/models/asap7_seq.v
 OWN_SIM_MODELS := tb/trc_sampler_feed.sv tb/models/trc_sampler.v tb/models/fakeram_256x64.v
 OWN_SIM_NETLISTS = $(OWN_NETLISTS)/laterite_trc_sim.v $(OWN_NETLISTS)/trc_capture.v
 OWN_TRACE_NETLISTS = $(OWN_NETLISTS)/laterite_trc.v $(OWN_NETLISTS)/trc_capture.v
 
 # sample and sync latency
+# latency-sim runs the simulation alone, on LATENCY_NETLISTS with the probes already written.
 LATENCY_WORK = $(OWN_WORK)/latency
 LATENCY_LIMIT := 4
+LATENCY_NETLISTS ?= $(OWN_SIM_NETLISTS)
+LATENCY_REPORT ?= $(CHECKS)/latency.txt
 
+.PHONY: latency-sim
 latency-report: own-netlists own-cells
 	@mkdir -p $(LATENCY_WORK) $(CHECKS)
 	@python3 scripts/latency_report.py $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) $(addprefix --lef ,$(OWN_LEFS)) \
 	  --probes $(LATENCY_WORK)/latency_probes.svh
-	@$(NETLIST_SIM_BUILD) --top-module latency_tb -Mdir $(LATENCY_WORK)/obj +incdir+$(LATENCY_WORK) \
-	  $(OWN_SIM_MODELS) tests/latency/latency_tb.sv $(OWN_SIM_NETLISTS) $(OWN_SIM_CELLS) \
-	  > $(LATENCY_WORK)/build.log 2>&1 || { grep -m 5 '%Error' $(LATENCY_WORK)/build.log; echo "latency: FAIL (build)"; exit 1; }
-	@$(LATENCY_WORK)/obj/Vlatency_tb $(NETLIST_SIM_RUN_OPTIONS) > $(LATENCY_WORK)/sim.log 2>&1 \
+	@$(MAKE) --no-print-directory latency-sim
+
+latency-sim:
+	$(call own_need,latency,$(LATENCY_NETLISTS) $(LATENCY_WORK)/latency_probes.svh)
+	@mkdir -p $(dir $(LATENCY_REPORT))
+	@$(call netlist_sim,latency_tb,+incdir+$(LATENCY_WORK) $(OWN_SIM_MODELS) tests/latency/latency_tb.sv \
+	  $(LATENCY_NETLISTS) $(OWN_SIM_CELLS),$(LATENCY_WORK)) > $(LATENCY_WORK)/sim.log 2>&1 \
 	  || { tail -n 5 $(LATENCY_WORK)/sim.log; echo "latency: FAIL (simulation)"; exit 1; }
 	@python3 scripts/latency_report.py $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) --log $(LATENCY_WORK)/sim.log \
-	  --report $(CHECKS)/latency.txt --limit $(LATENCY_LIMIT)
+	  --report $(LATENCY_REPORT) --limit $(LATENCY_LIMIT)
 
 # scan shift
+# scan-shift-sim runs the shift alone, on SCAN_NETLISTS against the lengths in SCAN_PLUSARGS.
 SCAN_WORK = $(OWN_WORK)/scan
 SCAN_SYNC_FIRST_STAGE := *sync*stage1*
-SCAN_BIN = $(SCAN_WORK)/obj/Vscan_shift_tb
+SCAN_NETLISTS ?= $(OWN_SIM_NETLISTS)
+SCAN_PLUSARGS ?= $(SCAN_WORK)/plusargs.txt
+SCAN_LOG ?= $(CHECKS)/scan_shift.log
 
+.PHONY: scan-shift-sim
 scan-shift: own-netlists own-cells
 	@mkdir -p $(SCAN_WORK) $(CHECKS)
 	@python3 scripts/scan_shift.py --top laterite_trc $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) \
 	  $(addprefix --lef ,$(OWN_LEFS)) --sync-first-stage '$(SCAN_SYNC_FIRST_STAGE)' \
 	  --plusargs $(SCAN_WORK)/plusargs.txt --report $(CHECKS)/scan_chains.txt
-	@$(NETLIST_SIM_BUILD) --top-module scan_shift_tb -Mdir $(SCAN_WORK)/obj $(OWN_SIM_MODELS) \
-	  tests/scan/scan_shift_tb.sv $(OWN_SIM_NETLISTS) $(OWN_SIM_CELLS) \
-	  > $(SCAN_WORK)/build.log 2>&1 || { grep -m 5 '%Error' $(SCAN_WORK)/build.log; echo "scan_shift: FAIL (build)"; exit 1; }
-	@$(SCAN_BIN) $(NETLIST_SIM_RUN_OPTIONS) $$(cat $(SCAN_WORK)/plusargs.txt) > $(CHECKS)/scan_shift.log 2>&1; \
-	  status=$$?; grep '^scan_shift:' $(CHECKS)/scan_shift.log || tail -n 5 $(CHECKS)/scan_shift.log; \
-	  test $$status -eq 0 && grep -q '^scan_shift: PASS' $(CHECKS)/scan_shift.log
+	@$(MAKE) --no-print-directory scan-shift-sim
+
+scan-shift-sim:
+	$(call own_need,scan_shift,$(SCAN_NETLISTS) $(SCAN_PLUSARGS))
+	@mkdir -p $(SCAN_WORK) $(dir $(SCAN_LOG))
+	@$(call netlist_sim,scan_shift_tb,$(OWN_SIM_MODELS) tests/scan/scan_shift_tb.sv $(SCAN_NETLISTS) $(OWN_SIM_CELLS),$(SCAN_WORK),$$(cat $(SCAN_PLUSARGS))) \
+	  > $(SCAN_LOG) 2>&1; status=$$?; \
+	  grep '^scan_shift:' $(SCAN_LOG) || tail -n 5 $(SCAN_LOG); \
+	  test $$status -eq 0 && grep -q '^scan_shift: PASS' $(SCAN_LOG)
 
 # all of them, one line each
 OWN_TARGETS := flat-timing latency-report scan-shift checks

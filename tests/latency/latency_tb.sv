@@ -126,8 +126,9 @@ module latency_tb;
     // sync_in high for exactly the edge sync_edge
     #0.3 sync_in = 1'b1;
     @(posedge pll_ref);
-    sync_edge = edge_count;
-    #0.3 sync_in = 1'b0;
+    // The count is read after the edge's increment, which another process makes at the same time.
+    #0.1 sync_edge = edge_count;
+    #0.2 sync_in = 1'b0;
     repeat (CYCLES) @(posedge pll_ref);
     #0.3;
 
@@ -135,7 +136,7 @@ module latency_tb;
       int low, high;
       low = 1000;
       high = -1;
-      foreach (data_latency[partition][index]) begin
+      for (int index = 0; index < data_latency[partition].size(); index++) begin
         low = data_latency[partition][index] < low ? data_latency[partition][index] : low;
         high = data_latency[partition][index] > high ? data_latency[partition][index] : high;
       end

@@ -1,0 +1,113 @@
+// Sequential cells of the ASAP7 library for delay-free netlist simulation
+//
+// Every state element updates with a non-blocking assignment. In a netlist without delays the
+// clock tree's buffers settle in the same time step as the flops they drive, so a model that
+// updates its output at once lets a flop behind more buffers take its neighbour's new value.
+// The functions follow the cells' Liberty ff, latch and statetable groups.
+
+`define ASAP7_SCAN_FLOP(name) \
+module name (output reg QN, input D, input SE, input SI, input CLK); \
+  always @(posedge CLK) QN <= (!D & !SE) | (!D & !SI) | (SE & !SI); \
+endmodule
+
+`define ASAP7_FLOP(name) \
+module name (output reg QN, input D, input CLK); \
+  always @(posedge CLK) QN <= !D; \
+endmodule
+
+`define ASAP7_LATCH_HIGH(name) \
+module name (output reg Q, input D, input CLK); \
+  always_latch if (CLK) Q <= D; \
+endmodule
+
+`define ASAP7_LATCH_LOW(name) \
+module name (output reg Q, input D, input CLK); \
+  always_latch if (!CLK) Q <= D; \
+endmodule
+
+// The enable latch is open while CLK is low, so GCLK can only rise with CLK.
+`define ASAP7_CLOCK_GATE(name) \
+module name (output GCLK, input ENA, input SE, input CLK); \
+  reg enabled; \
+  always_latch if (!CLK) enabled <= ENA | SE; \
+  assign GCLK = CLK & enabled; \
+endmodule
+
+// scan flops
+`ASAP7_SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx1_ASAP7_75t_L)
+`ASAP7_SCAN_FLOP(SDFHx1_ASAP7_75t_SL)
+`ASAP7_SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx2_ASAP7_75t_L)
+`ASAP7_SCAN_FLOP(SDFHx2_ASAP7_75t_SL)
+`ASAP7_SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx3_ASAP7_75t_L)
+`ASAP7_SCAN_FLOP(SDFHx3_ASAP7_75t_SL)
+`ASAP7_SCAN_FLOP(SDFHx4_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx4_ASAP7_75t_L)
+`ASAP7_SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
+
+// flops
+`ASAP7_FLOP(DFFHQNx1_ASAP7_75t_R)
+`ASAP7_FLOP(DFFHQNx1_ASAP7_75t_L)
+`ASAP7_FLOP(DFFHQNx1_ASAP7_75t_SL)
+`ASAP7_FLOP(DFFHQNx2_ASAP7_75t_R)
+`ASAP7_FLOP(DFFHQNx2_ASAP7_75t_L)
+`ASAP7_FLOP(DFFHQNx2_ASAP7_75t_SL)
+`ASAP7_FLOP(DFFHQNx3_ASAP7_75t_R)
+`ASAP7_FLOP(DFFHQNx3_ASAP7_75t_L)
+`ASAP7_FLOP(DFFHQNx3_ASAP7_75t_SL)
+
+// transparent-high latches
+`ASAP7_LATCH_HIGH(DHLx1_ASAP7_75t_R)
+`ASAP7_LATCH_HIGH(DHLx1_ASAP7_75t_L)
+`ASAP7_LATCH_HIGH(DHLx1_ASAP7_75t_SL)
+`ASAP7_LATCH_HIGH(DHLx2_ASAP7_75t_R)
+`ASAP7_LATCH_HIGH(DHLx2_ASAP7_75t_L)
+`ASAP7_LATCH_HIGH(DHLx2_ASAP7_75t_SL)
+`ASAP7_LATCH_HIGH(DHLx3_ASAP7_75t_R)
+`ASAP7_LATCH_HIGH(DHLx3_ASAP7_75t_L)
+`ASAP7_LATCH_HIGH(DHLx3_ASAP7_75t_SL)
+
+// transparent-low latches
+`ASAP7_LATCH_LOW(DLLx1_ASAP7_75t_R)
+`ASAP7_LATCH_LOW(DLLx1_ASAP7_75t_L)
+`ASAP7_LATCH_LOW(DLLx1_ASAP7_75t_SL)
+`ASAP7_LATCH_LOW(DLLx2_ASAP7_75t_R)
+`ASAP7_LATCH_LOW(DLLx2_ASAP7_75t_L)
+`ASAP7_LATCH_LOW(DLLx2_ASAP7_75t_SL)
+`ASAP7_LATCH_LOW(DLLx3_ASAP7_75t_R)
+`ASAP7_LATCH_LOW(DLLx3_ASAP7_75t_L)
+`ASAP7_LATCH_LOW(DLLx3_ASAP7_75t_SL)
+
+// clock gates
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
