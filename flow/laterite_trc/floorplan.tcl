@@ -108,8 +108,12 @@ foreach level {1 2 4 6 7} {
 }
 
 # taps
+# The first row above the halo goes too. Its VDD rail lies 21 nm above the strip, so the grid
+# cannot drop a via stack onto it past the strip's blockages, and a stack there would stand
+# across the sample wires on M3. The next row has VSS at its foot, which the grid reaches.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $sampler_halo -halo_width_y $sampler_halo
+  -halo_width_x $sampler_halo -halo_width_y [expr {$sampler_halo + $row_height}]
 
 # scan flops
 # Before the S0 fence, since the swap makes every flop anew.

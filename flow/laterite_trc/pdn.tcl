@@ -70,17 +70,17 @@ add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 
 set m7_group [expr {$m7_track_pitch * $m7_reserved_period}]
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.032 -spacing [expr {$m7_track_pitch - 0.032}] \
   -pitch [expr {28 * $m7_group}] -offset [expr {14 * $m7_group}]
+# The offset places a strap's centre line, not its edge.
 set pair_spacing [expr {2 * $bump_strap_offset - $top_strap_width}]
-set strap_shift [expr {$bump_strap_offset + $top_strap_width / 2}]
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $top_strap_width -spacing $pair_spacing \
   -pitch [expr {$bump_pitch / 2}] \
-  -offset [expr {fmod($bump_y0 - $strap_shift, $bump_pitch / 2)}]
+  -offset [expr {fmod($bump_y0 - $bump_strap_offset, $bump_pitch / 2)}]
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $top_strap_width -spacing $pair_spacing \
-  -pitch $bump_pitch -offset [expr {$bump_x0 - $strap_shift}]
+  -pitch $bump_pitch -offset [expr {$bump_x0 - $bump_strap_offset}]
 set vdda_x0 [expr {$bump_x0 + [lindex $vdda_columns 0] * $bump_pitch}]
 set vdda_x1 [expr {$bump_x0 + [lindex $vdda_columns 1] * $bump_pitch}]
 add_pdn_stripe -grid core -layer M9 -nets VDDA -width $top_strap_width \
-  -pitch [expr {$vdda_x1 - $vdda_x0}] -offset [expr {$vdda_x0 - $top_strap_width / 2}] \
+  -pitch [expr {$vdda_x1 - $vdda_x0}] -offset $vdda_x0 \
   -number_of_straps 2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -35,19 +35,22 @@ odb::dbBlockage_destroy $pin_band
 # port buffers
 # Each data port gets a buffer of its own, so no port meets logic directly. The probe and PLL
 # reference nets run straight into the sampler from pins under it, where no buffer can stand, so
-# they are held out. The chains are not stitched yet, so the scan inputs keep their retiming
-# latch right at the pin.
+# they are held out. The scan ports get theirs with the chains, which are not stitched yet.
 set analog_nets [get_nets $analog_ports]
 set_dont_touch $analog_nets
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 unset_dont_touch $analog_nets
 
 # scan chains
+# Repair leaves the scan port buffers as they are, since the scan_in margin rests on their size
+# and place.
 set clock_net [[[$block findInst [lindex $scan_partition_order 0]] findITerm clk] getNet]
 lassign [stitch_top_chains $scan_chain_count $scan_in_port $scan_out_port $scan_sync_first_stage \
-  $scan_partition_order $scan_lockup_master $scan_retime_master $clock_net $scan_band] segments latches
+  $scan_partition_order $scan_lockup_master $scan_retime_master $scan_port_buffer $clock_net $scan_band] \
+  segments latches
 puts "place: top segments [join [lmap segment $segments {join $segment :}] {, }] (chain:flops),\
   $latches lockup latches, [llength $segments] retiming latches"
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
 detailed_placement
 
 # electrical repair

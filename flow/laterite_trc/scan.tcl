@@ -11,6 +11,18 @@ proc lockup_latch {name master clock_net x y} {
   return $latch
 }
 
+# Creates a buffer from one net to another at a place in microns, and returns it.
+proc net_buffer {name master from to x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $to
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Returns the top-level place of a block instance's pin in microns.
 proc block_pin_place {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -60,13 +72,14 @@ proc serpentine_south {flops band} {
 # functional budget, less than the half period by which a latch would hold it back, and the
 # tester strobes it in shift long after any of our edges.
 proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_master retime_master \
-    clock_net band} {
+    port_buffer_master clock_net band} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latch_cell [$db findMaster $latch_master]
   set retime_cell [$db findMaster $retime_master]
-  if {$latch_cell eq "NULL" || $retime_cell eq "NULL"} {
-    error "scan: no master $latch_master or $retime_master"
+  set port_buffer_cell [$db findMaster $port_buffer_master]
+  if {$latch_cell eq "NULL" || $retime_cell eq "NULL" || $port_buffer_cell eq "NULL"} {
+    error "scan: no master $latch_master, $retime_master or $port_buffer_master"
   }
   set retime_row [$retime_cell getHeight]
 
@@ -118,19 +131,25 @@ proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_ma
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
-    # retiming latch
+    # port buffer and retiming latch
     # No PLL deskews scan_clk in shift, so scan_in changes at the port a whole insertion delay
     # before the first flop's clock. A latch open while the clock is high takes the bit half a
     # period after the port edge, and the first flop takes it from the latch at the next rising
-    # edge. It stands at the port, clocked from the first flop's own net.
+    # edge. It is clocked from the first flop's own net. In the functional mode the port has only
+    # about 25 ps to spare into the latch, so the buffer stands in the top row under the pin and
+    # the latch in the row below it.
     set chain [lindex $ports $strip 0]
     set head_flop [lindex $order 0]
     set port_place [[$block findBTerm "$in_port\[$chain\]"] getFirstPinLocation]
     set die_top [[$block getDieArea] yMax]
     set dbu [$block getDbUnitsPerMicron]
+    set port_x [expr {[lindex $port_place 1] / double($dbu)}]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    net_buffer "scan_in_buffer_$chain" $port_buffer_cell [port_net $block "$in_port\[$chain\]"] $buffered \
+      $port_x [expr {($die_top - $retime_row) / double($dbu)}]
     set retime [lockup_latch "scan_retime_$chain" $retime_cell [[$head_flop findITerm CLK] getNet] \
-      [expr {[lindex $port_place 1] / double($dbu)}] [expr {($die_top - 2 * $retime_row) / double($dbu)}]]
-    [$retime findITerm D] connect [port_net $block "$in_port\[$chain\]"]
+      $port_x [expr {($die_top - 2 * $retime_row) / double($dbu)}]]
+    [$retime findITerm D] connect $buffered
     set previous [odb::dbNet_create $block "scan_retime_net_$chain"]
     [$retime findITerm Q] connect $previous
 
@@ -173,14 +192,18 @@ proc stitch_top_chains {count in_port out_port sync_patterns partitions latch_ma
       incr latches
     }
 
-    # chain end
+    # chain end, through a buffer under its pin
     set out_bterm [$block findBTerm "$out_port\[$chain\]"]
     set old [$out_bterm getNet]
     if {$old ne "NULL"} {
       $out_bterm disconnect
       lappend tie_nets [$old getName]
     }
-    $out_bterm connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $out_bterm connect $out_net
+    set out_place [$out_bterm getFirstPinLocation]
+    net_buffer "scan_out_buffer_$chain" $port_buffer_cell $previous $out_net \
+      [expr {[lindex $out_place 1] / double($dbu)}] [expr {($die_top - $retime_row) / double($dbu)}]
     lappend report [list $chain [llength $order]]
   }
 

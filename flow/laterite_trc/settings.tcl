@@ -98,6 +98,7 @@ set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
 set scan_partition_order {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
 set scan_lockup_master DLLx1_ASAP7_75t_R
 set scan_retime_master DHLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_band 2.16
 
 # cells kept out of every repair
