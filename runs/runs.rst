@@ -61,3 +61,12 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 16
      - 0
      - 24,106 (118.1 x 204.1)
+   * - 004
+     - laterite_trc
+     - GDS, whole sign-off
+     - -181.6
+     - 
+     - +8.8
+     - 0
+     - 27 DRC, 0 router
+     - 154,834 (368.6 x 420.1)
