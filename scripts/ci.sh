@@ -29,7 +29,7 @@ step() {
 }
 
 # function groups
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 for level in $levels; do
   step "function-$level" signoff run "signoff/$level.toml" --only "$function_checks" --out "$out/$level.function"
 done
