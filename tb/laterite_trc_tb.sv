@@ -106,6 +106,8 @@ module laterite_trc_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
 
+  localparam logic [15:0] IDLE_REGISTERS[2] = '{16'h004, 16'h008};
+
   function automatic logic [15:0] instance_address(int k, logic [15:0] offset);
     return 16'h1000 * (k + 1) + offset;
   endfunction
@@ -156,11 +158,15 @@ module laterite_trc_tb;
   localparam int FULL = 2;
   localparam int PULSE = 3;
   localparam int ZERO = 4;
+  localparam int DENSE = 5;
+  localparam int SWEEP = 6;
+  localparam int EDGES = 7;
 
   int mode[INSTANCES];
   int rate[INSTANCES];
   int most_transitions[INSTANCES];
   int full_channels[INSTANCES];
+  int full_first[INSTANCES];
   int full_gap[INSTANCES];
   int pulse_period[INSTANCES];
   longint prime_at[INSTANCES];
@@ -171,6 +177,9 @@ module laterite_trc_tb;
   bit sync_request = 0;
   longint sync_sample[$];
   longint align_at = -1;
+  longint script_from[INSTANCES];
+  int script_part[INSTANCES];
+  logic [7:0] planned[INSTANCES][CHANNELS];
 
   function automatic logic [7:0] steps(bit start, logic [7:0] flips);
     logic [7:0] word;
@@ -206,7 +215,7 @@ module laterite_trc_tb;
         if ($urandom % 65536 < rate[k]) return steps(start, random_flips(most_transitions[k]));
       end
       FULL: begin
-        if (c < full_channels[k] && !(full_gap[k] > 0 && sample % full_gap[k] == 0)) return steps(start, 8'(1) << ($urandom % 8));
+        if (c >= full_first[k] && c < full_first[k] + full_channels[k] && !(full_gap[k] > 0 && sample % full_gap[k] == 0)) return steps(start, 8'(1) << ($urandom % 8));
       end
       PULSE: begin
         if (c == 0 && pulse_period[k] > 0 && sample % pulse_period[k] == 0) return steps(start, 8'b0000_0100);
@@ -215,10 +224,106 @@ module laterite_trc_tb;
       ZERO: begin
         return 8'h00;
       end
+      DENSE, SWEEP, EDGES: begin
+        return steps(start, planned[k][c]);
+      end
       default: ;
     endcase
     return {8{start}};
   endfunction
+
+  // Dense phases. Part 0 slides a window of five channels over every channel at each phase, so
+  // each channel is seen at each rank of that phase. Part 1 puts one to four transitions ahead of
+  // phase p and fills the remaining slots at p, with some channels carrying both. Part 2 loads
+  // the transition counts: random words on every channel, then a transition at every phase of
+  // every channel (512 in a cycle), then every channel at one phase.
+  localparam int WINDOW_CYCLES = 64;
+  localparam int MERGE_REPEATS = 8;
+  localparam int RANDOM_CYCLES = 48;
+  localparam int DENSE_LENGTH[3] = '{8 * WINDOW_CYCLES, 7 * (MERGE_WIDTH - 1) * MERGE_REPEATS, RANDOM_CYCLES + 4 + 8};
+
+  function automatic void plan_dense(int k, longint step);
+    int phase;
+    int offset;
+    int order[CHANNELS];
+    int pick;
+    int early;
+    int count;
+    if (step >= DENSE_LENGTH[script_part[k]]) return;
+    if (script_part[k] == 0) begin
+      int first;
+      phase = int'(step / WINDOW_CYCLES);
+      first = int'(step % WINDOW_CYCLES);
+      for (int c = first; c < first + MERGE_WIDTH && c < CHANNELS; c++) planned[k][c] = 8'(1) << phase;
+      return;
+    end
+    if (script_part[k] == 2) begin
+      foreach (planned[k][c]) begin
+        if (step < RANDOM_CYCLES) planned[k][c] = 8'($urandom);
+        else if (step < RANDOM_CYCLES + 4) planned[k][c] = 8'hFF;
+        else planned[k][c] = 8'(1) << (step - RANDOM_CYCLES - 4);
+      end
+      return;
+    end
+    phase = 1 + int'(step / ((MERGE_WIDTH - 1) * MERGE_REPEATS));
+    offset = 1 + int'((step / MERGE_REPEATS) % (MERGE_WIDTH - 1));
+    foreach (order[c]) order[c] = c;
+    order.shuffle();
+    pick = 0;
+
+    // transitions at phase p, up to two more than the slots left so the tail is dropped
+    count = MERGE_WIDTH - offset + $urandom % 3;
+    for (int i = 0; i < count; i++) planned[k][order[pick++]] = 8'(1) << phase;
+
+    // one of them may also carry an earlier transition
+    early = 0;
+    if ($urandom % 2) begin
+      planned[k][order[0]] |= 8'(1) << ($urandom % phase);
+      early = 1;
+    end
+    for (int i = early; i < offset; i++) planned[k][order[pick++]] = 8'(1) << ($urandom % phase);
+  endfunction
+
+  // Cross-cycle widths. GLITCH_WIDTH is 9 here, and each channel's last transition sits at every
+  // phase p in turn with the next one 8 steps later (a glitch) and then 9 steps later (not one).
+  // Part 0 uses one transition per word on five channels at a time, on every instance. Part 1
+  // uses two per word on two channels, and the instances share the channels out.
+  localparam int SWEEP_STEPS = 18;
+
+  function automatic void plan_sweep(int k, longint step);
+    int group_size;
+    int group;
+    int position;
+    int phase;
+    logic [7:0] flips;
+    group_size = script_part[k] == 0 ? MERGE_WIDTH : 2;
+    group = script_part[k] == 0 ? int'(step / SWEEP_STEPS) : k + INSTANCES * int'(step / SWEEP_STEPS);
+    position = int'(step % SWEEP_STEPS);
+    if (group * group_size >= CHANNELS) return;
+    if (position == SWEEP_STEPS - 2) return;
+    phase = (position == SWEEP_STEPS - 1) ? 0 : position / 2;
+    flips = 8'(1) << phase;
+    if (script_part[k] == 1 && phase > 0) flips |= 8'(1) << (phase / 2);
+    for (int c = group * group_size; c < (group + 1) * group_size && c < CHANNELS; c++) planned[k][c] = flips;
+  endfunction
+
+  function automatic void plan_cycle(int k, longint sample);
+    foreach (planned[k][c]) planned[k][c] = 8'h00;
+    if (sample < script_from[k]) return;
+    if (mode[k] == DENSE) plan_dense(k, sample - script_from[k]);
+    if (mode[k] == SWEEP) plan_sweep(k, sample - script_from[k]);
+
+    // a single edge a cycle on channel 0, as many as script_part says
+    if (mode[k] == EDGES && sample - script_from[k] < script_part[k]) planned[k][0] = 8'h01;
+  endfunction
+
+  task automatic run_script(int k, int kind, int part, int length);
+    script_part[k] = part;
+    script_from[k] = cycle + 2;
+    mode[k] = kind;
+    cycles(length);
+    mode[k] = QUIET;
+  endtask
 
   task automatic drive_stimulus();
     longint sample;
@@ -232,6 +337,7 @@ module laterite_trc_tb;
       open_request = 0;
     end
     for (int k = 0; k < INSTANCES; k++) begin
+      if (mode[k] inside {DENSE, SWEEP, EDGES}) plan_cycle(k, sample);
       for (int c = 0; c < CHANNELS; c++) begin
         words[c] = next_word(k, c, sample);
         level[k][c] = words[c][7];
@@ -632,14 +738,15 @@ module laterite_trc_tb;
 
   // The specification leaves the cycle that ENABLE reaches open, so every channel gets one
   // transition soon after the write's response and the idle counts no longer depend on it.
-  task automatic start_capture(bit active[INSTANCES], int interval[INSTANCES], int timeout[INSTANCES], bit random_widths);
+  task automatic start_capture(bit active[INSTANCES], int interval[INSTANCES], int timeout[INSTANCES], bit random_widths,
+                               logic [7:0] fixed_width = 0);
     logic [31:0] widths[INSTANCES][16];
     for (int k = 0; k < INSTANCES; k++) begin
       if (!active[k]) continue;
       write(instance_address(k, IDLE_INTERVAL), interval[k]);
       write(instance_address(k, IDLE_TIMEOUT), timeout[k]);
       for (int w = 0; w < 16; w++) begin
-        widths[k][w] = random_widths ? ($urandom & 32'h0707_0707) : 0;
+        widths[k][w] = random_widths ? ($urandom & 32'h0707_0707) : {4{fixed_width}};
         write(instance_address(k, GLITCH_WIDTH + 4 * w), widths[k][w]);
       end
       for (int offset = DROP_COUNT; offset <= LINE_DROP_COUNT; offset += 4) write(instance_address(k, 16'(offset)), 0);
@@ -653,6 +760,7 @@ module laterite_trc_tb;
       epoch[k].idle_interval = interval[k];
       epoch[k].idle_timeout = timeout[k];
       for (int c = 0; c < CHANNELS; c++) epoch[k].glitch_width[c] = widths[k][c / 4][8 * (c % 4) +: 8];
+      epoch[k].enable_lo = cycle - 4;
       write(instance_address(k, CTRL), 1);
       prime_at[k] = cycle + 3;
       epoch[k].enable_at = prime_at[k] - 1;
@@ -734,6 +842,13 @@ module laterite_trc_tb;
       if (value !== 32'(lines_since_reset[k])) error($sformatf("%s: DRAIN_LINES[%0d] %0d, %0d lines seen", label, k, value, lines_since_reset[k]));
       read(TOP_DRAIN_WAIT + 4 * k, value);
       if (value[9:0] !== 0) error($sformatf("%s: DRAIN_WAIT[%0d] %0d after drain", label, k, value[9:0]));
+
+      // Nothing increments once capture has stopped, so a write of any value leaves 0.
+      for (int offset = DROP_COUNT; offset <= LINE_DROP_COUNT; offset += 4) begin
+        write(instance_address(k, 16'(offset)), $urandom | 32'h1);
+        read(instance_address(k, 16'(offset)), value);
+        if (value !== 0) error($sformatf("%s instance %0d: counter at %h reads %0d after a write", label, k, offset, value));
+      end
     end
     group_end(label);
   endtask
@@ -798,6 +913,15 @@ module laterite_trc_tb;
     wait_drained();
     check_capture("traffic: records, glitches, flushes and banks on all 256 channels", active);
     check_alignment(active);
+
+    same(0, interval);
+    start_capture(active, interval, timeout, 0, 9);
+    for (int part = 0; part < 2; part++) begin
+      for (int k = 0; k < INSTANCES; k++) run_script(k, SWEEP, part, (part == 0 ? 13 : 8) * SWEEP_STEPS + 4);
+    end
+    stop_capture(active);
+    wait_drained();
+    check_capture("glitch widths 8 and 9 across a cycle from every phase on every channel", active);
   endtask
 
   task automatic check_alignment(bit active[INSTANCES]);
@@ -842,6 +966,15 @@ module laterite_trc_tb;
     stop_capture(active);
     wait_drained();
     check_capture("merge: MERGE_WIDTH limit, order and DROP_COUNT", active);
+
+    // one instance at a time, so the drain keeps up with five records a cycle
+    start_capture(active, interval, timeout, 0);
+    for (int part = 0; part < 3; part++) begin
+      for (int k = 0; k < INSTANCES; k++) run_script(k, DENSE, part, DENSE_LENGTH[part] + 8);
+    end
+    stop_capture(active);
+    wait_drained();
+    check_capture("dense phases: every channel at every rank of every phase, every slot offset", active);
   endtask
 
   // run: idle marks, small interval with MERGE_WIDTH channels busy every cycle
@@ -870,6 +1003,31 @@ module laterite_trc_tb;
     check_capture("idle marks: interval, forced marks and MARK_COUNT", active);
     check_mark_gaps(active, 64);
     check_mark_beside_transition(3, 0);
+
+    // Every channel requests again one or two cycles after each record, so the free slot goes to
+    // the lowest requester until the waited ones queue up and rotate. Each instance in turn then
+    // fills its group from the lowest and then the highest channels, so every waited request,
+    // channel 0's included, is forced in exactly when its wait ends.
+    all(active);
+    interval = '{1, 2, 1, 2};
+    start_capture(active, interval, timeout, 0);
+    mode = '{QUIET, QUIET, QUIET, QUIET};
+    cycles(300);
+    for (int k = 0; k < INSTANCES; k++) begin
+      full_gap[k] = 0;
+      full_channels[k] = MERGE_WIDTH;
+      mode[k] = FULL;
+      cycles(140);
+      full_first[k] = CHANNELS - MERGE_WIDTH;
+      cycles(140);
+      full_first[k] = 0;
+      mode[k] = QUIET;
+      cycles(20);
+    end
+    stop_capture(active);
+    wait_drained();
+    check_capture("idle marks at IDLE_INTERVAL 1 and 2: waits on every channel, free and forced", active);
+    check_mark_gaps(active, 2);
   endtask
 
   task automatic check_mark_beside_transition(int k, int channel);
@@ -934,6 +1092,30 @@ module laterite_trc_tb;
     int interval[INSTANCES];
     int timeout[INSTANCES];
     power_up();
+
+    // The bank-start time record, the 64 priming transitions and 7 more edges fill exactly nine
+    // lines, so the open line is empty when the bank is closed. Half the instances close on the
+    // stop and half on the idle timeout, then the other way round.
+    // The timeout outlasts the ENABLE writes of the other instances, so no flush comes between
+    // the priming and the edges.
+    all(active);
+    same(0, interval);
+    for (int round = 0; round < 2; round++) begin
+      foreach (timeout[k]) timeout[k] = (k % 2 == round) ? 0 : 'hC0;
+      start_capture(active, interval, timeout, 0);
+      foreach (mode[k]) begin
+        script_part[k] = 7;
+        script_from[k] = cycle + 2;
+        mode[k] = EDGES;
+      end
+      cycles(12);
+      foreach (mode[k]) mode[k] = QUIET;
+      cycles('hC0 + 40);
+      stop_capture(active);
+      wait_drained();
+      check_capture($sformatf("bank closed with an empty open line, %0s", round == 0 ? "odd instances on the idle timeout" : "even instances on the idle timeout"), active);
+    end
+
     only(2, active);
     same(0, interval);
     same('h100, timeout);
@@ -1096,6 +1278,30 @@ module laterite_trc_tb;
     read_expect(instance_address(3, GLITCH_WIDTH + 16'h14), 32'h44BB_77DD);
     read_expect(instance_address(3, GLITCH_WIDTH + 16'h10), 0);
     group_end("GLITCH_WIDTH byte strobes");
+
+    group_begin();
+    for (int k = 0; k < INSTANCES; k++) begin
+      foreach (IDLE_REGISTERS[r]) begin
+        logic [15:0] address;
+        address = instance_address(k, IDLE_REGISTERS[r]);
+        write(address, 32'h0000_1234);
+        write(address, 32'hFFFF_AB77, 4'b0010);
+        read_expect(address, 32'h0000_AB34);
+        write(address, 32'hFFFF_CDEF, 4'b0001);
+        read_expect(address, 32'h0000_ABEF);
+        write(address, 32'hFFFF_FFFF, 4'b1100);
+        read_expect(address, 32'h0000_ABEF);
+        write(address, 32'h0000_0000, 4'b0000);
+        read_expect(address, 32'h0000_ABEF);
+      end
+      write(instance_address(k, CTRL), 32'hFFFF_FFFF, 4'b1110);
+      read_expect(instance_address(k, CTRL), 0);
+      read_expect(instance_address(k, INST_STATUS), 0);
+      write(instance_address(k, CTRL), 32'h0);
+      write(instance_address(k, IDLE_INTERVAL), 'h1000);
+      write(instance_address(k, IDLE_TIMEOUT), 'h100 + 16'h11 * k);
+    end
+    group_end("byte strobes of CTRL, IDLE_INTERVAL and IDLE_TIMEOUT");
 
     group_begin();
     read(16'h5000, value, DECERR);
@@ -1396,8 +1602,11 @@ module laterite_trc_tb;
       rate[k] = 0;
       most_transitions[k] = 1;
       full_channels[k] = 0;
+      full_first[k] = 0;
       full_gap[k] = 0;
       pulse_period[k] = 0;
+      script_from[k] = 0;
+      script_part[k] = 0;
       prime_at[k] = -1;
       lines_total[k] = 0;
       lines_since_reset[k] = 0;

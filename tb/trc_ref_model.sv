@@ -90,6 +90,8 @@ package trc_ref_model;
     longint first = -1;
     longint syncs[$];
     longint enable_at = -1;
+    longint enable_lo = -1;
+    longint merge_until = -1;
     longint stop_lo = -1;
     longint stop_hi = -1;
     bit truncated = 0;
@@ -220,6 +222,7 @@ package trc_ref_model;
         longint sample;
         longint cycle;
         sample = first + offset;
+        if (merge_until >= 0 && sample > merge_until) break;
         cycle = sample - sync_base(sample);
         first_event = cycle_event[offset];
         end_event = (offset + 1 < cycle_event.size()) ? cycle_event[offset + 1] : event_word.size();
@@ -301,8 +304,12 @@ package trc_ref_model;
           marks++;
           wrote[mark] = 1;
         end
+        // a record ends the request as well, which matters at an interval of 1
         foreach (wrote[c]) begin
-          if (wrote[c]) last_record[c] = sample;
+          if (wrote[c]) begin
+            last_record[c] = sample;
+            request_from[c] = -1;
+          end
         end
       end
     endfunction
@@ -703,6 +710,33 @@ package trc_ref_model;
     // so the first stop in the window that reproduces the stream is taken.
     longint line_drops_read;
 
+    // The enable takes effect somewhere between the ENABLE write and its response. The priming
+    // transitions hide which cycle that was, unless marks are due before the priming is over.
+    // Only the first few hundred cycles are modelled for each guess, which is where they differ.
+    function void choose_enable();
+      string mismatch;
+      longint latest;
+      longint best_at;
+      int best;
+      int good;
+      latest = enable_at;
+      best_at = enable_at;
+      best = -1;
+      merge_until = latest + 256;
+      for (longint at = latest; at >= enable_lo; at--) begin
+        enable_at = at;
+        merge();
+        pack(stop_hi);
+        good = matching_lines(mismatch);
+        if (good > best) begin
+          best = good;
+          best_at = at;
+        end
+      end
+      merge_until = -1;
+      enable_at = best_at;
+    endfunction
+
     function void check();
       string mismatch;
       string best_mismatch;
@@ -710,6 +744,7 @@ package trc_ref_model;
       int good;
       longint chosen;
       check_structure();
+      if (enable_lo >= 0 && idle_interval != 0 && idle_interval < 32) choose_enable();
       merge();
       loose = has_dropped_flag() || line_drops_read > 0;
       if (loose) begin
