@@ -97,8 +97,11 @@ set scan_out_port scan_out
 set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
 set scan_partition_order {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
 set scan_lockup_master DLLx1_ASAP7_75t_R
-set scan_retime_master DHLx1_ASAP7_75t_R
-set scan_port_buffer BUFx2_ASAP7_75t_L
+# The retiming latch and the scan_in port buffer are SLVT, and the latch's own clock buffer RVT:
+# the 280 ps functional budget of scan_in into the latch missed by 13.9 ps at SS with LVT cells and
+# an LVT clock buffer, whose latch sat 20.6 ps after the top registers' mean.
+set scan_retime_master DHLx1_ASAP7_75t_SL
+set scan_port_buffer BUFx2_ASAP7_75t_SL
 set scan_band 2.16
 
 # cells kept out of every repair
@@ -122,7 +125,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
 set retime_pattern scan_retime_*
-set retime_clock_buffer BUFx2_ASAP7_75t_L
+set retime_clock_buffer BUFx2_ASAP7_75t_R
 set sampler_clock_pin clk
 
 # timing repair behind the tree

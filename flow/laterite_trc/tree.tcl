@@ -45,12 +45,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} {
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue
   }
+  # Repair puts buffers of the same masters on data nets: only clock pins of S0 flops count.
   set s0_sinks 0
   foreach sink [$output getITerms] {
-    if {[string match $s0_pattern [[$sink getInst] getName]]} {
+    if {[string match $s0_pattern [[$sink getInst] getName]] && [$sink isClocked]} {
       incr s0_sinks
     }
   }
