@@ -137,14 +137,17 @@ Floorplan
 ---------
 
 The subsystem is a rectangle with the spine vertical. The spine is 132 um wide (the macro's 120 um plus its
-6 um halo on each side). The macro sits at the spine's south end on the die edge. The west column holds
+6 um halo on each side). The macro sits at the spine's south end, two rows (0.54 um) above the die edge: each
+probe and ``pll_ref`` port lies on the edge right under its macro pin and reaches it by a straight 0.3 um M5
+wire, so that every net of the top has a wire that extraction sees. The strip is blocked on every other layer
+below M8. The west column holds
 ``u_capture_sw`` (south) and ``u_capture_nw`` (north) in R0, and the east column ``u_capture_se`` and
 ``u_capture_ne`` mirrored (MY), so every instance has its pins on the spine-facing edge. The two copies of a
 column are at most 12 um apart.
 
 Inside an instance the eight SRAMs stand in two columns of four along the outer edge, with their pins facing
 the logic, and the detectors and merge network lie between them and the pins. Sample and sync pins start
-60 um above the instance's south edge, which clears the macro (45 um), its halo (6 um) and the S0 rows beside
+60 um above the instance's south edge, which clears the macro (to 45.54 um), its halo (6 um) and the S0 rows beside
 the near pair. Drain pins lie above them and configuration pins above those.
 
 The macro's sample pins alternate between M3 and M5 along its north edge. The near pair's bits leave at the

@@ -538,24 +538,24 @@ def check_outline(report, top):
                 f"{width:.3f} x {height:.3f} um, height/width {aspect:.3f} (rectangle, 1.0 to 1.3, long side vertical)")
 
 
-def check_blocks(report, top, boxes, sampler_name, places, halo, channel_max):
+def check_blocks(report, top, boxes, sampler_name, places, halo, channel_max, edge_gap):
     die = top["die"]
     units = top["units"]
     sampler = boxes.get(sampler_name)
     if sampler is None:
         raise InputError(f"{top['path']}: no placed {sampler_name}")
 
-    # sampler at the south end, on the die edge, centred on the spine
+    # sampler at the south end, its edge gap above the die's edge, centred on the spine
     west = [boxes[name] for name, column, _ in places if column == "west" and name in boxes]
     east = [boxes[name] for name, column, _ in places if column == "east" and name in boxes]
     if len(west) + len(east) != len(places):
         raise InputError(f"{top['path']}: not every capture instance is placed")
     spine = (max(b[2] for b in west), min(b[0] for b in east))
     centre_error = microns(top, abs((sampler[0] + sampler[2]) - (spine[0] + spine[1])) / 2)
-    lowest = all(sampler[1] <= box[1] for box in boxes.values())
-    report.item(sampler[1] == die[1] and lowest and centre_error <= 0.5, "sampler place",
-                f"at ({microns(top, sampler[0]):.3f}, {microns(top, sampler[1]):.3f}), "
-                f"{centre_error:.3f} um off the spine's centre line")
+    on_gap = sampler[1] - die[1] == round(edge_gap * units)
+    report.item(on_gap and centre_error <= 0.5, "sampler place",
+                f"at ({microns(top, sampler[0]):.3f}, {microns(top, sampler[1]):.3f}), {edge_gap:.3f} um wanted "
+                f"above the die's edge, {centre_error:.3f} um off the spine's centre line")
     spine_width = microns(top, spine[1] - spine[0])
     wanted = microns(top, sampler[2] - sampler[0]) + 2 * halo
     report.item(wanted <= spine_width <= wanted + 1.0, "spine width",
@@ -672,17 +672,21 @@ def check_top_pins(report, top, masters, sampler_name):
             wrong.append(f"{name} {sorted(pin_sides(top, pin))}")
             continue
         if wanted == "south":
+            # the port on the die's edge, with the layer, width and height of its sampler pin, right under it
             shapes = sampler_master["pins"].get(name, {}).get("shapes", [])
             targets = [(layer, transform(tuple(round(v * top["units"]) for v in rect), sampler["location"],
                                          sampler["orient"], size)) for layer, rect in shapes]
-            if not any(layer == pin_layer and rect == pin_rect for layer, rect in targets
-                       for pin_layer, pin_rect in pin["placed"]):
+            die_y = top["die"][1]
+            if not any(layer == pin_layer and pin_rect[1] == die_y and (pin_rect[0], pin_rect[2]) == (rect[0], rect[2])
+                       and pin_rect[3] - pin_rect[1] == rect[3] - rect[1]
+                       for layer, rect in targets for pin_layer, pin_rect in pin["placed"]):
                 unaligned.append(name)
     report.item(not wrong, "top pins on their edges",
                 f"{len(top['pins'])} pins, probe and pll_ref south, the rest north" if not wrong
                 else f"{len(wrong)} misplaced, such as {', '.join(wrong[:5])}")
-    report.item(not unaligned, "south pins on the sampler's pins",
-                "every probe and pll_ref pin has the shape of its sampler pin" if not unaligned
+    report.item(not unaligned, "south pins under the sampler's pins",
+                "every probe and pll_ref pin lies on the die's edge under its sampler pin, with its layer and size"
+                if not unaligned
                 else f"{len(unaligned)} off their sampler pin, such as {', '.join(unaligned[:5])}")
 
 
@@ -772,8 +776,9 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
     units = top["units"]
     sampler = boxes[sampler_name]
     keepout = keepout_box(top, boxes, sampler_name, halo)
-    blocked = (keepout[0], keepout[1], keepout[2], sampler[3])
-    north_strip = (keepout[0], sampler[3], keepout[2], keepout[3])
+    blocked = (keepout[0], sampler[1], keepout[2], sampler[3])
+    south_strip = (keepout[0], top["die"][1], keepout[2], sampler[1])
+    south_and_sampler = (keepout[0], top["die"][1], keepout[2], sampler[3])
 
     # routing blockages M1 to M7 over the sampler and its side halos
     missing = []
@@ -784,6 +789,19 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
     report.item(not missing, "routing blockages over the sampler",
                 f"M1 to M7 blocked over {microns(top, blocked[2] - blocked[0]):.3f} x "
                 f"{microns(top, blocked[3] - blocked[1]):.3f} um" if not missing else f"missing on {', '.join(missing)}")
+
+    # the strip under the sampler, open only on the layers of the south pins
+    sampler_component = top["components"][sampler_name]
+    sampler_master = masters[sampler_component["master"]]
+    south_layers = {layer for name, pin in sampler_master["pins"].items()
+                    if name.split("[")[0] in ("probe", "pll_ref") for layer, _ in pin["shapes"]}
+    if south_strip[1] < south_strip[3]:
+        missing = [f"M{level}" for level in range(1, 8) if f"M{level}" not in south_layers
+                   and not any(l == f"M{level}" and inside(south_strip, rect) for l, rect in top["blockages"])]
+        report.item(not missing, "routing blockages under the sampler",
+                    f"M1 to M7 blocked but {', '.join(sorted(south_layers))} over "
+                    f"{microns(top, south_strip[3] - south_strip[1]):.3f} um to the die's edge" if not missing
+                    else f"missing on {', '.join(missing)}")
 
     # cells
     intruders = []
@@ -799,11 +817,10 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
                 f"{microns(top, keepout[2] - keepout[0]):.3f} x {microns(top, keepout[3] - keepout[1]):.3f} um clear"
                 if not intruders else f"{len(intruders)} cells, such as {', '.join(intruders[:5])}")
 
-    # wiring below M8: the sampler's own supply inside its outline, and in the north strip only the
-    # wires of nets that reach a sampler pin. Such a wire may reach into the outline only onto a pin
-    # of its own net on its own layer, where the router ends it.
-    component = top["components"][sampler_name]
-    sampler_master = masters[component["master"]]
+    # wiring below M8: the sampler's own supply inside its outline, and in the north and south strips
+    # only the wires of nets that reach a sampler pin. Such a wire may reach into the outline only
+    # onto a pin of its own net on its own layer, where the router ends it, and runs in the south
+    # strip only straight under that pin.
     sampler_pins = set(sampler_master["pins"])
     sampler_nets = {net for net, data in top["nets"].items()
                     if any(inst == sampler_name or (inst == "*" and pin in sampler_pins)
@@ -815,15 +832,18 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
             if inst != sampler_name:
                 continue
             for layer, rect in sampler_master["pins"].get(pin, {"shapes": []})["shapes"]:
-                placed = transform(tuple(round(v * units) for v in rect), component["location"],
-                                   component["orient"], size)
+                placed = transform(tuple(round(v * units) for v in rect), sampler_component["location"],
+                                   sampler_component["orient"], size)
                 pin_shapes.setdefault((net, layer), []).append(placed)
 
     def on_own_pin(net, layer, rect):
-        below = (rect[0], rect[1], rect[2], min(rect[3], sampler[3]))
-        if below[1] >= below[3]:
-            return True
-        return any(inside(below, shape) for shape in pin_shapes.get((net, layer), []))
+        shapes = pin_shapes.get((net, layer), [])
+        inner = (rect[0], max(rect[1], sampler[1]), rect[2], min(rect[3], sampler[3]))
+        if inner[1] < inner[3] and not any(inside(inner, shape) for shape in shapes):
+            return False
+        if rect[1] < sampler[1] and not any(shape[0] <= rect[0] and rect[2] <= shape[2] for shape in shapes):
+            return False
+        return True
     stray = []
     for kind in ("special", "wires"):
         for item in top[kind]:
@@ -839,12 +859,12 @@ def check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, h
     for name, pin in top["pins"].items():
         for layer, rect in pin["placed"]:
             if below_m8(layer) and overlaps(rect, keepout):
-                if pin["net"] in sampler_nets and inside(rect, sampler):
+                if pin["net"] in sampler_nets and inside(rect, south_and_sampler):
                     continue
                 stray.append(f"pin {name}")
     report.item(not stray, "nothing of ours below M8 over the sampler and its halo",
-                "only the sampler's supply inside its outline, its pins' own ports, and sample wires in the north "
-                "halo strip" if not stray else f"{len(stray)} shapes, such as {'; '.join(stray[:5])}")
+                "only the sampler's supply inside its outline, its pins' own ports and their straight wires "
+                "under it, and sample wires in the north halo strip" if not stray else f"{len(stray)} shapes, such as {'; '.join(stray[:5])}")
 
 
 # scan chains
@@ -968,7 +988,8 @@ def main():
         check_utilization(report, floorplan, masters, target, args.utilization_tolerance)
         check_outline(report, top)
         boxes = block_boxes(top, masters)
-        check_blocks(report, top, boxes, sampler_name, places, halo, channel_max)
+        edge_gap = setting(top_settings, "sampler_edge_gap", args.top_settings, float)
+        check_blocks(report, top, boxes, sampler_name, places, halo, channel_max, edge_gap)
         check_partition_pins(report, partition)
         check_sample_pins(report, top, partition, masters, places, boxes, sampler_name, halo)
         check_top_pins(report, top, masters, sampler_name)

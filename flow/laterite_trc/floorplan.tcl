@@ -83,8 +83,10 @@ foreach {name column row} $capture_places {
   place_inst -name $name -location [list $x $y] -orientation $orient -status FIRM
   puts [format "floorplan: %s at (%.3f, %.3f) %s" $name $x $y $orient]
 }
-place_inst -name $sampler_inst -location [list $sampler_x 0] -orientation R0 -status FIRM
-puts [format "floorplan: %s at (%.3f, 0.000) R0" $sampler_inst $sampler_x]
+set sampler_y $sampler_edge_gap
+set sampler_top [expr {$sampler_y + $sampler_height}]
+place_inst -name $sampler_inst -location [list $sampler_x $sampler_y] -orientation R0 -status FIRM
+puts [format "floorplan: %s at (%.3f, %.3f) R0" $sampler_inst $sampler_x $sampler_y]
 
 # sampler keep-out
 # Nothing of ours below M8 over the sampler and its side halos, and no rows in the halo.
@@ -93,18 +95,44 @@ set spine_east $east_x
 for {set level 1} {$level <= 7} {incr level} {
   set layer [[ord::get_db_tech] findLayer M$level]
   odb::dbObstruction_create $block $layer \
-    [expr {round($spine_west * $dbu)}] 0 \
-    [expr {round($spine_east * $dbu)}] [expr {round($sampler_height * $dbu)}]
+    [expr {round($spine_west * $dbu)}] [expr {round($sampler_y * $dbu)}] \
+    [expr {round($spine_east * $dbu)}] [expr {round($sampler_top * $dbu)}]
 }
-create_blockage -region [list $spine_west 0 $spine_east [expr {$sampler_height + $sampler_halo}]]
+create_blockage -region [list $spine_west 0 $spine_east [expr {$sampler_top + $sampler_halo}]]
+
+# The strip between the die's edge and the sampler is open only on the layers of the south
+# pins, for the straight wires from each port to its sampler pin.
+set south_layers {}
+foreach mterm [[$sampler getMaster] getMTerms] {
+  if {[string match {probe*} [$mterm getName]] || [$mterm getName] eq "pll_ref"} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set name [[$box getTechLayer] getName]
+        if {[lsearch -exact $south_layers $name] < 0} {
+          lappend south_layers $name
+        }
+      }
+    }
+  }
+}
+if {$sampler_y > 0} {
+  for {set level 1} {$level <= 7} {incr level} {
+    if {[lsearch -exact $south_layers M$level] >= 0} {
+      continue
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$level] \
+      [expr {round($spine_west * $dbu)}] 0 \
+      [expr {round($spine_east * $dbu)}] [expr {round($sampler_y * $dbu)}]
+  }
+}
 
 # The north halo strip is blocked on every layer but M3 and M5, which the sample wires take out
 # of the macro. Left open, pin access of the first S0 row used the M2 track just below the row
 # edge, and its wires and vias stood 30 nm inside the halo.
 foreach level {1 2 4 6 7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$level] \
-    [expr {round($spine_west * $dbu)}] [expr {round($sampler_height * $dbu)}] \
-    [expr {round($spine_east * $dbu)}] [expr {round(($sampler_height + $sampler_halo) * $dbu)}]
+    [expr {round($spine_west * $dbu)}] [expr {round($sampler_top * $dbu)}] \
+    [expr {round($spine_east * $dbu)}] [expr {round(($sampler_top + $sampler_halo) * $dbu)}]
 }
 
 # taps
@@ -127,7 +155,7 @@ puts "floorplan: $swapped flops swapped to their scan twins"
 set s0_region [odb::dbRegion_create $block s0]
 $s0_region setRegionType EXCLUSIVE
 odb::dbBox_create $s0_region \
-  [expr {round(($spine_west + $sampler_halo) * $dbu)}] [expr {round(($sampler_height + $sampler_halo) * $dbu)}] \
+  [expr {round(($spine_west + $sampler_halo) * $dbu)}] [expr {round(($sampler_top + $sampler_halo) * $dbu)}] \
   [expr {round(($spine_east - $sampler_halo) * $dbu)}] [expr {round($s0_band_top * $dbu)}]
 set s0_group [odb::dbGroup_create $s0_region s0]
 set s0_count 0
@@ -143,7 +171,8 @@ if {$s0_count == 0} {
 puts "floorplan: $s0_count cells of S0 held below y = $s0_band_top um"
 
 # south pins
-# Each probe and pll_ref port takes the exact shape of the sampler pin it feeds, on the die edge.
+# Each probe and pll_ref port has the width and layer of the sampler pin it feeds, and lies on the
+# die's edge right under it.
 foreach iterm [$sampler getITerms] {
   set mterm [$iterm getMTerm]
   set net [$iterm getNet]

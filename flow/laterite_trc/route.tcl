@@ -34,6 +34,9 @@ report_stage groute $repair_corners [list "overflow_edges $edges" "overflow_trac
 save_stage groute
 
 # detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 \
+# Wires start at M2, as the global routes do; M1 serves pin access alone. With M1 wires allowed,
+# a wire beside a pin of a flipped AOI221x1 under the north pins left an M1 corner-spacing
+# marker that neither the router's own passes nor moving the cell cured.
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] end]
 save_stage routed

@@ -97,8 +97,15 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/routed.odb: $(TOP)/route.stamp
 	$(call top_layout,route)
 
+# ECO on the routed database: cells under the router's markers move, and their nets are routed again
+$(TOP)/eco.stamp: $(TOP)/routed.odb FORCE
+	$(call stamp,$< $(TOP)/route_drc.rpt $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/eco.tcl,$(PNR_RUN))
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call top_layout,eco)
+
 # fill and final database, DEF and extracted timing
-$(TOP)/final.stamp: $(TOP)/routed.odb FORCE
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/final.tcl,$(PNR_RUN))
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp

@@ -23,6 +23,10 @@ set capture_places {
 }
 # The sampler's halo sets the spine: 120 um of macro and 6 um each side.
 set sampler_halo 6.0
+# The sampler stands two rows above the die's south edge. Each probe and pll_ref port lies on the
+# edge under its sampler pin, and the router joins the two by a straight 0.3 um wire on the pin's
+# layer, which extraction then sees; a port drawn on the pin itself had no wire and no parasitics.
+set sampler_edge_gap 0.54
 # Plain channels may be 12 um at most (the specification's limit). The north copies stand on
 # the 0.192 um period of the M4 and M6 tracks, so that their edge pins land on our tracks.
 set channel_max 12.0
@@ -33,8 +37,8 @@ set site_grid_x 0.054
 set sampler_grid_x 0.576
 
 # station S0
-# Its rows run from the sampler's halo (51 um) to 60 um, where the near pair's sample pins
-# start. The 2,048 scan flops take about 740 um2 of the 1,080 um2 there.
+# Its rows run from the sampler's halo (51.54 um) to 60 um, where the near pair's sample pins
+# start. The 2,048 scan flops take about 740 um2 of the 1,010 um2 there.
 set s0_pattern u_station_s0*
 set s0_band_top 60.0
 

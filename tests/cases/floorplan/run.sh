@@ -81,5 +81,22 @@ for variant in own_pin past_pin; do
   expect sample_wire_$variant 1 $status "$detail"
 done
 
+# a sampler above the die's edge: a probe wire straight under its pin, then one that jogs beside it
+for variant in straight jog; do
+  output=$(run_check $cases/south_gap/$variant.def $cases/south_gap/top_settings.tcl)
+  status=$?
+  echo "$output" | grep -E 'sampler place|under the sampler|over the sampler and its halo'
+  detail=""
+  echo "$output" | grep -q '^PASS sampler place' || detail="(sampler above the edge refused)"
+  echo "$output" | grep -q '^PASS routing blockages under the sampler' || detail="(strip blockages refused)"
+  echo "$output" | grep -q '^PASS south pins under' || detail="(port under its pin refused)"
+  if [ $variant == straight ]; then
+    echo "$output" | grep -q '^PASS nothing of ours below M8' || detail="(straight wire refused)"
+  else
+    echo "$output" | grep -q '^FAIL nothing of ours below M8' || detail="(jog beside the pin passed)"
+  fi
+  expect south_gap_$variant 1 $status "$detail"
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,6 +2,7 @@
 
 set sampler_inst u_sampler
 set sampler_halo 6.0
+set sampler_edge_gap 0.0
 set channel_max 12.0
 channel_max 14.0
 set capture_places {
