@@ -1,0 +1,11 @@
+// Core clock toggling on every solver step
+module formal_clock (
+    output reg clk
+);
+
+    initial clk = 1'b0;
+
+    always @($global_clock)
+        clk <= !clk;
+
+endmodule
