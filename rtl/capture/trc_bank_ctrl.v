@@ -152,13 +152,21 @@ module trc_bank_ctrl (
     assign bank_state = {state1, state0};
 
     // tag checks
+    // They hold from the first reset on. Inside the top's netlist the partition's reset comes from
+    // a station flop, which can start low before the reset controller has acted.
+`ifndef SYNTHESIS
+    reg checking = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst && line_valid && line_first)
+        if (rst)
+            checking <= 1'b1;
+        if (checking && !rst && line_valid && line_first)
             assert (!writing);
-        if (!rst && append_ok && write_ptr == 8'd255)
+        if (checking && !rst && append_ok && write_ptr == 8'd255)
             assert (line_handover);
-        if (!rst)
+        if (checking && !rst)
             assert (!(line_valid && line_close));
     end
+`endif
 
 endmodule

@@ -104,9 +104,16 @@ module trc_read_ahead #(
             held <= held + {{INDEX_BITS{1'b0}}, read_valid} - {{INDEX_BITS{1'b0}}, accept};
     end
 
+    // checked from the first reset on, as in the bank controller
+`ifndef SYNTHESIS
+    reg checking = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst && accept)
+        if (rst)
+            checking <= 1'b1;
+        if (checking && !rst && accept)
             assert (held != {(INDEX_BITS+1){1'b0}});
     end
+`endif
 
 endmodule
