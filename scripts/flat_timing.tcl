@@ -93,6 +93,12 @@ if {$unannotated > 1000} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The functional false path into the partitions' scan_in ends on their pins, which are
+# hierarchical here and end no path, so it is given again through them.
+if {$mode eq "func"} {
+  set_false_path -from [get_clocks core_clk] -through [get_pins {u_capture_*/scan_in[*]}]
+}
 source $platform/setRC.tcl
 
 # whole design

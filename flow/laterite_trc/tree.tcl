@@ -81,31 +81,36 @@ puts [format "tree: %s/%s behind a copy of %s, %.1f um away" $sampler_inst $samp
 
 # retiming latches
 # Each latch closes half a period after the core edge, and the 280 ps functional budget of
-# scan_in leaves only the rest of that half period, less uncertainty and derates. A buffer of
-# its own on the clock pin moves the latch a little after the top registers' mean, within the
-# port registers' skew limit. Later is safe there, since the latch only hands on to the first
-# flop at the next rising edge.
+# scan_in leaves only the rest of that half period, less uncertainty and derates. Two buffers of
+# its own on the clock pin move the latch about 55 ps after the top registers' mean, which the
+# sign-off configuration lists as an offset. Later is safe there, since the latch only hands on
+# to the first flop at the next rising edge. With one buffer (+29 ps) the flat timing of both
+# levels, whose mean counts the partitions' later flops too, missed by 2.6 ps at SS.
 set delayed 0
 foreach inst [$block getInsts] {
   if {![string match $retime_pattern [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  set leaf_net [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $retime_clock_buffer] \
-    clkbuf_[$inst getName]]
-  set net [odb::dbNet_create $block clknet_[$inst getName]]
-  $net setSigType CLOCK
+  set net [$clock_pin getNet]
   $clock_pin disconnect
-  [$buffer findITerm A] connect $leaf_net
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
   lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set suffix ""
+  foreach master $retime_clock_buffers {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_[$inst getName]$suffix]
+    set output [odb::dbNet_create $block clknet_[$inst getName]$suffix]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    set suffix _[incr chain_index($inst)]
+  }
+  $clock_pin connect $net
   incr delayed
 }
-puts "tree: $delayed retiming latches on a clock buffer of their own"
+puts "tree: $delayed retiming latches behind [llength $retime_clock_buffers] clock buffers of their own"
 global_connect
 detailed_placement
 check_placement
