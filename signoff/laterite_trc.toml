@@ -41,12 +41,21 @@ from = ["u_sampler/pll_lock"]
 reason = "PLL lock status, the only asynchronous input to logic, through the two-stage u_lock_sync"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_capture_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis, and the chains are stitched into the partitions' scan_in pins, which the RTL ties low"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*", "scan_retime_*"]
 reason = "lockup latches in front of each partition on the scan chains, where the clock arrival changes, and a latch open while the clock is high at the head of each chain, which takes scan_in half a period after the port edge so that hold at the port needs no delay cells"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits below the word are not decoded"
+
+[[timing.offset]]
+name = ["scan_retime_*"]
+reason = "each chain's retiming latch is clocked about 50 ps after the top registers' mean, behind two buffers of its own, so that scan_in's functional budget into it is met with margin in the flat timing of both levels; the latch hands on to the first scan flop only at the next rising edge"

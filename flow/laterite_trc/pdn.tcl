@@ -40,6 +40,8 @@ for {set column 0} {$column < $columns} {incr column} {
     set y [expr {$bump_y0 + $row * $bump_pitch}]
     if {$column in $vdda_columns && $row < $vdda_bump_rows} {
       lappend bumps [list VDDA $x $y]
+    } elseif {$row == 0 && $column > [lindex $vdda_columns 0] && $column < [lindex $vdda_columns 1]} {
+      lappend bumps [list VSS [expr {$x + $bump_strap_offset}] $y]
     } elseif {($column + $row) % 2 == 0} {
       lappend bumps [list VDD [expr {$x - $bump_strap_offset}] $y]
     } else {
@@ -69,17 +71,16 @@ add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width $m5_strap_width -spac
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 set m7_group [expr {$m7_track_pitch * $m7_reserved_period}]
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.032 -spacing [expr {$m7_track_pitch - 0.032}] \
-  -pitch [expr {28 * $m7_group}] -offset [expr {14 * $m7_group}]
+  -pitch [expr {14 * $m7_group}] -offset [expr {7 * $m7_group}]
 # The offset places a strap's centre line, not its edge.
 set pair_spacing [expr {2 * $bump_strap_offset - $top_strap_width}]
-add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $top_strap_width -spacing $pair_spacing \
-  -pitch [expr {$bump_pitch / 2}] \
-  -offset [expr {fmod($bump_y0 - $bump_strap_offset, $bump_pitch / 2)}]
+add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $top_strap_width \
+  -spacing [expr {$m8_strap_pitch / 2 - $top_strap_width}] -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $top_strap_width -spacing $pair_spacing \
-  -pitch $bump_pitch -offset [expr {$bump_x0 - $bump_strap_offset}]
+  -pitch [expr {$bump_pitch / 2}] -offset [expr {fmod($bump_x0 - $bump_strap_offset, $bump_pitch / 2)}]
 set vdda_x0 [expr {$bump_x0 + [lindex $vdda_columns 0] * $bump_pitch}]
 set vdda_x1 [expr {$bump_x0 + [lindex $vdda_columns 1] * $bump_pitch}]
-add_pdn_stripe -grid core -layer M9 -nets VDDA -width $top_strap_width \
+add_pdn_stripe -grid core -layer M9 -nets VDDA -width $vdda_strap_width \
   -pitch [expr {$vdda_x1 - $vdda_x0}] -offset $vdda_x0 \
   -number_of_straps 2
 add_pdn_connect -grid core -layers {M1 M2}
@@ -96,10 +97,39 @@ add_pdn_connect -grid capture -layers {M6 M7} -cut_pitch {0.078 0.078}
 # sampler
 define_pdn_grid -name sampler -voltage_domains CORE -macro -instances $sampler_inst \
   -halo [list $sampler_halo $sampler_halo $sampler_halo $sampler_halo] -grid_over_boundary
-add_pdn_stripe -grid sampler -layer M8 -nets {VDDA VSS} -width $top_strap_width \
-  -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid sampler -layer M8 -nets {VDDA VSS} -width $sampler_strap_width \
+  -spacing [expr {3.0 - $sampler_strap_width}] -pitch 6.0 -offset 0.5
 add_pdn_connect -grid sampler -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sampler -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
+
+# M7 strap ends
+# The grid trims each M7 strap to the edge of its last M8 strap, where the via then has no M7
+# beyond its cut (V7.M7.EN.1 at the straps' south ends over the sampler's halo). Each end that
+# stops short of the die's edge gets 50 nm more.
+set extension [expr {round(0.05 * $dbu)}]
+set die_top [$die yMax]
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" ||
+          [$box yMax] - [$box yMin] <= [$box xMax] - [$box xMin]} {
+        continue
+      }
+      if {[$box yMin] > 0} {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $extension}] \
+          [$box xMax] [$box yMin] STRIPE
+        incr extended
+      }
+      if {[$box yMax] < $die_top} {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMax] \
+          [$box xMax] [expr {[$box yMax] + $extension}] STRIPE
+        incr extended
+      }
+    }
+  }
+}
+puts "pdn: $extended M7 strap ends extended"
 save_stage pdn

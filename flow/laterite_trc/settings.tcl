@@ -83,14 +83,25 @@ set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
 # Bumps at an assumed 40 um pitch over the outline, centred on the die, VDD and VSS in a
 # checkerboard. Each column has a VDD strap 4 um west of the bump centre and a VSS strap 4 um
-# east on M9, each row the same pair on M8, so that every bump sits over a strap of its net.
+# east on M9, and another pair halfway between columns, so that every bump sits over a strap of
+# its net. M8 carries VDD and VSS straps alternating every 3 um. M8 and M9 are ours for power
+# alone, so the straps take the widest 2 um. With 1.6 um straps, a pair every 40 um on M9 and
+# every 20 um on M8, the drop read 9.4% on VDD and 14.6% on VSS.
 set bump_pitch 40.0
 set bump_strap_offset 4.0
-set top_strap_width 1.6
+set top_strap_width 2.0
+set m8_strap_pitch 6.0
+set m8_strap_offset 1.5
 # VDDA takes the two columns over the sampler's west and east thirds, in the two lowest rows,
-# on its own M9 strap between that column's VDD and VSS straps.
+# on its own M9 strap between that column's VDD and VSS straps. The bump between them in the
+# lowest row is VSS, the sampler's return: with the nearest VSS bumps 47 um north of it, the
+# sampler read 5.7% of drop on VSS.
 set vdda_bump_columns {west east}
 set vdda_bump_rows 2
+set vdda_strap_width 1.6
+# Wider, it stood too near the 2 um VDD and VSS straps beside it and the grid left it out.
+# Over the sampler its own grid runs VDDA and VSS on M8, 2 um wide and alternating every 3 um.
+set sampler_strap_width 2.0
 
 # scan
 # Each top chain passes its own segment first, then the partitions in this order.
@@ -101,9 +112,9 @@ set scan_out_port scan_out
 set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
 set scan_partition_order {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
 set scan_lockup_master DLLx1_ASAP7_75t_R
-# The retiming latch and the scan_in port buffer are SLVT, and the latch's own clock buffer RVT:
-# the 280 ps functional budget of scan_in into the latch missed by 13.9 ps at SS with LVT cells and
-# an LVT clock buffer, whose latch sat 20.6 ps after the top registers' mean.
+# The retiming latch and the scan_in port buffer are SLVT, and the latch has two RVT clock
+# buffers of its own: the 280 ps functional budget of scan_in into the latch missed by 13.9 ps at
+# SS with LVT cells and one LVT clock buffer, whose latch sat 20.6 ps after the top registers' mean.
 set scan_retime_master DHLx1_ASAP7_75t_SL
 set scan_port_buffer BUFx2_ASAP7_75t_SL
 set scan_band 2.16
@@ -129,7 +140,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
 set retime_pattern scan_retime_*
-set retime_clock_buffer BUFx2_ASAP7_75t_R
+set retime_clock_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sampler_clock_pin clk
 
 # timing repair behind the tree
