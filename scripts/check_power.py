@@ -2,6 +2,7 @@
 """Check the macro power and the analog supply's drop in one level's sign-off reports."""
 
 import argparse
+import json
 import csv
 import math
 import sys
@@ -59,6 +60,40 @@ def instance_power(report):
     return power
 
 
+def report_figure(report, check, figure):
+    """A figure of a sign-off run, from its report.json."""
+    path = report / "report.json"
+    try:
+        with open(path) as handle:
+            data = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot read {path}: {error}")
+    try:
+        value = data["checks"][check]["figures"][figure]["value"]
+    except (KeyError, TypeError):
+        raise InputError(f"{path}: no figure {figure} under the check {check}")
+    if not isinstance(value, (int, float)):
+        raise InputError(f"{path}: figure {figure} is not a number")
+    return float(value)
+
+
+def macro_power(report, power, blocks, remainder):
+    """Hardened blocks and black boxes carry no power of their own in the instance table at the top:
+    each block counts with its own run's power, and the one macro named as the remainder gets
+    what is left of the run's macro power."""
+    for master, block_report in blocks:
+        milliwatts = report_figure(block_report, "power", "power_mw")
+        power[master] = [(name, milliwatts) for name, _ in power.get(master, [])]
+    if remainder:
+        found = power.get(remainder, [])
+        if len(found) != 1:
+            raise InputError(f"the remainder {remainder} has {len(found)} instances, not 1")
+        blocks_total = sum(value for master, _ in blocks for _, value in power.get(master, []))
+        left = report_figure(report, "power", "macro_power_mw") - blocks_total
+        power[remainder] = [(found[0][0], left)]
+    return power
+
+
 def supply_voltages(report, net, instance=None, terminal=None):
     """Returns the node voltages of a supply net, of one instance's terminal if named."""
     path = report / "ir" / f"{net}.voltage.csv"
@@ -80,6 +115,10 @@ def main():
     parser.add_argument("--exactly", nargs=3, action="append", default=[], metavar=("MASTER", "COUNT", "MW"),
                         help="exactly COUNT instances of MASTER, each at MW")
     parser.add_argument("--tolerance-pct", type=float, default=1.0, help="for --exactly")
+    parser.add_argument("--block-report", action="append", default=[], metavar="MASTER=FOLDER",
+                        help="a hardened block whose instances count with the power of its own run")
+    parser.add_argument("--remainder", metavar="MASTER",
+                        help="the one macro that gets the run's macro power less the blocks'")
     parser.add_argument("--vdd-net", default="VDD")
     parser.add_argument("--vdd-share-pct", type=float, required=True)
     parser.add_argument("--analog-macro", help="instance whose supply pins are judged")
@@ -100,6 +139,13 @@ def main():
 
     try:
         power = instance_power(args.report)
+        blocks = []
+        for entry in args.block_report:
+            master, separator, folder = entry.partition("=")
+            if not separator or not master or not folder:
+                raise InputError(f"--block-report {entry}: wanted MASTER=FOLDER")
+            blocks.append((master, Path(folder)))
+        power = macro_power(args.report, power, blocks, args.remainder)
 
         # macro power
         for bound, expected in (("at least", args.at_least), ("exactly", args.exactly)):

@@ -37,7 +37,10 @@ SIGNOFF_REPORTS := $(BUILD)/signoff
 POWER_LEVELS ?= trc_capture laterite_trc
 SUPPLY_VOLTS := 0.7
 POWER_ARGS_trc_capture := --at-least fakeram_256x64 8 3.0 --vdd-share-pct 1.0
-POWER_ARGS_laterite_trc := --at-least trc_capture 4 24.0 --exactly trc_sampler 1 18.0 --vdd-share-pct 2.0 \
+# At the top each partition counts with its own run's power and the sampler with the rest of the
+# macro power, as sign-off counts them; the instance table carries neither.
+POWER_ARGS_laterite_trc := --block-report trc_capture=$(SIGNOFF_REPORTS)/trc_capture --remainder trc_sampler \
+  --at-least trc_capture 4 24.0 --exactly trc_sampler 1 18.0 --vdd-share-pct 2.0 \
   --analog-macro u_sampler --analog-net VDDA --analog-drop-pct 2.0
 
 check-power:

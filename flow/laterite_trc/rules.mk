@@ -120,6 +120,13 @@ $(TOP)/placed.png $(TOP)/groute.png $(TOP)/final.png: $(TOP)/%.png: $(TOP)/%.def
 
 $(TOP)/groute.def: $(TOP)/routed.odb
 
+# small picture of the final layout for the run records and the README
+.PHONY: top-record-picture
+top-record-picture: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_routed.png \
+	  PICTURE_RESOLUTION=0.4 $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/record_picture.log 2>&1 \
+	  || { tail -n 30 $(TOP)/record_picture.log; false; }
+
 # scan inputs in each sign-off mode, on the extracted layout
 TOP_SCAN_MODES := func:core_clk shift:scan_clk
 $(TOP)/scan_inputs.rpt: $(TOP)/final.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/scan_inputs.tcl \

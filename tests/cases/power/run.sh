@@ -48,6 +48,7 @@ report() {
 }
 report sram_low trc_capture "fakeram_256x64 power  8 at 2.520 to 3.924 mW  8 at 3 mW or more  FAIL"
 report top_bad laterite_trc "check_power laterite_trc: FAIL, 1 of 3 items passed"
+report no_block laterite_trc "cannot read tests/cases/power/no_block/trc_capture/report.json"
 report missing_column trc_capture "no column total_w"
 report unparsed laterite_trc "cannot read Voltage '-nan'"
 report no_pins laterite_trc "no node on u_sampler/VDDA"
