@@ -256,8 +256,12 @@ Power and IR drop
      - the macro's 18 mW (25.7 mA) on its own straps from four bumps
 
 VDD and VSS come from a bump array over the outline, assumed at a 40 um pitch, on M9 and M8 straps down to the
-instances' M6 pins and the top's rails. VDDA has its own M8 and M9 straps from four dedicated bumps to the
-macro's VDDA pins. The macro's Liberty carries no power, so its whole 18 mW is added in the analysis, and each
+instances' M6 pins and the top's rails. M8 and M9 carry nothing else, so their straps take the widest 2 um: on M8
+VDD and VSS alternate every 3 um, and on M9 a VDD and VSS pair stands under every bump column and halfway
+between columns. The M7 straps are single tracks, a pair every 2.7 um, since a wider strap would cover a track
+that is the chip's. VDDA has its own M8 and M9 straps from four dedicated bumps to the macro's VDDA pins. The
+bump between the two VDDA columns in the lowest row is VSS, as the macro's return, because the next VSS bumps
+stand 47 um north of it. Run 006 measured 1.98% on VDD, 1.99% on VSS and 1.82% on VDDA at the top. The macro's Liberty carries no power, so its whole 18 mW is added in the analysis, and each
 SRAM must count at least 3 mW of its own.
 
 Test
