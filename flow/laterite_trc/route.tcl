@@ -13,8 +13,7 @@ load_tool_hooks
 # global route
 # The router may not add tracks of its own on crowded upper layers, since those could land on
 # the M7 tracks that are the chip's.
-global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
-lassign [count_overflow $build_dir/congestion.rpt] edges tracks
+lassign [routed_overflow $build_dir/congestion.rpt -keep_to_tracks] edges tracks
 puts "groute: first route, $edges gcell edges at or over capacity, $tracks tracks over"
 estimate_parasitics -global_routing
 read_sdc $sdc_file
@@ -26,8 +25,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
-lassign [count_overflow $build_dir/congestion.rpt] edges tracks
+lassign [routed_overflow $build_dir/congestion.rpt -keep_to_tracks] edges tracks
 estimate_parasitics -global_routing
 read_sdc $sdc_file
 report_stage groute $repair_corners [list "overflow_edges $edges" "overflow_tracks $tracks"]

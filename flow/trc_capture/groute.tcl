@@ -13,9 +13,7 @@ foreach {layers adjustment} $global_route_adjustments {
 
 # routes
 set congestion_file $build_dir/groute_congestion.rpt
-file delete -force $congestion_file
-global_route -congestion_report_file $congestion_file -verbose
-lassign [count_overflow $congestion_file] edges tracks
+lassign [routed_overflow $congestion_file] edges tracks
 puts "groute: first route overflow_edges $edges overflow_tracks $tracks"
 estimate_parasitics -global_routing
 read_sdc $sdc_file
@@ -35,9 +33,7 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-file delete -force $congestion_file
-global_route -end_incremental -congestion_report_file $congestion_file
-lassign [count_overflow $congestion_file] edges tracks
+lassign [routed_overflow $congestion_file -end_incremental] edges tracks
 puts "groute: overflow_edges $edges overflow_tracks $tracks"
 check_placement
 

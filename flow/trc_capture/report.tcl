@@ -211,3 +211,34 @@ proc report_port_skew {name} {
   puts [format "%s: clock mean %.1f ps, %d port registers within %.1f ps of it" $name $mean $count $worst]
   return $worst
 }
+
+# Runs global_route with a congestion report and returns its overflow as count_overflow does.
+# The router writes that report only when some gcell edge is at or over capacity, so a missing
+# file must agree with the route's own summary (the Total row of GRT-0096, printed with
+# -verbose) in the route's log, or the stage stops.
+proc routed_overflow {file args} {
+  file delete -force $file
+  set log [file rootname $file]_route.log
+  log_begin $log
+  global_route {*}$args -verbose -congestion_report_file $file
+  log_end
+  if {[file exists $file]} {
+    return [count_overflow $file]
+  }
+  set channel [open $log]
+  set total ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical all]} {
+      set total $all
+    }
+  }
+  close $channel
+  if {$total eq ""} {
+    error "no congestion report at $file and no congestion summary in $log"
+  }
+  if {$total != 0} {
+    error "no congestion report at $file, but the route reports congestion $total"
+  }
+  puts "global route: no gcell edge at or over capacity, so no congestion report"
+  return [list 0 0]
+}
