@@ -12,7 +12,8 @@ OWN_ASAP7 := $(FLOW_HOME)/platforms/asap7
 OWN_LEFS := $(foreach vt,L R SL,$(OWN_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(OWN_ASAP7)/lef/fakeram_256x64.lef macros/trc_sampler/trc_sampler.lef
 
-.PHONY: flat-timing latency-report scan-shift signoff-own own-netlists test-own-checks prove-packer-mutant
+.PHONY: flat-timing latency-report scan-shift signoff-own own-netlists test-own-checks prove-packer-mutant \
+  prove-marks-mutant
 
 # $(call own_need,CHECK,FILES) fails the check at once when an input is missing.
 own_need = @for file in $(2); do test -r $$file || { echo "$(1): FAIL (cannot read $$file)"; exit 1; }; done
@@ -124,8 +125,12 @@ scan-shift-sim:
 prove-packer-mutant:
 	@bash tests/formal/packer_mutant/run.sh
 
+# equivalence of the idle marks' surviving mutant, by proof
+prove-marks-mutant:
+	@bash tests/formal/marks_mutant/run.sh
+
 # all of them, one line each
-OWN_TARGETS := flat-timing latency-report scan-shift checks prove-packer-mutant
+OWN_TARGETS := flat-timing latency-report scan-shift checks prove-packer-mutant prove-marks-mutant
 
 signoff-own:
 	@mkdir -p $(CHECKS)

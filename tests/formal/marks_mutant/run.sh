@@ -1,0 +1,56 @@
+#!/bin/bash
+# Proof that the idle marks mutant which never clears wait_time in a disabled group is equivalent
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+here=tests/formal/marks_mutant
+work=build/formal/marks_mutant
+rtl=rtl/capture/trc_idle_marks.v
+rm -rf $work && mkdir -p $work/rtl/capture
+cp rtl/capture/*.v $work/rtl/capture/
+cp $here/*.sv $here/*.sby $work/
+
+# mutants
+# The equivalent mutant gives the disabled branch the enabled branch's wait_time update, in
+# every group. The broken one only counts to 1, so no request ever becomes due.
+make_mutant() {
+  local name=$1 expression=$2
+  sed -e "s/^module trc_idle_marks #(/module $name #(/" -e "$expression" $rtl > $work/$name.v
+  if [ "$(diff $rtl $work/$name.v | grep -c '^>')" -ne 2 ]; then
+    echo "marks_mutant: FAIL (the line of $name is no longer found in $rtl)"
+    exit 1
+  fi
+}
+
+make_mutant trc_idle_marks_mutant \
+  "/count\[channel\] <= 17'd0;/{n;s/wait_time\[channel\] <= 6'd0;/wait_time[channel] <= !waiting ? 6'd0 : due[channel] ? wait_time[channel] : wait_time[channel] + 6'd1;/}"
+make_mutant trc_idle_marks_broken \
+  "s/wait_time\[channel\] <= wait_time\[channel\] + 6'd1;/wait_time[channel] <= 6'd1;/"
+
+failed=0
+run() {
+  local task=$1 wanted=$2
+  local start=$(date +%s)
+  (cd $work && timeout 600 sby -f marks_miter.sby $task > marks_miter_$task.log 2>&1)
+  local status=$?
+  local verdict
+  verdict=$(grep -o 'DONE ([A-Z]*' $work/marks_miter_$task.log | tail -n 1 | cut -c7-)
+  if [ "$status" -eq 124 ]; then
+    verdict=TIMEOUT
+  fi
+  if [ "$verdict" == "$wanted" ]; then
+    echo "ok marks_miter $task: $verdict in $(( $(date +%s) - start )) s"
+  else
+    echo "FAILED marks_miter $task: ${verdict:-no verdict} (exit $status), wanted $wanted"
+    failed=$((failed + 1))
+  fi
+}
+
+run prove PASS
+run reach PASS
+run broken FAIL
+
+if [ $failed -ne 0 ]; then
+  echo "marks_mutant: FAIL ($failed tasks)"
+  exit 1
+fi
+echo "marks_mutant: PASS"
