@@ -70,8 +70,9 @@ module marks_miter (
 
 `ifndef OUTPUTS_ONLY
     // induction support
-    // The mutant's wait_time can differ from the original while a group is
-    // disabled and for one cycle after, but never while its request is set.
+    // A mutant's wait_time can differ from the original while a group is
+    // disabled and for one cycle after, or once the request is due, but never
+    // while a request waits to become due.
     always @(*) begin
         if (cycles == 2'd1) begin
             assert (orig.group_enable == 8'd0);
@@ -88,7 +89,7 @@ module marks_miter (
             assert (orig.due == mut.due);
             for (channel = 0; channel < 64; channel = channel + 1) begin
                 assert (orig.count[channel] == mut.count[channel]);
-                assert (!orig.request[channel] || orig.wait_time[channel] == mut.wait_time[channel]);
+                assert (!orig.request[channel] || orig.due[channel] || orig.wait_time[channel] == mut.wait_time[channel]);
             end
         end
     end

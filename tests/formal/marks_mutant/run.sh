@@ -1,5 +1,6 @@
 #!/bin/bash
-# Proof that the idle marks mutant which never clears wait_time in a disabled group is equivalent
+# Proof that two idle marks mutants are equivalent: one never clears wait_time in a disabled
+# group, the other keeps counting wait_time once the request is due
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 here=tests/formal/marks_mutant
@@ -10,20 +11,25 @@ cp rtl/capture/*.v $work/rtl/capture/
 cp $here/*.sv $here/*.sby $work/
 
 # mutants
-# The equivalent mutant gives the disabled branch the enabled branch's wait_time update, in
-# every group. The broken one only counts to 1, so no request ever becomes due.
+# The first gives the disabled branch the enabled branch's wait_time update, in every group. The
+# second lets wait_time count on while due is set, in every channel, with due held as before. The
+# broken one only counts to 1, so no request ever becomes due.
 make_mutant() {
-  local name=$1 expression=$2
-  sed -e "s/^module trc_idle_marks #(/module $name #(/" -e "$expression" $rtl > $work/$name.v
-  if [ "$(diff $rtl $work/$name.v | grep -c '^>')" -ne 2 ]; then
+  local name=$1 lines=$2
+  shift 2
+  sed -e "s/^module trc_idle_marks #(/module $name #(/" "$@" $rtl > $work/$name.v
+  if [ "$(diff $rtl $work/$name.v | grep -c '^>')" -ne $lines ]; then
     echo "marks_mutant: FAIL (the line of $name is no longer found in $rtl)"
     exit 1
   fi
 }
 
-make_mutant trc_idle_marks_mutant \
+make_mutant trc_idle_marks_mutant 2 -e \
   "/count\[channel\] <= 17'd0;/{n;s/wait_time\[channel\] <= 6'd0;/wait_time[channel] <= !waiting ? 6'd0 : due[channel] ? wait_time[channel] : wait_time[channel] + 6'd1;/}"
-make_mutant trc_idle_marks_broken \
+make_mutant trc_idle_marks_due 3 \
+  -e "s/end else if (!due\[channel\]) begin/end else begin/" \
+  -e "s/due\[channel\] <= wait_time\[channel\] == 6'd63;/due[channel] <= due[channel] | (wait_time[channel] == 6'd63);/"
+make_mutant trc_idle_marks_broken 2 -e \
   "s/wait_time\[channel\] <= wait_time\[channel\] + 6'd1;/wait_time[channel] <= 6'd1;/"
 
 failed=0
@@ -46,7 +52,9 @@ run() {
 }
 
 run prove PASS
+run prove_due PASS
 run reach PASS
+run reach_due PASS
 run broken FAIL
 
 if [ $failed -ne 0 ]; then
