@@ -457,6 +457,12 @@ module laterite_trc_tb;
   longint axi_change_at = -10;
   bit axi_checks = 0;
   int response_ready_percent = 100;
+  bit hold_bready = 0;
+  bit hold_rready = 0;
+  bit b_offered = 0;
+  logic [1:0] b_offered_resp;
+  bit r_offered = 0;
+  logic [33:0] r_offered_value;
 
   function automatic logic [40:0] axi_outputs();
     return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_rdata};
@@ -521,9 +527,27 @@ module laterite_trc_tb;
       read_active = 0;
       aw_done = 0;
       w_done = 0;
+      b_offered = 0;
+      r_offered = 0;
       return;
     end
     axi_reset_edges = 0;
+
+    // A response left waiting at an AXI edge keeps VALID and its value until READY. Lock loss may
+    // withdraw it, so the rule is not applied while the bench holds the responses.
+    if (responses_held()) begin
+      b_offered = 0;
+      r_offered = 0;
+    end
+    if (axi_checks && b_offered && (axi_bvalid !== 1'b1 || axi_bresp !== b_offered_resp)) begin
+      error($sformatf("BVALID %b BRESP %b while a response %b waited for BREADY", axi_bvalid, axi_bresp, b_offered_resp));
+      b_offered = 0;
+    end
+    if (axi_checks && r_offered && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== r_offered_value)) begin
+      error($sformatf("RVALID %b RRESP %b RDATA %h while a response %b %h waited for RREADY", axi_rvalid, axi_rresp, axi_rdata,
+                      r_offered_value[33:32], r_offered_value[31:0]));
+      r_offered = 0;
+    end
 
     // new requests
     if (!write_active && write_queue.size() > 0 && axi_issue) begin
@@ -543,8 +567,8 @@ module laterite_trc_tb;
     end
     // The gate restarts after relock on whichever core edge the synchronized lock allows, so the
     // bench cannot place AXI edges until div_phase has been low once. Responses wait until then.
-    axi_bready = ($urandom % 100) < response_ready_percent && !responses_held();
-    axi_rready = ($urandom % 100) < response_ready_percent && !responses_held();
+    axi_bready = ($urandom % 100) < response_ready_percent && !responses_held() && !hold_bready;
+    axi_rready = ($urandom % 100) < response_ready_percent && !responses_held() && !hold_rready;
 
     // handshakes at the coming edge
     if (axi_edge_next) begin
@@ -559,6 +583,10 @@ module laterite_trc_tb;
         if (reads_owed.size() == 0) error($sformatf("read response %b data %h with no read outstanding", axi_rresp, axi_rdata));
         else answer(reads_owed.pop_front(), axi_rresp, axi_rdata);
       end
+      b_offered = axi_bvalid === 1'b1 && !axi_bready;
+      b_offered_resp = axi_bresp;
+      r_offered = axi_rvalid === 1'b1 && !axi_rready;
+      r_offered_value = {axi_rresp, axi_rdata};
     end
   endtask
 
@@ -1482,7 +1510,7 @@ module laterite_trc_tb;
     if (kind == 2 && result_data[id] !== ID_VALUE) error($sformatf("top read %0d cycles before reset: %h", offset, result_data[id]));
   endfunction
 
-  task automatic lose_lock(int low_cycles);
+  task automatic lose_lock(int low_cycles, bit outputs_low = 0);
     trc_sampler_feed::lock = 1'b0;
     div_hold = 1;
     core_reset_from = cycle;
@@ -1493,6 +1521,10 @@ module laterite_trc_tb;
       if (epoch[k] != null) epoch[k].truncated = 1;
     end
     cycles(low_cycles);
+    if (outputs_low && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0) begin
+      error($sformatf("AXI READY or VALID output not 0 after %0d cycles without lock: AWREADY %b WREADY %b BVALID %b ARREADY %b RVALID %b",
+                      low_cycles, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+    end
     trc_sampler_feed::lock = 1'b1;
     cycles(3);
     div_hold = 0;
@@ -1530,6 +1562,52 @@ module laterite_trc_tb;
       end
       group_end($sformatf("pll_lock lost in each cycle of a %s: one response, LOCK_LOST sticky until written 1", kind == 0 ? "write" : "read"));
     end
+
+    // lock lost while a response waits for READY
+    for (int kind = 0; kind < 2; kind++) begin
+      group_begin();
+      for (int offset = 0; offset < 4; offset++) begin
+        int waited;
+        write(instance_address(3, IDLE_INTERVAL), 'h4444);
+        hold_bready = kind == 0;
+        hold_rready = kind == 1;
+        if (kind == 0) id = write_start(instance_address(3, IDLE_INTERVAL), 'h5555);
+        else id = read_start(instance_address(3, IDLE_INTERVAL));
+
+        // The previous write's BVALID may still be high, so the wait starts once this one is accepted.
+        waited = 0;
+        while (!(accepted_at.exists(id) && (kind == 0 ? axi_bvalid : axi_rvalid) === 1'b1) && waited < 200) begin
+          @(tick);
+          waited++;
+        end
+        if (waited >= 200) error($sformatf("no %s response offered in 200 cycles", kind == 0 ? "write" : "read"));
+        cycles(offset);
+        lose_lock(8 + offset % 3, 1);
+
+        // The response stays held past the core reset, so it is offered again before READY rises.
+        cycles(RESET_CYCLES + 16);
+        if (kind == 0 && axi_bvalid === 1'b1 && axi_bresp !== SLVERR) error($sformatf("BRESP %b offered after lock returned, expected SLVERR", axi_bresp));
+        if (kind == 1 && axi_rvalid === 1'b1 && {axi_rresp, axi_rdata} !== {SLVERR, 32'h0}) begin
+          error($sformatf("RRESP %b RDATA %h offered after lock returned, expected SLVERR with data 0", axi_rresp, axi_rdata));
+        end
+        hold_bready = 0;
+        hold_rready = 0;
+        wait_done(id, 600);
+        if (result_resp[id] !== SLVERR) error($sformatf("lock lost %0d cycles after the response was offered: response %b, expected SLVERR", offset, result_resp[id]));
+        if (kind == 1 && result_data[id] !== 0) error($sformatf("lock lost %0d cycles after the response was offered: read data %h, expected 0", offset, result_data[id]));
+
+        // a second response would find nothing owed
+        cycles(40);
+        axi_quiet();
+        settle_after_reset();
+        read_expect(TOP_STATUS, 32'h3);
+        write(TOP_STATUS, 32'h2);
+        read_expect(TOP_STATUS, 32'h1);
+      end
+      group_end($sformatf("pll_lock lost while a %s response waits for %s: SLVERR once lock returns, exactly once",
+                          kind == 0 ? "write" : "read", kind == 0 ? "BREADY" : "RREADY"));
+    end
+
     group_begin();
     lose_lock(5);
     settle_after_reset();
