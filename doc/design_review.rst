@@ -42,8 +42,8 @@ First review
      - high
      - Only ``axi_aresetn`` clears AXI handshake state. While lock is low every READY is low, and an interrupted
        transfer is answered with SLVERR after relock. A sticky ``LOCK_LOST`` bit records the loss.
-     - bench ``lock`` (lock dropped in each cycle of a write and of a read; one response each; ``LOCK_LOST``
-       reads 1) and ``resets`` (lock loss in mid-traffic)
+     - bench ``lock`` (lock dropped in each cycle of a write and of a read, and while a write or read response
+       waits for READY; one SLVERR response each; ``LOCK_LOST`` reads 1) and ``resets`` (lock loss in mid-traffic)
    * - 4
      - At full load a quiet channel's idle mark waited 2^20 cycles and left with a cycle field that decoded one
        wrap short.

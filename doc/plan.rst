@@ -239,6 +239,12 @@ In the shift mode no PLL deskews ``scan_clk``, which enters on the north edge an
 ``scan_in`` is therefore checked against the pin with the tree's real insertion delay, and each chain input
 gets enough delay to meet it.
 
+In the functional mode the paths from the top's lockup latches into the partitions' ``scan_in`` pins are false.
+``scan_en`` is 0 there, so the flops behind those pins take D and never SI. Two own checks back this up. The
+scan-port check (``make checks``) shows that every SE pin is driven from ``scan_en`` through buffers and
+inverters alone, and the scan-shift trace (``make scan-shift``) fails if a partition's ``scan_in`` reaches
+anything other than an SI pin or a lockup latch in front of one.
+
 Power and IR drop
 -----------------
 

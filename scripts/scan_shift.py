@@ -189,6 +189,29 @@ def trace_segment(module, start, end_port, modules, elements):
             net = connections['Q'][0]
 
 
+def scan_input_faults(module, chains):
+    """Sinks of a partition's scan_in pins other than scan inputs, which would break the functional
+    mode's false path to those pins."""
+    faults = []
+    for chain in range(chains):
+        stack = [f'scan_in[{chain}]']
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in module.sinks.get(net, []):
+                cell, connections = module.instances[name]
+                if is_buffer(cell) and pin == 'A':
+                    stack.append(connections['Y'][0])
+                elif cell.startswith(('DLL', 'DHL')) and pin == 'D':
+                    stack.append(connections['Q'][0])
+                elif not (cell.startswith('SDFH') and pin == 'SI'):
+                    faults.append(f'{module.name}: scan_in[{chain}] reaches {name}/{pin}, not only scan inputs')
+    return faults
+
+
 def scan_flops(module, modules, prefix=''):
     """Hierarchical names of every scan flop below a module."""
     names = set()
@@ -242,6 +265,10 @@ def main():
                     faults.append(f'chain {chain} segment ends on the synchronizer stage {name}')
             lines.append(f'{chain:5d} {flops:7d} {latches:>7s} {inversions % 2:6d}  {ends[-1]}')
             plusargs += [f'+length{chain}={flops}', f'+invert{chain}={inversions % 2}']
+        # In the functional mode scan_en is 0 and the partitions' scan_in pins are a false path, which
+        # holds only while they reach nothing but scan inputs.
+        for cell in sorted({cell for cell, _ in top.instances.values() if cell in modules}):
+            faults += scan_input_faults(modules[cell], args.chains)
         # A flop dropped from the chains shortens one of them, and the simulation alone would accept it.
         unchained = sorted(scan_flops(top, modules) - set(chained))
         if unchained:

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Chain tracing on small netlists (a forked chain, a flop on no chain and one that ends on a
-# synchronizer's first stage must fail), then the shift simulation of the routed top given a wrong
-# length, a partition netlist with a flop cut out of chain 0, and one with a flop of chain 3 held
-# out of shift. Each simulation must lose exactly the chain that was broken.
+# Chain tracing on small netlists (a forked chain, a flop on no chain, one that ends on a
+# synchronizer's first stage and a partition scan_in that reaches logic must fail), then the shift
+# simulation of the routed top given a wrong length, a partition netlist with a flop cut out of
+# chain 0, and one with a flop of chain 3 held out of shift. Each simulation must lose exactly the chain that was broken.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 cases=tests/cases/scan_shift
@@ -38,6 +38,7 @@ expect_trace() {
 expect_trace good 0 "0       4       L      1  u_capture_sw/u_flop_c"
 expect_trace branch 1 "the chain after u_flop_a reaches 2 scan elements"
 expect_trace unchained 1 "1 scan flops are on no chain, the first u_flop_d"
+expect_trace scan_in_logic 1 "scan_in\[0\] reaches nand1/A, not only scan inputs"
 expect_trace sync_end 1 "segment ends on the synchronizer stage u_lock_sync.u_stage1"
 expect_trace missing 1 "cannot trace the chains"
 
