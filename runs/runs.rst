@@ -88,3 +88,21 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 007
+     - trc_capture
+     - whole sign-off, PASS
+     - +33.9
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 24,106 (118.1 x 204.1)
+   * - 007
+     - laterite_trc
+     - whole sign-off, PASS
+     - 0.0 (latch borrowing)
+     - 0
+     - +3.8
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
