@@ -107,27 +107,6 @@ proc count_markers {file} {
   return $count
 }
 
-# Sums the overflow of a global route's congestion report: the gcell edges over capacity and the
-# tracks by which they are over. A missing or unreadable report is an error.
-proc count_overflow {file} {
-  if {![file readable $file]} {
-    error "no congestion report at $file"
-  }
-  set channel [open $file]
-  set edges 0
-  set tracks 0
-  while {[gets $channel line] >= 0} {
-    if {[regexp {capacity:\s*(\d+)\s+usage:\s*(\d+)} $line -> capacity usage]} {
-      incr edges
-      incr tracks [expr {max(0, $usage - $capacity)}]
-    } elseif {[string match {*capacity*} $line]} {
-      error "unread line in $file: $line"
-    }
-  }
-  close $channel
-  return [list $edges $tracks]
-}
-
 # Returns the registers that a port reaches, or that reach a port, through at most three logic
 # gates; buffers, inverters and hold delay cells do not count. The scan enable and test mode reach
 # every flop and are left out, as they are held in each mode.
@@ -210,35 +189,4 @@ proc report_port_skew {name} {
   }
   puts [format "%s: clock mean %.1f ps, %d port registers within %.1f ps of it" $name $mean $count $worst]
   return $worst
-}
-
-# Runs global_route with a congestion report and returns its overflow as count_overflow does.
-# The router writes that report only when some gcell edge is at or over capacity, so a missing
-# file must agree with the route's own summary (the Total row of GRT-0096, printed with
-# -verbose) in the route's log, or the stage stops.
-proc routed_overflow {file args} {
-  file delete -force $file
-  set log [file rootname $file]_route.log
-  log_begin $log
-  global_route {*}$args -verbose -congestion_report_file $file
-  log_end
-  if {[file exists $file]} {
-    return [count_overflow $file]
-  }
-  set channel [open $log]
-  set total ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical all]} {
-      set total $all
-    }
-  }
-  close $channel
-  if {$total eq ""} {
-    error "no congestion report at $file and no congestion summary in $log"
-  }
-  if {$total != 0} {
-    error "no congestion report at $file, but the route reports congestion $total"
-  }
-  puts "global route: no gcell edge at or over capacity, so no congestion report"
-  return [list 0 0]
 }
