@@ -148,8 +148,9 @@ Second review
      - high
      - Shift-mode hold at ``scan_in`` is checked against the pin with the tree's real insertion delay, and the
        chain inputs get the delay they need.
-     - not built yet: a shift-mode hold check against the ``scan_clk`` pin on the routed top, and the scan shift
-       simulation of the netlist
+     - sign-off timing of the routed top in the shift mode, with ``scan_in`` delays taken at the ``scan_clk``
+       port (runs 006 and 007, hold met), the route stage's ``scan_inputs.rpt`` (shift hold slack 1,932 ps at SS
+       and 2,161 ps at FF on the layout of run 007), and ``make scan-shift`` through all eight chains
    * - 17
      - The reset caused by lock loss cleared the sticky lock-lost bit, so software read lock 1 and lock-lost 0
        after an outage that reset capture.
