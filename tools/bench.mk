@@ -17,7 +17,7 @@ bench_field = $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIG
 BENCH_RTL := $(call bench_field,d['files'])
 BENCH_TB := $(call bench_field,d['bench']['files'])
 BENCH_TOP := $(call bench_field,[d['bench']['top']])
-BENCH_RUNS = python3 tests/bench/runs.py --design $(BENCH_DESIGN)
+BENCH_RUNS = python3 tools/bench_runs.py --design $(BENCH_DESIGN)
 
 .PHONY: bench bench-build bench-sim
 
