@@ -86,3 +86,8 @@ macro_mw.trc_sampler = 18.0
 [[goal]]
 figure = "bench_drain_lines_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 368.6 x 420.1 um, four instances at 62% utilization, the spine and one channel
+[[goal]]
+figure = "die_area_um2"
+max = 155500

@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.021]
 top_layer = "M6"
 top_supply_layer = "M6"
 
+
+# Outline at RTL freeze: 118.1 x 204.1 um, the instance at the specification's 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24200
