@@ -1,8 +1,9 @@
 Laterite-TRC design review
 ==========================
 
-The plan was reviewed twice before design work by reviewers who had no part in it, working concrete cases from the
-requirements and the plan. Each row below is a fault that was shown with its failing case, the fix that the plan
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases from the
+requirements and the plan. A second review raised four more cases against the plan after the RTL had been started,
+and each was tested on the design and fixed at its cause. Each row below is a fault that was shown with its failing case, the fix that the plan
 and the specification took, and the test or run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench (``tb/laterite_trc_tb.sv``); scripts are in ``scripts/``.
 
