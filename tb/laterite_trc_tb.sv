@@ -1117,6 +1117,9 @@ module laterite_trc_tb;
   // run: one instance at MERGE_WIDTH a cycle for 4,096 cycles, past the packer's carry limit
   task automatic test_burst();
     bit active[INSTANCES];
+    longint burst_from;
+    longint burst_cycles;
+    longint burst_words;
     int interval[INSTANCES];
     int timeout[INSTANCES];
     power_up();
@@ -1150,11 +1153,31 @@ module laterite_trc_tb;
     start_capture(active, interval, timeout, 0);
     full_channels[2] = MERGE_WIDTH;
     mode[2] = FULL;
+    burst_from = cycle;
     cycles(4096);
     stop_capture(active);
+    burst_cycles = cycle - burst_from;
     wait_drained();
     check_capture("full-rate burst: carry-rule drops and DROP_COUNT", active);
     no_line_drops("full-rate burst", active);
+
+    // burst rate into the banks
+    // Every word that reached a bank counts, the time records included, over the cycles from
+    // the first full-rate cycle to the stop.
+    group_begin();
+    burst_words = 0;
+    foreach (epoch[2].seen_word[i]) begin
+      if (epoch[2].seen_word[i] != EMPTY_SLOT) burst_words++;
+    end
+    if (burst_cycles <= 0 || burst_words == 0) begin
+      error("no word of the burst reached the banks, so the burst rate is unmeasured");
+    end
+    else begin
+      $display("FIGURE burst_records_per_cycle %0.3f", real'(burst_words) / real'(burst_cycles));
+      $display("  instance 2: %0d words in %0d cycles at MERGE_WIDTH %0d", burst_words, burst_cycles, MERGE_WIDTH);
+      if (burst_words < longint'(MERGE_WIDTH) * 4096) error($sformatf("%0d words reached the banks, fewer than %0d records offered", burst_words, MERGE_WIDTH * 4096));
+    end
+    group_end("burst: every full-rate record reached the banks");
   endtask
 
   task automatic no_line_drops(string label, bit active[INSTANCES]);
