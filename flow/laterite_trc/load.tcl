@@ -1,14 +1,12 @@
 # Loading of a saved stage of laterite_trc with the blocks' views at each corner
 
-# Returns the partition's timing view at a corner. Until the partition's flow writes the fast
-# one, the slow view stands in for it, which the log says.
+# partition's timing view at a corner
 proc capture_view {corner} {
-  set view $::env(CAPTURE_DIR)/trc_capture_[string tolower $corner].lib
-  if {[file exists $view]} {
-    return $view
+  set view $::env(CAPTURE_DIR)/trc_capture_$corner.lib
+  if {![file readable $view]} {
+    error "load: no partition view at $corner ($view)"
   }
-  puts "load: no partition view at $corner, the slow one stands in"
-  return $::capture_lib
+  return $view
 }
 
 # Reads the libraries of the given corners, the blocks' views, the database and the constraints.

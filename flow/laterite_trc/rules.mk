@@ -7,12 +7,12 @@ SAMPLER_VIEWS := macros/trc_sampler
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 TOP_LAYOUT_SCRIPTS := $(TOP_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage.tcl
-TOP_BLOCK_VIEWS := $(CAP)/trc_capture.lef $(CAP)/trc_capture_ss.lib \
+TOP_BLOCK_VIEWS := $(CAP)/trc_capture.lef $(CAP)/trc_capture_SS.lib \
   $(SAMPLER_VIEWS)/trc_sampler.lef $(SAMPLER_VIEWS)/trc_sampler_SS.lib
 TOP_ENV = BUILD_DIR=$(CURDIR)/$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
   SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)))
 TOP_STAGE_SCRIPTS := $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/report.tcl $(LAYOUT_HOOKS)
-TOP_CORNER_VIEWS = $(sort $(CAP)/trc_capture_ss.lib $(wildcard $(CAP)/trc_capture_ff.lib)) \
+TOP_CORNER_VIEWS := $(CAP)/trc_capture_SS.lib $(CAP)/trc_capture_FF.lib \
   $(SAMPLER_VIEWS)/trc_sampler_SS.lib $(SAMPLER_VIEWS)/trc_sampler_FF.lib
 TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

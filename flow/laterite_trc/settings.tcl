@@ -7,7 +7,7 @@ set sdc_file $::env(SDC_FILE)
 
 # views of the two blocks
 set capture_lef $::env(CAPTURE_DIR)/trc_capture.lef
-set capture_lib $::env(CAPTURE_DIR)/trc_capture_ss.lib
+set capture_lib $::env(CAPTURE_DIR)/trc_capture_SS.lib
 set sampler_lef $::env(SAMPLER_DIR)/trc_sampler.lef
 set sampler_lib $::env(SAMPLER_DIR)/trc_sampler_SS.lib
 set capture_master trc_capture

@@ -8,7 +8,7 @@ source $flow_dir/trc_capture/report.tcl
 # is written by a run of its own. The LEF comes with the SS run.
 set stage $::env(STAGE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set lib_file [expr {[info exists ::env(LIB_FILE)] ? $::env(LIB_FILE) : "$build_dir/trc_capture_ss.lib"}]
+set lib_file $::env(LIB_FILE)
 set tree_built [expr {$stage ni {floorplan placed}}]
 set routed [expr {$stage eq "final"}]
 

@@ -16,12 +16,12 @@ CAP_ENV = BUILD_DIR=$(CURDIR)/$(CAP) SDC_FILE=$(CURDIR)/$(CAP_SDC) $(if $(LAYOUT
 
 .PHONY: synth floorplan place cts route gds views capture
 synth: $(CAP)/synth.v
-floorplan: $(CAP)/floorplan.odb $(CAP)/trc_capture.lef
+floorplan: $(CAP)/floorplan.odb
 place: $(CAP)/placed.odb $(CAP)/placed.png
 cts: $(CAP)/cts.odb
 route: $(CAP)/final.odb $(CAP)/final.png
 gds: $(CAP)/final.gds
-views: $(CAP_VIEWS)
+views: $(CAP)/trc_capture.lef $(CAP_VIEWS)
 capture: place cts route gds views
 FLOW_TARGETS += capture
 
@@ -50,20 +50,14 @@ $(CAP)/floorplan.odb: $(CAP)/floorplan.stamp
 	$(call layout,floorplan,floorplan)
 	@grep '^floorplan:' $(CAP)/floorplan.log
 
-# The top needs the partition's outline and pins long before placement is done, so the views
-# are first written from the floorplan and written again from each later stage.
-$(CAP)/trc_capture.lef $(CAP)/trc_capture_ss.lib &: $(CAP)/floorplan.odb $(CAP_FLOW)/abstract.tcl
-	$(call layout,abstract,abstract_floorplan,STAGE=floorplan)
-
 # placement
 $(CAP)/place.stamp: $(CAP)/floorplan.odb FORCE
 	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_FLOW)/place.tcl \
 	  flow/common/scan.tcl,$(PNR_RUN))
 
-$(CAP)/placed.odb: $(CAP)/place.stamp | $(CAP)/trc_capture.lef
+$(CAP)/placed.odb: $(CAP)/place.stamp
 	$(call layout,place,place)
 	@grep '^place:' $(CAP)/place.log
-	$(call layout,abstract,abstract_placed,STAGE=placed)
 
 $(CAP)/placed.png: $(CAP)/placed.odb flow/common/picture.tcl
 	DEF_FILE=$(CAP)/placed.def IMAGE_FILE=$@ $(VIEW_RUN) flow/common/picture.tcl > $(CAP)/picture.log 2>&1 \
@@ -121,12 +115,15 @@ $(CAP)/final.gds: $(CAP)/final.def flow/common/gds.py
 	@grep '^gds:' $(CAP)/gds.log
 
 # final views, one corner a session
-# The early views of the floorplan and placement share the LEF and the SS view's name, so a new
-# placement, even one that leaves the routing as it was, brings the final views back over them.
-# The top reads the views under lower-case names, which become copies.
-$(CAP_VIEWS) &: $(CAP)/final.odb $(CAP)/placed.odb $(CAP_FLOW)/abstract.tcl $(CAP_REPORT)
+# The LEF comes with the SS session. One rule writes all four, so that no earlier stage can bring
+# another view back under the same name.
+CAP_VIEW_FILES := $(CAP)/trc_capture.lef $(CAP_VIEWS)
+
+$(CAP)/views.stamp: $(CAP)/final.odb FORCE
+	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/abstract.tcl,$(PNR_RUN))
+
+$(CAP_VIEW_FILES) &: $(CAP)/views.stamp
 	$(call layout,abstract,abstract_final_SS,STAGE=final CORNER=SS LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_SS.lib)
 	$(call layout,abstract,abstract_final_TT,STAGE=final CORNER=TT LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_TT.lib)
 	$(call layout,abstract,abstract_final_FF,STAGE=final CORNER=FF LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_FF.lib)
-	for corner in SS TT FF; do cp $(CAP)/trc_capture_$$corner.lib $(CAP)/trc_capture_$${corner,,}.lib; done
 	@grep -h '^abstract:' $(foreach corner,SS TT FF,$(CAP)/abstract_final_$(corner).log)
