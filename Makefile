@@ -35,6 +35,8 @@ flow: $(FLOW_TARGETS)
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/signoff_own.mk
+-include scripts/timing_detail.mk
+-include scripts/handoff.mk
 -include tools/bench.mk
 
 # landing checks, as CI runs them

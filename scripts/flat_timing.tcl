@@ -148,6 +148,58 @@ lappend lines [format "%s %s sampler clk at %.1f ps, S0 clock pins %.1f to %.1f 
   $mode $corner $sampler_clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
   [expr {$sampler_clock - $mean}]]
 
+# setup split, borrowing latches and hold by clock
+source [file join [file dirname [info script]] timing_paths.tcl]
+lassign [split_lines "$mode $corner"] split latch_worst latches
+lappend lines {*}$split
+set skip {}
+dict for {pin figures} $latches {
+  if {[lindex $figures 3] >= 0} {
+    lappend skip $pin
+  }
+}
+
+# partition boundaries
+# Worst paths into or out of each partition's pins, by port group. scan_en and test_mode are
+# held constant in both modes, so the scan group is timed through scan_in and scan_out.
+set port_groups {
+  smp_ {smp_*}
+  cfg_ {cfg_*}
+  drn_ {drn_*}
+  rst {rst}
+  scan {scan_in[*] scan_out[*] scan_en test_mode}
+}
+foreach name $partitions {
+  set worst_setup ""
+  set worst_hold ""
+  foreach {group patterns} $port_groups {
+    set pins [get_pins -quiet [lmap pattern $patterns {string cat $name/ $pattern}]]
+    if {![llength $pins]} {
+      error "no $group pins on $name"
+    }
+    lassign [worst_kept_end $skip -through $pins -path_delay max] setup skipped
+    lassign [end_figures $setup] setup_slack setup_span
+    if {$setup ne "" && [$setup is_latch_check]} {
+      append setup_span " (a latch that does not borrow)"
+    }
+    lassign [end_figures [worst_end -through $pins -path_delay min -group_path_count 1]] hold_slack hold_span
+    set note [expr {$skipped ? ", $skipped borrowing latch ends left out" : ""}]
+    lappend lines [format "%s %s %s %s (%d pins): setup %s%s, hold %s" $mode $corner $name $group [llength $pins] \
+      [slack_text $setup_slack] $note [slack_text $hold_slack]]
+    if {$setup_slack ne "" && ($worst_setup eq "" || $setup_slack < [lindex $worst_setup 0])} {
+      set worst_setup [list $setup_slack $setup_span]
+    }
+    if {$hold_slack ne "" && ($worst_hold eq "" || $hold_slack < [lindex $worst_hold 0])} {
+      set worst_hold [list $hold_slack $hold_span]
+    }
+  }
+  if {$worst_setup eq "" || $worst_hold eq ""} {
+    error "no timed path crosses $name"
+  }
+  lappend lines [format "%s %s %s worst setup %.1f ps, %s" $mode $corner $name {*}$worst_setup]
+  lappend lines [format "%s %s %s worst hold %.1f ps, %s" $mode $corner $name {*}$worst_hold]
+}
+
 # report
 set report [need FLAT_REPORT]
 set channel [open $report w]

@@ -18,18 +18,28 @@ OWN_LEFS := $(foreach vt,L R SL,$(OWN_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a
 # $(call own_need,CHECK,FILES) fails the check at once when an input is missing.
 own_need = @for file in $(2); do test -r $$file || { echo "$(1): FAIL (cannot read $$file)"; exit 1; }; done
 
-# netlists and the top's parasitics
-# The top flow extracts for its own timing but writes no SPEF, so the top is extracted here with
-# the platform's rules, which serve every corner as they do in the partition.
+# netlists and parasitics
+# Both levels are extracted from their final DEF with the platform's rules and the cut layers'
+# resistance, as sign-off extracts them, by the open tool: the layout tool's own extraction left
+# the vias without resistance and moved the top's shift hold at FF by 2 ps. One SPEF of each
+# level serves every corner, since the platform has one rule set.
+OWN_TOP_DEF ?= $(patsubst %.odb,%.def,$(OWN_TOP_ODB))
+OWN_CAP_DEF ?= $(patsubst %.odb,%.def,$(OWN_CAP_ODB))
+OWN_TECH_LEFS := $(OWN_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(OWN_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(OWN_ASAP7)/lef/fakeram_256x64.lef
+own_extract = EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) $(VIEW_RUN) scripts/extract.tcl > $(3:.spef=_spef.log) 2>&1 \
+  || { tail -n 5 $(3:.spef=_spef.log); exit 1; }
+
 own-netlists:
-	$(call own_need,netlists,$(OWN_TOP_ODB) $(OWN_CAP_ODB))
+	$(call own_need,netlists,$(OWN_TOP_ODB) $(OWN_CAP_ODB) $(OWN_TOP_DEF) $(OWN_CAP_DEF))
 	@mkdir -p $(OWN_NETLISTS)
 	@FLAT_STEP=netlist FLAT_ODB=$(OWN_TOP_ODB) FLAT_NETLIST=$(OWN_NETLISTS)/laterite_trc.v \
-	  FLAT_SPEF=$(OWN_NETLISTS)/laterite_trc.spef $(PNR_RUN) scripts/flat_timing.tcl \
-	  > $(OWN_NETLISTS)/laterite_trc.log 2>&1 || { tail -n 5 $(OWN_NETLISTS)/laterite_trc.log; exit 1; }
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(OWN_NETLISTS)/laterite_trc.log 2>&1 || { tail -n 5 $(OWN_NETLISTS)/laterite_trc.log; exit 1; }
 	@FLAT_STEP=netlist FLAT_ODB=$(OWN_CAP_ODB) FLAT_NETLIST=$(OWN_NETLISTS)/trc_capture.v \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(OWN_NETLISTS)/trc_capture.log 2>&1 \
 	  || { tail -n 5 $(OWN_NETLISTS)/trc_capture.log; exit 1; }
+	@$(call own_extract,$(OWN_TOP_DEF),$(OWN_TECH_LEFS) $(OWN_CAP_DIR)/trc_capture.lef macros/trc_sampler/trc_sampler.lef,$(OWN_NETLISTS)/laterite_trc.spef)
+	@$(call own_extract,$(OWN_CAP_DEF),$(OWN_TECH_LEFS),$(OWN_NETLISTS)/trc_capture.spef)
 	@# Verilator refuses a net named like an instance, as the lockup latches' nets are.
 	@perl -pe 's/\b(scan_(?:lockup|retime)_[0-9_]+)\b(?!\s*\()/$${1}_net/g' $(OWN_NETLISTS)/laterite_trc.v \
 	  > $(OWN_NETLISTS)/laterite_trc_sim.v
@@ -37,10 +47,11 @@ own-netlists:
 # flat timing
 # One session per mode and corner. FLAT_NAMED=1 takes the netlists already written.
 FLAT_MODES := func shift
-FLAT_CORNERS := SS FF
+FLAT_CORNERS := SS TT FF
 FLAT_TOP_NETLIST ?= $(OWN_NETLISTS)/laterite_trc.v
 FLAT_CAPTURE_NETLIST ?= $(OWN_NETLISTS)/trc_capture.v
 FLAT_TOP_SPEF ?= $(OWN_NETLISTS)/laterite_trc.spef
+FLAT_CAPTURE_SPEF ?= $(OWN_NETLISTS)/trc_capture.spef
 FLAT_SDC_DIR ?= constraints/laterite_trc
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
@@ -51,7 +62,7 @@ $(FLAT_RUNS): flat-timing-%:
 	FLAT_STEP=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc \
 	  FLAT_SAMPLER_DIR=macros/trc_sampler FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_CAPTURE_NETLIST=$(FLAT_CAPTURE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_CAPTURE_SPEF=$(OWN_CAP_DIR)/final_$$corner.spef FLAT_REPORT=$(CHECKS)/flat_timing_$*.rpt \
+	  FLAT_CAPTURE_SPEF=$(FLAT_CAPTURE_SPEF) FLAT_REPORT=$(CHECKS)/flat_timing_$*.rpt \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$*.log 2>&1; status=$$?; \
 	grep '^flat_timing:' $(CHECKS)/flat_timing_$*.log || tail -n 5 $(CHECKS)/flat_timing_$*.log; \
 	test $$status -eq 0 && grep -q '^flat_timing: PASS' $(CHECKS)/flat_timing_$*.log
@@ -130,7 +141,7 @@ prove-marks-mutant:
 	@bash tests/formal/marks_mutant/run.sh
 
 # all of them, one line each
-OWN_TARGETS := flat-timing latency-report scan-shift checks prove-packer-mutant prove-marks-mutant
+OWN_TARGETS := flat-timing clock-slew timing-detail latency-report scan-shift checks prove-packer-mutant prove-marks-mutant
 
 signoff-own:
 	@mkdir -p $(CHECKS)
@@ -150,5 +161,5 @@ signoff-own:
 # each check shown failing on a bad input
 test-own-checks:
 	@status=0; \
-	for case in flat_timing latency scan_shift; do bash tests/cases/$$case/run.sh || status=1; done; \
+	for case in flat_timing latency scan_shift clock_slew; do bash tests/cases/$$case/run.sh || status=1; done; \
 	exit $$status

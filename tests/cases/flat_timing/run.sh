@@ -27,7 +27,7 @@ expect() {
   fi
 }
 
-expect missing_spef "cannot read $cases/missing/final_SS.spef" OWN_CAP_DIR=$cases/missing
+expect missing_spef "cannot read $cases/missing/trc_capture.spef" FLAT_CAPTURE_SPEF=$cases/missing/trc_capture.spef
 expect tight_clock "FAIL func SS, worst slack -" FLAT_SDC_DIR=$cases/tight
 
 echo "$passed passed, $failed failed"

@@ -1,0 +1,231 @@
+# Timing and clock slew of one level on its own final layout, one mode and corner a session
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {name} {
+  set path [need $name]
+  if {![file readable $path]} {
+    error "cannot read $path ($name)"
+  }
+  return $path
+}
+
+source [file join [file dirname [info script]] timing_paths.tcl]
+
+set step [need DETAIL_STEP]
+if {$step ni {timing slew}} {
+  error "DETAIL_STEP must be timing or slew, not $step"
+}
+set level [need DETAIL_LEVEL]
+set mode [need DETAIL_MODE]
+set corner [need DETAIL_CORNER]
+set netlist [need_file DETAIL_NETLIST]
+set spef [need_file DETAIL_SPEF]
+set sdc [need_file DETAIL_SDC]
+set report [need DETAIL_REPORT]
+set views {}
+if {[info exists ::env(DETAIL_VIEWS)]} {
+  foreach view $::env(DETAIL_VIEWS) {
+    if {![file readable $view]} {
+      error "cannot read $view (DETAIL_VIEWS)"
+    }
+    lappend views $view
+  }
+}
+set tag "$level $mode $corner"
+
+# cells, macros and blocks
+# FF has a second, later SIMPLE file for RVT alone, so the dates are named.
+set lib_dir [need FLOW_HOME]/platforms/asap7/lib/NLDM
+foreach vt {L R SL} {
+  foreach lib [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$lib
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+foreach view $views {
+  read_liberty $view
+}
+
+# netlist and parasitics
+read_verilog $netlist
+link_design $level
+read_spef $spef
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no annotation count from report_parasitic_annotation"
+}
+# Tie cells carry no wire. A SPEF of another layout leaves thousands of drivers bare.
+if {$unannotated > 100} {
+  error "$unannotated drivers have no parasitics in $spef"
+}
+
+# constraints behind the tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# clock slew
+if {$step eq "slew"} {
+  set settings [need_file DETAIL_SETTINGS]
+  set channel [open $settings]
+  set found [regexp -all -inline -line {^set clock_max_slew\s+([0-9.]+)\s*$} [read $channel]]
+  close $channel
+  if {[llength $found] != 2} {
+    error "no single clock_max_slew in $settings"
+  }
+  set limit [lindex $found 1]
+
+  # Every pin of the mode's clock network, by the kind of cell it is on. The timer lists the
+  # drivers without parasitics, wholly or in part, one indented pin a line.
+  set bare {}
+  foreach {- name} [regexp -all -inline -line {^\s+(\S+)\s*$} $annotation] {
+    lappend bare $name
+  }
+  set groups {}
+  foreach cell [get_cells *] {
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set name [get_full_name $cell]
+    set master [get_name $lib_cell]
+    foreach pin [get_pins -of_objects $cell] {
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      if {[get_full_name $pin] in $bare} {
+        error "clock pin [get_full_name $pin] drives a net without parasitics"
+      }
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        set group [expr {$direction eq "input" ? "buffer and inverter inputs" : "buffer and inverter outputs"}]
+      } elseif {[get_property $lib_cell is_clock_gate]} {
+        set group "clock gates"
+      } elseif {[string match u_clock_mux* $name]} {
+        set group "clock mux"
+      } elseif {$master eq "trc_capture"} {
+        set group "partition clock pins"
+      } elseif {$master eq "trc_sampler"} {
+        set group [expr {[get_name $pin] eq "clk" ? "sampler clock pin" : "PLL pins"}]
+      } elseif {$master eq "fakeram_256x64"} {
+        set group "SRAM clock pins"
+      } elseif {[get_property $pin is_register_clock]} {
+        set group "register and latch clock pins"
+      } else {
+        set group "other clock network pins"
+      }
+      dict lappend groups $group [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+
+  # groups that every layout of the level has
+  if {$level eq "laterite_trc"} {
+    set required {{buffer and inverter inputs} {buffer and inverter outputs} {clock gates} {clock mux}
+      {sampler clock pin} {partition clock pins} {register and latch clock pins}}
+  } else {
+    set required {{buffer and inverter inputs} {buffer and inverter outputs} {clock gates}
+      {register and latch clock pins} {SRAM clock pins}}
+  }
+  set lines {}
+  set missing {}
+  foreach group $required {
+    if {![dict exists $groups $group]} {
+      lappend missing $group
+    }
+  }
+  if {$level eq "laterite_trc" &&
+      ![llength [lsearch -all -glob [lmap entry [concat {*}[dict values $groups]] {lindex $entry 1}] u_axi_clock_gate*]]} {
+    lappend missing "u_axi_clock_gate"
+  }
+
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  dict for {group entries} $groups {
+    set entries [lsort -real -decreasing -index 0 $entries]
+    lassign [lindex $entries 0] slew pin
+    set group_over 0
+    foreach entry $entries {
+      if {[lindex $entry 0] > $limit} {
+        incr group_over
+      }
+    }
+    lappend lines [format "%s %s: %d pins, worst %.1f ps at %s%s" $tag $group [llength $entries] $slew $pin \
+      [expr {$group_over ? ", $group_over over $limit ps" : ""}]]
+    incr over $group_over
+    incr count [llength $entries]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+
+  set channel [open $report w]
+  puts $channel [join $lines \n]
+  foreach group $missing {
+    puts $channel "$tag $group: no pins found"
+  }
+  close $channel
+  foreach line $lines {
+    puts "clock_slew: $line"
+  }
+  if {[llength $missing]} {
+    puts "clock_slew: FAIL $tag, no clock pins found for: [join $missing {, }]"
+    exit 2
+  }
+  set summary [format "%s worst %.1f ps at %s, %d clock pins, limit %s ps" $tag $worst $worst_pin $count $limit]
+  if {$over} {
+    puts "clock_slew: FAIL $summary, $over pins over"
+    exit 2
+  }
+  puts "clock_slew: PASS $summary"
+  exit 0
+}
+
+# setup split, borrowing latches and hold by clock
+lassign [split_lines $tag] lines worst latches
+
+# hold by kind of endpoint
+# A scan flop's D is timed for hold in shift too, though its held SE selects SI, so the two are
+# kept apart. At the top the partitions' scan_in pins stand for their first scan flops.
+set flops [all_registers -edge_triggered]
+set kinds [list "scan flop SI" [get_pins -quiet -of_objects $flops -filter "name == SI"] \
+  "scan flop D" [get_pins -quiet -of_objects $flops -filter "name == D"]]
+if {$level eq "laterite_trc"} {
+  lappend kinds "partition scan_in" [get_pins -quiet {u_capture_*/scan_in[*]}]
+}
+foreach {kind pins} $kinds {
+  if {![llength $pins]} {
+    error "no $kind pins in $level"
+  }
+  lassign [end_figures [worst_end -to $pins -path_delay min -group_path_count 1]] slack span
+  lappend lines [format "%s hold at %s (%d pins): %s, %s" $tag $kind [llength $pins] [slack_text $slack] $span]
+}
+
+# report
+set channel [open $report w]
+puts $channel [join $lines \n]
+puts $channel ""
+close $channel
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+foreach pin [dict keys $latches] {
+  report_checks -to [get_pins $pin] -path_delay max -format full_clock_expanded -digits 1 >> $report
+  set outputs [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction == output"]
+  report_checks -through $outputs -path_delay max -format full_clock_expanded -digits 1 >> $report
+}
+foreach line $lines {
+  puts "timing_detail: $line"
+}
+if {$worst < 0} {
+  puts [format "timing_detail: FAIL %s, worst slack %.1f ps" $tag $worst]
+  exit 2
+}
+puts "timing_detail: PASS $tag"
+exit 0
