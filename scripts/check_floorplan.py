@@ -202,7 +202,7 @@ def collect_rects(words):
 
 def read_def_pin(design, words):
     name = unescape(words[1])
-    pin = {"net": None, "shapes": [], "location": None, "orient": None, "direction": None}
+    pin = {"net": None, "shapes": [], "location": None, "orient": None, "direction": None, "use": None}
     layer = None
     index = 2
     while index < len(words):
@@ -211,6 +211,8 @@ def read_def_pin(design, words):
             pin["net"] = unescape(words[index + 1])
         elif word == "DIRECTION":
             pin["direction"] = words[index + 1]
+        elif word == "USE":
+            pin["use"] = words[index + 1]
         elif word == "LAYER":
             layer = words[index + 1]
             points, index = parse_points(words, index + 2)
