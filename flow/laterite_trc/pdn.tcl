@@ -78,6 +78,9 @@ add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $top_strap_width \
   -spacing [expr {$m8_strap_pitch / 2 - $top_strap_width}] -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $top_strap_width -spacing $pair_spacing \
   -pitch [expr {$bump_pitch / 2}] -offset [expr {fmod($bump_x0 - $bump_strap_offset, $bump_pitch / 2)}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_inner_strap_width \
+  -spacing [expr {$m9_inner_pair_step - $m9_inner_strap_width}] -pitch [expr {$bump_pitch / 2}] \
+  -offset [expr {fmod($bump_x0 + $m9_inner_pair_offset, $bump_pitch / 2)}]
 set vdda_x0 [expr {$bump_x0 + [lindex $vdda_columns 0] * $bump_pitch}]
 set vdda_x1 [expr {$bump_x0 + [lindex $vdda_columns 1] * $bump_pitch}]
 add_pdn_stripe -grid core -layer M9 -nets VDDA -width $vdda_strap_width \

@@ -90,6 +90,12 @@ set m5_strap_offset 0.3
 set bump_pitch 40.0
 set bump_strap_offset 4.0
 set top_strap_width 2.0
+# A second VDD and VSS pair on M9 stands in the free 10 um between the bump straps, VDD 8 um east
+# of a bump column and VSS 4 um further, which takes the vertical resistance of the top straps
+# down by 44%. At 2 um wide, with 2 um gaps, the grid left the pair out, so it is 1.6 um wide.
+set m9_inner_pair_offset 8.0
+set m9_inner_pair_step 4.0
+set m9_inner_strap_width 1.6
 set m8_strap_pitch 6.0
 set m8_strap_offset 1.5
 # VDDA takes the two columns over the sampler's west and east thirds, in the two lowest rows,
