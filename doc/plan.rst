@@ -264,11 +264,14 @@ Power and IR drop
 VDD and VSS come from a bump array over the outline, assumed at a 40 um pitch, on M9 and M8 straps down to the
 instances' M6 pins and the top's rails. M8 and M9 carry nothing else, so their straps take the widest 2 um: on M8
 VDD and VSS alternate every 3 um, and on M9 a VDD and VSS pair stands under every bump column and halfway
-between columns. The M7 straps are single tracks, a pair every 2.7 um, since a wider strap would cover a track
+between columns. A second M9 pair, 1.6 um wide, fills the 10 um between those pairs, because each instance draws
+about 71 mA through the straps above it and the worst drop of run 007 sat at the instances' centres and the
+macro. The M7 straps are single tracks, a pair every 2.7 um, since a wider strap would cover a track
 that is the chip's. VDDA has its own M8 and M9 straps from four dedicated bumps to the macro's VDDA pins. The
 bump between the two VDDA columns in the lowest row is VSS, as the macro's return, because the next VSS bumps
-stand 47 um north of it. Run 006 measured 1.98% on VDD, 1.99% on VSS and 1.82% on VDDA at the top. The macro's Liberty carries no power, so its whole 18 mW is added in the analysis, and each
-SRAM must count at least 3 mW of its own.
+stand 47 um north of it. Run 007 measured 1.98% on VDD, 1.99% on VSS and 1.82% on VDDA at the top with the
+first M9 pairs alone (run 008 gives the figures with both). The macro's Liberty carries no power, so its whole
+18 mW is added in the analysis, and each SRAM must count at least 3 mW of its own.
 
 Test
 ----

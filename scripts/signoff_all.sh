@@ -37,6 +37,7 @@ step signoff-laterite_trc signoff run signoff/laterite_trc.toml -j "$cores"
 step checks make checks
 step signoff-own make signoff-own
 step check-power make check-power
+step measured-report make measured-report
 step check-targets make check-targets
 step floorplan make check-floorplan
 

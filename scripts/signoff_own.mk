@@ -161,5 +161,23 @@ signoff-own:
 # each check shown failing on a bad input
 test-own-checks:
 	@status=0; \
-	for case in flat_timing latency scan_shift clock_slew; do bash tests/cases/$$case/run.sh || status=1; done; \
+	for case in flat_timing latency scan_shift clock_slew measured_report; do bash tests/cases/$$case/run.sh || status=1; done; \
 	exit $$status
+
+# measured report: sample latency with its register chains, and VDDA at the sampler
+# It reads the latency simulation's report and the power check of the top's last sign-off run.
+MEASURED_REPORT ?= $(CHECKS)/measured_report.txt
+MEASURED_LATENCY ?= $(LATENCY_REPORT)
+MEASURED_POWER ?=
+measured_power = $(or $(MEASURED_POWER),$(CHECKS)/measured_power.txt)
+
+.PHONY: measured-report test-measured-report
+measured-report:
+	$(call own_need,measured_report,$(OWN_TRACE_NETLISTS) $(MEASURED_LATENCY))
+	@mkdir -p $(CHECKS)
+	$(if $(MEASURED_POWER),,@$(MAKE) --no-print-directory check-power POWER_LEVELS=laterite_trc > $(measured_power) 2>&1 || true)
+	@python3 scripts/measured_report.py $(addprefix --netlist ,$(OWN_TRACE_NETLISTS)) $(addprefix --lef ,$(OWN_LEFS)) \
+	  --latency $(MEASURED_LATENCY) --power $(measured_power) --report $(MEASURED_REPORT)
+
+test-measured-report:
+	@bash tests/cases/measured_report/run.sh
