@@ -30,8 +30,9 @@ step() {
 step flow make flow
 
 # one whole sign-off run at a time
-step signoff-trc_capture signoff run signoff/trc_capture.toml -j "$cores"
-step signoff-laterite_trc signoff run signoff/laterite_trc.toml -j "$cores"
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+step signoff-trc_capture signoff run signoff/trc_capture.toml -j "$cores" ${SIGNOFF_FLAGS:-}
+step signoff-laterite_trc signoff run signoff/laterite_trc.toml -j "$cores" ${SIGNOFF_FLAGS:-}
 
 # own checks
 step checks make checks
