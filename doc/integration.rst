@@ -1,56 +1,630 @@
 Laterite-TRC integration notes
 ==============================
 
-These notes are for the chip team that places eight Laterite-TRC subsystems. The ports and their behaviour are
-in the interface document (Laterite-TRC interface), and the floorplan and budgets in the plan (Laterite-TRC plan).
+Laterite-TRC samples 256 asynchronous probe nets and sends 256-bit trace lines to the chip's trace memory
+controller. The chip carries eight of them. Each one is a hard block (``laterite_trc``) of 368.6 x 420.1 um,
+built around a vertical spine 132 um wide. The sampler macro (cell ``trc_sampler``, instance ``u_sampler``) sits
+at the south end of the spine, and four capture partitions (``trc_capture``) stand in two columns beside it. The
+west column holds ``u_capture_sw`` (south) and ``u_capture_nw`` (north) in R0, and the east column holds
+``u_capture_se`` and ``u_capture_ne`` mirrored (MY), so every partition has its pins on the spine. The probe nets
+and ``pll_ref`` enter on the south edge right under the sampler. Every other port is on the north edge.
+
+The ports, registers and behaviour are specified in the interface (Laterite-TRC interface), and the floorplan and
+budgets are derived in the plan (Laterite-TRC plan). The main figures at hand-off are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - outline
+     - 368.6 x 420.1 um (154,835 um2), partition 118.1 x 204.1 um
+     - 008
+   * - setup at SS (``core_clk``, 709 ps)
+     - top +20.5 ps without the borrowing scan latches (sign-off reads 0.0 ps with them), partition +33.9 ps
+     - 008
+   * - hold
+     - top +3.8 ps (shift mode, FF, on a ``D`` pin that shift does not use), partition +12.4 ps (FF)
+     - 008
+   * - flat timing of both levels
+     - setup +21.5 ps at SS without borrowing latches, hold +9.4 ps at FF
+     - 009
+   * - power on the bench workload
+     - 244.4 mW in all, 50.0 mW a partition, 18.0 mW for the sampler
+     - 008
+   * - static drop
+     - VDD 1.86%, VSS 1.75%, VDDA 1.82% (12.7 mV) at the top, 0.66% inside a partition
+     - 008
+   * - sample and sync latency
+     - 3 core cycles in all four instances
+     - measured report of run 010
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view into ``build/handoff/``. A manifest there lists each file with the commit, the
+run and the corner or mode it comes from. ``make handoff-load`` loads the set into a fresh timing session.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
+     - levels
      - notes
-   * - GDS of ``laterite_trc`` and of ``trc_capture``
-     - ``make handoff``
-     - the capture partition is merged into the top's GDS
-   * - LEF abstract of ``laterite_trc``
-     - ``make handoff``
-     - obstructs M1 to M7 over the sampler and its halo, and every third M7 track is free elsewhere
-   * - Liberty of ``laterite_trc`` at SS, TT and FF
-     - ``make handoff``
-     - one corner per session, from an SDC without driving cells
-   * - sampler views (LEF, Liberty at SS, TT and FF, Verilog stub)
-     - ``scripts/sampler_views.py``
-     - written from the sampler's data sheet figures, so every timing figure through the sampler is an estimate
-   * - netlists, SPEF and SDC by mode
-     - ``make handoff``
-     - SDC files are the committed ones in ``constraints/``
+   * - GDS
+     - ``laterite_trc``, ``trc_capture``
+     - the top's GDS has the four partitions merged in, and the sampler is left as a black box
+   * - LEF abstract
+     - ``laterite_trc``, ``trc_capture``
+     - pins where the floorplan placed them, M1 to M7 obstructed over the sampler and its halo, reserved M7
+       tracks free elsewhere (see Routing)
+   * - Liberty
+     - ``laterite_trc``, ``trc_capture``
+     - SS, TT and FF, functional mode
+   * - netlist
+     - each level, and the flat netlist of both levels
+     - final netlists after layout, with the scan chains stitched
+   * - SPEF
+     - each level, and the flat design
+     - one extraction serves SS, TT and FF, as in sign-off; the flat file times like the top's SPEF read with the
+       partition's under each instance (``make handoff`` checks that)
+   * - SDC
+     - each level, ``func`` and ``shift``
+     - written out by the timer after the clock tree
+   * - sampler LEF, Liberty (SS, TT, FF) and Verilog stub
+     - ``trc_sampler``
+     - in ``macros/trc_sampler/``, written from the data sheet, estimates only
 
-Clocks and phases
------------------
+The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C (not 25 C).
 
-The chip drives ``div_phase`` from its own AXI divider, on ``core_clk`` with 280 ps of input delay, high in the
-core cycle before each of its AXI rising edges. Our AXI clock then rises at the chip's AXI edges from the first
-cycle, and no sync or reset realigns it. ``sync_in`` is a one-cycle pulse on ``core_clk``; the sample launched
-at the core edge where it is sampled is cycle 0 in every instance and in the timestamp base.
+The committed constraints call procedures of the sign-off installation to find the mean clock arrival, so they
+are not handed off. The SDC in the hand-off is the one the timer writes after the clock tree, and it needs no
+file of the sign-off installation.
 
-In the shift mode ``test_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` (200 MHz) drives the whole tree.
+The sampler is a black box to us, defined by its LEF. Its cell is named ``trc_sampler`` in the top's GDS and
+netlists, so the mixed-signal team's GDS of that cell can be merged in its place. There is no Liberty for the
+shift mode, so shift timing at chip level must use the netlists, the SPEF and the shift SDC.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - placement
+   * - ``probe[255:0]``, ``pll_ref``
+     - south
+     - M5
+     - each on the die edge right under its sampler pin, with that pin's width, nine M5 tracks (0.432 um) apart
+   * - AXI, trace, chip controls, scan
+     - north
+     - M3
+     - in four bands from west to east in the order AXI, trace, chip controls (``sync_in``, ``rst_n``,
+       ``div_phase``) and scan (``scan_*``, ``test_mode``), within the spine less its 6 um halo on each side
+
+The sampler stands 0.54 um above the south edge, and each probe and ``pll_ref`` port reaches its sampler pin by a
+straight 0.3 um M5 wire. In the sampler's pin order ``pll_ref`` lies between ``probe[127]`` and ``probe[128]``,
+with a free slot on each side.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``core_clk``
+     - sampler output ``pll_clk``, locked to ``pll_ref``, through the clock mux
+     - 709 ps
+     - func
+   * - ``axi_clk``
+     - ``core_clk`` through a clock gate that passes alternate pulses
+     - 1418 ps
+     - func
+   * - ``scan_clk``
+     - port ``scan_clk`` through the clock mux when ``test_mode`` is 1
+     - 5 ns (200 MHz)
+     - shift
+
+``pll_ref`` runs at the core rate (709 ps) and goes straight to the sampler, which has no timing arc from it. The
+PLL deskews our clock tree, so every functional port budget counts from the mean arrival of ``core_clk`` (or
+``axi_clk``) at our registers.
+
+The chip drives ``div_phase`` from its own AXI divider. It must be high in the core cycle before each of the
+chip's AXI rising edges, and it arrives within 280 ps of the core edge like the other chip controls. A register samples it, and the gate then passes the next core pulse, so our ``axi_clk`` rises at edge
+n+1 when ``div_phase`` was 1 at edge n. Our AXI edges therefore fall on the chip's from the first cycle, and no
+sync or reset realigns them. ``axi_clk`` is high for one core half period in each 1418 ps period.
+
+The gate is never enabled on two successive core edges, so ``axi_clk`` never has a period shorter than 1418 ps,
+even when ``div_phase`` is held at 1 or the PLL runs slow while unlocked. When the synchronized lock falls, the
+gate lets one more AXI edge through so that the AXI outputs go low, and then stops ``axi_clk`` until lock returns.
+
+Every AXI input goes first to a register and every AXI output comes from one, because a path from an AXI input
+to an output would have 1418 - 700 - 700 - 21 = -3 ps.
+
+Sync
+----
+
+``sync_in`` is a one-cycle pulse on ``core_clk``, with the same 0 to 280 ps input budget as the other chip
+controls. The north input register samples it. A pulse sampled at core edge n marks the sample launched by the
+sampler at edge n as cycle 0 of a new epoch. The mark reaches every instance as ``smp_sync`` together with that
+sample, and the 64-bit timestamp base reads 0 in that sample's cycle. Subsystems that sample the pulse at the same
+core edge therefore share their cycle 0.
+
+A sync during capture restarts the local time at 0. Records of earlier cycles still in the pipeline keep their old
+cycle values, the next record is preceded by a time record with the sync flag, and no counter is cleared.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n`` low (core_clk, 0 to 280 ps)
+     - 16 core cycles
+     - the stations, every capture instance (configuration to reset values, counters, banks empty,
+       pipelines), the timestamp base, the drain arbiter, the output FIFO, ``DRAIN_LINES``, ``LOCK_LOST``, and
+       the AXI clock gate's stop state
+     - the AXI handshake state
+   * - ``axi_aresetn`` low (axi_clk, 0 to 700 ps)
+     - 16 AXI cycles
+     - the AXI handshake state, outstanding transfers and their tags
+     - capture, drain and every register
+   * - PLL lock low (inside, from the sampler)
+     - 3 core cycles to be seen
+     - as ``rst_n``, except ``LOCK_LOST``, which is set
+     - ``LOCK_LOST``, the AXI handshake state
+
+Both resets are synchronous and active low. ``rst_n`` passes the north input register, and the core side is then
+held in reset while that register or the synchronized lock is low, and for 16 core cycles after both are high
+again. Each instance receives the reset as ``rst`` (active high) from its S1 station. ``rst_n`` should be asserted
+at power-up, since it also starts the AXI clock gate from a known state. ``pll_lock`` passes a two-stage
+synchronizer, and ``LOCK_LOST`` in the top ``STATUS`` register is cleared only by ``rst_n`` or by writing 1 to it.
+
+While the core side is in reset every AXI READY output is 0, a transfer already forwarded is answered with
+SLVERR, ``trace_valid`` is 0 and lines not yet transferred are lost. While ``axi_aresetn`` is low every AXI READY
+and VALID output is 0. ``axi_aresetn`` is not seen while ``axi_clk`` is stopped.
+
+Port budgets
+------------
+
+Delays are in ps from the reference clock's mean arrival at our registers, except ``scan_in`` in the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - mode
+     - input (min, max)
+     - output (min, max)
+     - reference clock
+   * - AXI (``axi_*``)
+     - func
+     - 0, 700
+     - 0, 700
+     - ``axi_clk``
+   * - ``trace_ready``
+     - func
+     - 0, 280
+     -
+     - ``core_clk``
+   * - ``trace_valid``, ``trace_data``, ``trace_instance``, ``trace_last``
+     - func
+     -
+     - 0, 300
+     - ``core_clk``
+   * - ``sync_in``, ``rst_n``, ``div_phase``
+     - func
+     - 0, 280
+     -
+     - ``core_clk``
+   * - ``scan_in``, ``scan_out`` (idle)
+     - func
+     - 0, 280
+     - 0, 300
+     - ``core_clk``
+   * - ``scan_in``
+     - shift
+     - 0, 2500
+     -
+     - ``scan_clk`` at the port
+   * - ``scan_out`` and every other data port
+     - shift
+     - 0, 2000
+     - 0, 2000
+     - ``scan_clk``
+   * - ``test_mode``, ``scan_en``
+     - func, shift
+     - held at 0 in func and at 1 in shift
+     -
+     -
+   * - ``probe``, ``pll_ref``
+     - func
+     - none, asynchronous to the sampler
+     -
+     -
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. Clock uncertainty is 21 ps for
+setup and 8 ps for hold, and on-chip variation is a 5% derate each way on cells and nets.
+
+In the shift mode no PLL deskews ``scan_clk``, so hold at ``scan_in`` is taken against the clock at the port,
+with the tree's real insertion delay. The 2500 ps maximum there is the 2000 ps budget plus room for up to 500 ps
+of insertion, so setup is no easier than 2000 ps from the mean arrival.
+
+Capture partition budgets
+-------------------------
+
+The four partitions were signed off with the same port budgets, and we list them per instance because each
+instance has its own wires to its S1 station. Beside each budget, the worst setup and hold slack across that
+boundary is given at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - index
+     - place
+     - sample bits
+     - register window
+   * - ``u_capture_sw``
+     - 0
+     - west, south, R0
+     - 511 to 0
+     - 0x1000
+   * - ``u_capture_se``
+     - 1
+     - east, south, MY
+     - 1023 to 512
+     - 0x2000
+   * - ``u_capture_nw``
+     - 2
+     - west, north, R0
+     - 1535 to 1024
+     - 0x3000
+   * - ``u_capture_ne``
+     - 3
+     - east, north, MY
+     - 2047 to 1536
+     - 0x4000
+
+The groups are ``smp_`` (``smp_data``, ``smp_sync``), ``cfg_`` (``cfg_req_*`` in, ``cfg_rsp_*`` out), ``drn_``
+(``drn_req`` in, ``drn_valid``, ``drn_data``, ``drn_last`` and ``drn_avail`` out), ``rst`` and scan
+(``scan_in``, ``scan_out``). Functional budgets count from the mean arrival of ``core_clk``, shift budgets from the
+mean arrival of ``scan_clk``, and both are in ps. ``scan_en`` and ``test_mode`` are held by case analysis in each
+mode. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
+
+.. list-table:: ``u_capture_sw``, functional mode (ps)
+   :header-rows: 1
+
+   * - port group
+     - input budget
+     - output budget
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``smp_``
+     - 30, 250
+     - 
+     - 218.4
+     - 164.8
+     - 457.6
+     - 63.7
+   * - ``cfg_``
+     - 30, 250
+     - 0, 250
+     - 211.1
+     - 94.8
+     - 431.4
+     - 49.1
+   * - ``drn_``
+     - 30, 250
+     - 0, 250
+     - 159.7
+     - 141.5
+     - 411.0
+     - 69.4
+   * - ``rst``
+     - 30, 250
+     - 
+     - 225.5
+     - 300.0
+     - 473.8
+     - 130.6
+   * - scan
+     - 30, 250
+     - 0, 250
+     - 48.5
+     - 139.6
+     - 101.8
+     - 72.7
+
+.. list-table:: ``u_capture_se``, functional mode (ps)
+   :header-rows: 1
+
+   * - port group
+     - input budget
+     - output budget
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``smp_``
+     - 30, 250
+     - 
+     - 229.0
+     - 160.8
+     - 464.0
+     - 60.5
+   * - ``cfg_``
+     - 30, 250
+     - 0, 250
+     - 213.6
+     - 147.2
+     - 418.0
+     - 51.3
+   * - ``drn_``
+     - 30, 250
+     - 0, 250
+     - 161.2
+     - 126.3
+     - 401.1
+     - 61.9
+   * - ``rst``
+     - 30, 250
+     - 
+     - 283.9
+     - 242.1
+     - 499.6
+     - 105.1
+   * - scan
+     - 30, 250
+     - 0, 250
+     - none
+     - 229.8
+     - 28.8
+     - 120.8
+
+.. list-table:: ``u_capture_nw``, functional mode (ps)
+   :header-rows: 1
+
+   * - port group
+     - input budget
+     - output budget
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``smp_``
+     - 30, 250
+     - 
+     - 173.5
+     - 181.7
+     - 451.0
+     - 66.2
+   * - ``cfg_``
+     - 30, 250
+     - 0, 250
+     - 279.0
+     - 82.3
+     - 506.8
+     - 36.7
+   * - ``drn_``
+     - 30, 250
+     - 0, 250
+     - 208.8
+     - 134.1
+     - 465.5
+     - 61.3
+   * - ``rst``
+     - 30, 250
+     - 
+     - 306.7
+     - 216.9
+     - 516.5
+     - 88.7
+   * - scan
+     - 30, 250
+     - 0, 250
+     - 47.7
+     - 141.6
+     - 117.8
+     - 69.5
+
+.. list-table:: ``u_capture_ne``, functional mode (ps)
+   :header-rows: 1
+
+   * - port group
+     - input budget
+     - output budget
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``smp_``
+     - 30, 250
+     - 
+     - 176.8
+     - 180.3
+     - 447.9
+     - 69.9
+   * - ``cfg_``
+     - 30, 250
+     - 0, 250
+     - 299.5
+     - 103.7
+     - 506.3
+     - 47.3
+   * - ``drn_``
+     - 30, 250
+     - 0, 250
+     - 190.8
+     - 118.1
+     - 457.4
+     - 58.6
+   * - ``rst``
+     - 30, 250
+     - 
+     - 311.0
+     - 213.3
+     - 521.1
+     - 84.4
+   * - scan
+     - 30, 250
+     - 0, 250
+     - 21.5
+     - 99.1
+     - 182.5
+     - 46.9
+
+The slack figures are the flat timing of both levels with extracted parasitics in run 009. The scan group's setup at
+SS leaves out the ends at borrowing lockup latches, and at ``u_capture_se`` every scan end at SS is one. In the
+shift mode every group of every instance is budgeted 0 to 2000 ps each way, and the flat timing there reads at
+least 1,949 ps of setup and 36.7 ps of hold across every boundary.
+
+.. list-table:: Worst path across each boundary (run 009)
+   :header-rows: 1
+
+   * - instance
+     - worst setup, SS
+     - worst hold, FF
+   * - ``u_capture_sw``
+     - 48.5 ps, ``smp_data_q[457]`` to ``scan_lockup_3_1/D``
+     - 49.1 ps, ``cfg_rsp_rdata[16]`` to ``u_station_s1_sw.cfg_rsp_rdata_s1[16]/D``
+   * - ``u_capture_se``
+     - 161.2 ps, ``drn_data[220]`` to ``u_station_s1_se.drn_data_out[220]/D``
+     - 51.3 ps, ``u_station_s1_se.cfg_req_wdata[10]`` to ``cfg_wdata_q[10]/D``
+   * - ``u_capture_nw``
+     - 47.7 ps, ``smp_data_q[457]`` to ``scan_lockup_3_3/D``
+     - 36.7 ps, ``cfg_rsp_rdata[30]`` to ``u_station_s1_nw.cfg_rsp_rdata_s1[30]/D``
+   * - ``u_capture_ne``
+     - 21.5 ps, ``u_front.u_marks.count[2][10]`` to ``scan_out[0]``
+     - 46.9 ps, ``u_read_ahead.g_entry[6].data[223]`` to ``scan_out[7]``
+
+One abstract serves all four: the mirrored instances (``se``, ``ne``) and the far pair (``nw``, ``ne``) time in
+the same range as ``sw``. The worst setup paths leave through a partition's ``scan_out`` pin, which in the
+functional mode carries a chain's last flop into a lockup latch or to the top's ``scan_out`` port.
+
+In the functional mode the paths from the top's lockup latches into the partitions' ``scan_in`` pins are false,
+because ``scan_en`` is 0 and the flops behind those pins take D. The shift mode times the same paths on
+``scan_clk``.
 
 Power
 -----
 
-VDD and VSS are fed from a bump array over the outline, assumed at a 40 um pitch, on M9 and M8 straps. VDDA comes
-from four dedicated bumps on its own M8 and M9 straps to the sampler's VDDA pins, and it must stay separate from
-VDD in the chip's grid. The static drop budget is 3% of VDD (2% in the top, 1% inside an instance) and 2% of VDDA
-at the sampler's pins, with the sampler drawing 18 mW.
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - feed
+     - static drop budget
+     - measured
+   * - VDD and VSS (0.7 V)
+     - bump array over the outline, M9 and M8 straps down to the partitions' M6 pins and the top's rails
+     - 3% (21 mV), of which 2% (14 mV) in the top and 1% (7 mV) inside a partition
+     - top 1.86% (VDD) and 1.75% (VSS), partition 0.66%, run 008
+   * - VDDA (0.7 V)
+     - four dedicated bumps, its own M9 straps and the sampler's M8 grid
+     - 2% (14 mV) at the sampler's pins
+     - 1.82% (12.7 mV), run 008
+
+The bumps are assumed at a 40 um pitch, centred on the outline. That gives 9 columns by 10 rows, with VDD and VSS
+in a checkerboard (42 VDD and 44 VSS). VDDA takes the two lowest rows of the two columns over the sampler's west
+and east thirds (bump centres at x = 144.3 and 224.3 um), and the bump between them in the lowest row is VSS,
+as the sampler's return. VDDA must stay separate from VDD in the chip's grid.
+
+On M9 a VDD and VSS pair of 2 um straps stands under every bump column and halfway between columns, and a
+1.6 um pair fills each 10 um between them. M8 alternates VDD and VSS every 3 um.
+
+Our analysis feeds each supply at points on the M9 straps under the bumps (4 um west of a VDD bump centre and
+4 um east of a VSS one). The budgets above therefore start at M9, and the drop in the chip's bumps and package is
+not part of them.
+
+The sampler draws 18 mW (25.7 mA) from VDDA, and its views carry no power, so the analysis adds that load whole.
+Each SRAM counts at least 3 mW, its Liberty power included.
 
 Routing
 -------
 
-The subsystem routes signals on M1 to M7 and leaves every third M7 track over its outline free for the chip's
-buses. Over the sampler and its halo (132 x 51 um at the south end of the spine) the chip must not use M1 to M7 at
-all, the reserved tracks included, because nothing but the sampler's own supply may lie below M8 there. M8 and
-M9 are used only for power.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+   * - ``trc_capture``
+     - M1 to M6
+     - pins on M6
+   * - ``laterite_trc``
+     - M1 to M7, every third M7 track left free for the chip
+     - M8 and M9 only
+
+M7 tracks run north to south at a 0.064 um pitch, offset 0.016 um from the west edge of the subsystem. In each
+group of three tracks counted from the west edge, the third one (index 2) has no track of ours. The reserved
+tracks are thus at x = 0.144 + 0.192k um. Our own M7 straps are single tracks (0.032 um wide) on the two free
+tracks of a group, a VDD and VSS pair every 2.688 um. M8 and M9 over the outline carry only our power grid, so
+the chip's buses cross the subsystem only on the reserved M7 tracks.
+
+Over the sampler and its halo (132 x 51 um at the south end of the spine) the chip must not use M1 to M7 at all,
+the reserved tracks included, because nothing but the sampler's own supply may lie below M8 there. The abstract
+obstructs that region. The strip of 0.54 um between the south edge and the sampler is open only on M5, for the
+probe and ``pll_ref`` wires.
+
+Scan
+----
+
+The subsystem has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with 57,116 flops on them in all
+(7,139 or 7,140 a chain: 1,303 or 1,304 in the top and 1,459 in each partition, run 008).
+Chain i runs through these elements in order:
+
+#. a port buffer under the ``scan_in[i]`` pin, and a retiming latch (``scan_retime_i``) that is open while the
+   clock is high,
+#. the top's own segment i, from the north edge to the south end of the spine,
+#. chain i of ``u_capture_sw``, ``u_capture_se``, ``u_capture_nw`` and ``u_capture_ne`` in that order, each
+   behind a lockup latch (``scan_lockup_i_0`` to ``scan_lockup_i_3``) by the partition's ``scan_in`` pin,
+#. a buffer under the ``scan_out[i]`` pin.
+
+Every flop is an ASAP7 scan flop (``SDFH``), which has only an inverted output, so the data is inverted at every
+stage of a chain. The length of each chain is not recorded. It can be read from the flat hand-off netlist by
+following each flop's ``QN`` to the next flop's ``SI`` from ``scan_retime_i`` to ``scan_out[i]`` and counting
+the scan flops. The top's segments and each partition's chains are cut to equal numbers of flops, so the eight
+chains are close to equal. Note that in the hand-off netlist ``scan_out[i]`` follows the last flop of chain i in
+the functional mode too, while the RTL ties it to 0.
+
+In the shift mode ``test_mode`` and ``scan_en`` are held at 1. ``test_mode`` makes the clock mux pass
+``scan_clk`` (5 ns, 200 MHz) to the whole tree, the AXI clock gate included, and ``scan_en`` makes every flop
+take ``SI`` and every clock gate pass. ``scan_en`` has its own buffer tree and is switched only between shifts.
+In the functional mode both are held at 0. At the partition boundary both are buffered only, never registered.
+
+The route stage's report gives shift-mode hold slack at ``scan_in`` of 1,932 ps at SS and 2,161 ps at FF. Shift
+was simulated through all eight chains (``make scan-shift``, run 008).
+
+Estimates and open items
+------------------------
+
+* The sampler's LEF, Liberty and Verilog stub are written from its data sheet. The data sheet gives 50 to 110 ps
+  from ``clk`` to ``sample`` with no load or slew dependence, and we added a drive slope. Every path through the
+  sampler, S0 hold at FF in particular, is an estimate until the sampler's own characterization is delivered.
+* The sampler is a LEF-only black box in DRC and LVS.
+* The SRAM (``fakeram_256x64``) has only a typical timing view, so its own delays are derated by 10% each way
+  instead of 5%.
+* DRC was run on sampled windows, 319 of 1,591 at the top and 51 of 252 in the partition (run 008).
+* Sign-off reported its antenna and fault checks as not applicable at both levels (run 008).
+* The functional false path into the partitions' ``scan_in`` pins rests on a structural argument (the scan-port
+  check and the scan-shift trace), not on a formal proof of the mode.
+* The margins are thin. Each supply's drop is within 0.25 points of its 2% limit at the top, shift-mode hold
+  at FF is +3.8 ps on a path that carries no data in shift, and the partition's clock slew at SS is 0.9 ps
+  under its 60 ps (run 008).
+* The bump pitch of 40 um is an assumption. The drop figures hold for that array only.
+* The routing ECO stage passes the routed database through unchanged.

@@ -106,3 +106,30 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 008
+     - trc_capture
+     - clean checkout, whole sign-off with goals, PASS
+     - +33.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 24,106 (118.1 x 204.1)
+   * - 008
+     - laterite_trc
+     - clean checkout, second M9 pairs, whole sign-off with goals, PASS
+     - 0.0 (+20.5 without borrowing latches)
+     - 0
+     - +3.8
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
+   * - 009
+     - both, flat
+     - flat timing, SS, TT and FF, both modes
+     - +21.5 (without borrowing latches)
+     - 0
+     - +9.4
+     - 
+     - 
+     - 
