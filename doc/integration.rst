@@ -44,7 +44,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff/``. A manifest there lists each file with the commit, the
-run and the corner or mode it comes from. ``make handoff-load`` loads the set into a fresh timing session.
+run and the corner or mode it comes from. ``make handoff-load`` times the top from the views alone (see Checks on
+the views).
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,8 @@ run and the corner or mode it comes from. ``make handoff-load`` loads the set in
        tracks free elsewhere (see Routing)
    * - Liberty
      - ``laterite_trc``, ``trc_capture``
-     - SS, TT and FF, functional mode
+     - functional mode at SS, TT and FF (``lib/LEVEL_CORNER.lib``) and shift mode at SS and FF
+       (``lib/LEVEL_shift_CORNER.lib``), each corner written in a session of its own, without driving cells
    * - netlist
      - each level, and the flat netlist of both levels
      - final netlists after layout, with the scan chains stitched
@@ -83,8 +85,13 @@ are not handed off. The SDC in the hand-off is the one the timer writes after th
 file of the sign-off installation.
 
 The sampler is a black box to us, defined by its LEF. Its cell is named ``trc_sampler`` in the top's GDS and
-netlists, so the mixed-signal team's GDS of that cell can be merged in its place. There is no Liberty for the
-shift mode, so shift timing at chip level must use the netlists, the SPEF and the shift SDC.
+netlists, so the mixed-signal team's GDS of that cell can be merged in its place.
+
+The top's functional models carry its pins and their capacitance but no timing arcs. ``core_clk`` and
+``axi_clk`` start inside the block at the sampler's PLL output, so no port clocks the top's registers, and the
+functional budgets at the ports are given by the SDC (see Port budgets). In the shift mode ``scan_clk`` enters at
+its own port, and the shift models carry setup and hold at the inputs and clock-to-output at the outputs, all
+against ``scan_clk``. The chip can time its scan chains through the subsystem from the shift models alone.
 
 Pins
 ~~~~
@@ -109,6 +116,80 @@ Pins
 The sampler stands 0.54 um above the south edge, and each probe and ``pll_ref`` port reaches its sampler pin by a
 straight 0.3 um M5 wire. In the sampler's pin order ``pll_ref`` lies between ``probe[127]`` and ``probe[128]``,
 with a free slot on each side.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+Before it writes the manifest, ``make handoff`` checks that the top's GDS holds the four partitions, that the
+top's abstract keeps to the floorplan's rules and that the flat SPEF times like the split one.
+
+``make handoff-load`` then times the top in a fresh session for each mode and corner below. A session reads only
+hand-off views: the platform's cells, the top's netlist and SPEF, the top's SDC of that mode, and the partition's
+and the sampler's models of that corner. Its worst setup and hold slack must lie within 1 ps of sign-off's figures
+for the same mode and corner. The same session reads the top's own model of the mode and corner, which must have
+a pin for every port of the netlist. ``make -k handoff-load`` runs every check even after one has failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corners
+     - partition model read
+     - top model checked
+   * - func
+     - SS, TT, FF
+     - ``lib/trc_capture_CORNER.lib``
+     - ``lib/laterite_trc_CORNER.lib``, pins only
+   * - shift
+     - SS, FF
+     - ``lib/trc_capture_shift_CORNER.lib``
+     - ``lib/laterite_trc_shift_CORNER.lib``, with setup and hold at every ``scan_in`` and an arc to every
+       ``scan_out``, all from ``scan_clk``
+
+The hand-off SDC of each mode was written at SS, so its budgets count from the register nearest the mean clock
+arrival at SS. Sign-off picks that register again at each corner, so at TT and FF the budgets can differ
+slightly from sign-off's, and the load checks there include that difference.
+
+The load check names every driver that has no parasitics in the top's SPEF, and fails if any of them has a
+load. Four input ports have none: ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``. Registers are 32-bit words, so
+no logic reads the byte address bits below the word (Laterite-TRC interface, Register map), and their nets have
+no wire to extract.
+
+The sessions that write the timing models read the constraints with ``set_driving_cell`` ignored, so that no
+driver is counted into the models. The slack that these sessions log is therefore not sign-off's. At FF the
+top's worst hold in its model session is at an AXI input (``axi_wstrb[0]``), which arrives earlier without its
+driver, while sign-off's worst is a path between two of the top's registers. The load check reads the hand-off
+SDC with its drivers, as sign-off does.
+
+The views of another top database, such as an ECO's, are made by naming its folders and its sign-off report.
+Every view of the top then comes from that build, and the partition's from ``HANDOFF_CAP_DIR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``HANDOFF``
+     - ``build/handoff``
+     - output folder
+   * - ``HANDOFF_TOP_DIR``
+     - ``build/laterite_trc``
+     - the top's ``final.odb``, ``final.def`` and ``final.gds``
+   * - ``HANDOFF_CAP_DIR``
+     - ``build/trc_capture``
+     - the partition's final layout and its flow's LEF
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/laterite_trc/report.json``
+     - the top's sign-off figures that ``make handoff-load`` compares with
+   * - ``HANDOFF_RUN``
+     - none
+     - the run named in the manifest
+
+An ECO of the top must keep the pins of release 1.0. ``make check-lef-pins LEF_PINS_REF=A.lef LEF_PINS_NEW=B.lef``
+compares the PIN sections of two abstracts (names, directions, uses and every port shape with its layer) and
+fails on any difference, printing each one. A renamed pin, a moved rectangle and a rectangle on another layer are
+reported as such, and ``make test-lef-pins-check`` shows each of these failing.
 
 Clocks
 ------

@@ -8,6 +8,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/laterite_trc/report.json
 HANDOFF_LOGS = $(HANDOFF)/logs
 
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_SHIFT_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_ASAP7 := $(FLOW_HOME)/platforms/asap7
 HANDOFF_SAMPLER := macros/trc_sampler
@@ -24,7 +25,11 @@ handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 # views
 HANDOFF_GDS := $(HANDOFF)/gds/laterite_trc.gds $(HANDOFF)/gds/trc_capture.gds
 HANDOFF_LEF := $(HANDOFF)/lef/laterite_trc.lef $(HANDOFF)/lef/trc_capture.lef
-HANDOFF_LIB := $(foreach level,trc_capture laterite_trc,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib))
+HANDOFF_CAP_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/trc_capture_$(corner).lib)
+HANDOFF_TOP_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/laterite_trc_$(corner).lib)
+HANDOFF_CAP_SHIFT_LIB := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF)/lib/trc_capture_shift_$(corner).lib)
+HANDOFF_TOP_SHIFT_LIB := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF)/lib/laterite_trc_shift_$(corner).lib)
+HANDOFF_LIB := $(HANDOFF_CAP_LIB) $(HANDOFF_TOP_LIB) $(HANDOFF_CAP_SHIFT_LIB) $(HANDOFF_TOP_SHIFT_LIB)
 HANDOFF_VERILOG := $(HANDOFF)/verilog/laterite_trc.v $(HANDOFF)/verilog/trc_capture.v $(HANDOFF)/verilog/laterite_trc_flat.v
 HANDOFF_SPEF := $(HANDOFF)/spef/laterite_trc.spef $(HANDOFF)/spef/trc_capture.spef
 HANDOFF_FLAT_SPEF ?= $(HANDOFF)/spef/laterite_trc_flat.spef
@@ -34,7 +39,8 @@ HANDOFF_SAMPLER_VIEWS := $(addprefix $(HANDOFF)/sampler/,trc_sampler.lef trc_sam
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_VERILOG) $(HANDOFF_SPEF) $(HANDOFF_FLAT_SPEF) \
   $(HANDOFF_SDC) $(HANDOFF_SAMPLER_VIEWS)
 
-.PHONY: handoff handoff-load handoff-flat-spef-check check-abstract test-abstract-check test-flat-spef-check
+.PHONY: handoff handoff-load handoff-flat-spef-check check-abstract test-abstract-check test-flat-spef-check \
+  check-lef-pins test-lef-pins-check
 handoff: check-abstract handoff-flat-spef-check $(HANDOFF)/MANIFEST.csv
 
 # $(call handoff_run,RUNNER SCRIPT,LOG,ENVIRONMENT) runs one session with its log in the hand-off folder.
@@ -78,6 +84,16 @@ check-abstract: $(HANDOFF_ABSTRACT)
 test-abstract-check:
 	bash tests/cases/abstract/run.sh
 
+# Pins of two LEF abstracts of one macro: names, directions, uses and every port shape. An ECO of
+# the top holds its abstract to release 1.0's with this.
+check-lef-pins:
+	@test -n "$(LEF_PINS_REF)" -a -n "$(LEF_PINS_NEW)" \
+	  || { echo "lef_pins: name both abstracts, e.g. LEF_PINS_REF=a.lef LEF_PINS_NEW=b.lef"; false; }
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_REF) $(LEF_PINS_NEW) $(if $(LEF_PINS_MACRO),--macro $(LEF_PINS_MACRO))
+
+test-lef-pins-check:
+	bash tests/cases/lef_pins/run.sh
+
 # parasitics
 # Extracted from the final DEF by the open tool, as sign-off does. ASAP7 has one rule set, so
 # one SPEF of each level serves SS, TT and FF.
@@ -113,21 +129,39 @@ $(HANDOFF)/verilog/laterite_trc.v: $(HANDOFF_TOP_DIR)/final.odb scripts/handoff_
 $(HANDOFF)/verilog/laterite_trc_flat.v: $(HANDOFF)/verilog/trc_capture.v $(HANDOFF)/verilog/laterite_trc.v
 	cat $^ > $@
 
-# Liberty models of the functional mode, one corner a session
-# The partition's flow writes its models from flow.sdc, which holds both modes, so the
-# partition gets functional models of its own here.
-$(HANDOFF)/lib/trc_capture_%.lib: $(HANDOFF_CAP_DIR)/final.odb $(HANDOFF)/spef/trc_capture.spef $(HANDOFF_CAP_SDC) \
-    scripts/handoff_views.tcl
-	$(call handoff_run,$(PNR_RUN) scripts/handoff_views.tcl,model_trc_capture_$*,\
-	  HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(HANDOFF)/spef/trc_capture.spef \
-	  HANDOFF_SDC=constraints/trc_capture/func.sdc HANDOFF_LIBRARY=trc_capture_$(call handoff_lower,$*) HANDOFF_OUT=$@)
+# Liberty models, one mode and one corner a session
+# A functional model is named LEVEL_CORNER.lib and a shift model LEVEL_shift_CORNER.lib. The
+# partition's flow writes its models from flow.sdc, which holds both modes, so the partition gets
+# models of each mode of its own here. The rules list their targets, because the functional
+# pattern would also match the shift names.
 
-$(HANDOFF)/lib/laterite_trc_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF)/spef/laterite_trc.spef \
-    $(HANDOFF)/lib/trc_capture_%.lib $(HANDOFF_SAMPLER)/trc_sampler_%.lib $(HANDOFF_TOP_SDC) scripts/handoff_views.tcl
-	$(call handoff_run,$(PNR_RUN) scripts/handoff_views.tcl,model_laterite_trc_$*,\
-	  HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(HANDOFF)/spef/laterite_trc.spef \
-	  HANDOFF_LIBS="$(HANDOFF)/lib/trc_capture_$*.lib $(HANDOFF_SAMPLER)/trc_sampler_$*.lib" \
-	  HANDOFF_SDC=constraints/laterite_trc/func.sdc HANDOFF_LIBRARY=laterite_trc_$(call handoff_lower,$*) HANDOFF_OUT=$@)
+# $(call handoff_model,LEVEL,MODE,CORNER,SPEF,LIBS) writes the model $@ in a session of its own.
+define handoff_model
+	$(call handoff_run,$(PNR_RUN) scripts/handoff_views.tcl,model_$(basename $(@F)),\
+	  HANDOFF_STEP=model HANDOFF_CORNER=$(3) HANDOFF_ODB=$< HANDOFF_SPEF=$(4) HANDOFF_LIBS="$(5)" \
+	  HANDOFF_SDC=constraints/$(1)/$(2).sdc HANDOFF_LIBRARY=$(call handoff_lower,$(basename $(@F))) HANDOFF_OUT=$@)
+endef
+
+HANDOFF_CAP_MODEL_INPUTS = $(HANDOFF_CAP_DIR)/final.odb $(HANDOFF)/spef/trc_capture.spef $(HANDOFF_CAP_SDC) \
+  scripts/handoff_views.tcl
+HANDOFF_TOP_MODEL_INPUTS = $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF)/spef/laterite_trc.spef $(HANDOFF_TOP_SDC) \
+  scripts/handoff_views.tcl
+
+$(HANDOFF_CAP_LIB): $(HANDOFF)/lib/trc_capture_%.lib: $(HANDOFF_CAP_MODEL_INPUTS)
+	$(call handoff_model,trc_capture,func,$*,$(HANDOFF)/spef/trc_capture.spef)
+
+$(HANDOFF_CAP_SHIFT_LIB): $(HANDOFF)/lib/trc_capture_shift_%.lib: $(HANDOFF_CAP_MODEL_INPUTS)
+	$(call handoff_model,trc_capture,shift,$*,$(HANDOFF)/spef/trc_capture.spef)
+
+$(HANDOFF_TOP_LIB): $(HANDOFF)/lib/laterite_trc_%.lib: $(HANDOFF_TOP_MODEL_INPUTS) $(HANDOFF)/lib/trc_capture_%.lib \
+    $(HANDOFF_SAMPLER)/trc_sampler_%.lib
+	$(call handoff_model,laterite_trc,func,$*,$(HANDOFF)/spef/laterite_trc.spef,\
+	  $(HANDOFF)/lib/trc_capture_$*.lib $(HANDOFF_SAMPLER)/trc_sampler_$*.lib)
+
+$(HANDOFF_TOP_SHIFT_LIB): $(HANDOFF)/lib/laterite_trc_shift_%.lib: $(HANDOFF_TOP_MODEL_INPUTS) \
+    $(HANDOFF)/lib/trc_capture_shift_%.lib $(HANDOFF_SAMPLER)/trc_sampler_%.lib
+	$(call handoff_model,laterite_trc,shift,$*,$(HANDOFF)/spef/laterite_trc.spef,\
+	  $(HANDOFF)/lib/trc_capture_shift_$*.lib $(HANDOFF_SAMPLER)/trc_sampler_$*.lib)
 
 # SDC by mode
 # The committed constraints place the port budgets through sign-off's helper, which the chip
@@ -168,7 +202,9 @@ gds/trc_capture.gds	trc_capture	-	-	fakeram_256x64 is an empty cell
 lef/laterite_trc.lef	laterite_trc	-	-	M1 to M7 obstructed over the sampler and its halo; reserved M7 tracks free elsewhere
 lef/trc_capture.lef	trc_capture	-	-	from the partition's flow
 $(foreach corner,$(HANDOFF_CORNERS),lib/trc_capture_$(corner).lib	trc_capture	$(corner)	func	timing model without driving cells
-lib/laterite_trc_$(corner).lib	laterite_trc	$(corner)	func	timing model without driving cells; sampler arcs are estimates
+lib/laterite_trc_$(corner).lib	laterite_trc	$(corner)	func	pins only, since core_clk and axi_clk start inside at the sampler
+)$(foreach corner,$(HANDOFF_SHIFT_CORNERS),lib/trc_capture_shift_$(corner).lib	trc_capture	$(corner)	shift	timing model without driving cells
+lib/laterite_trc_shift_$(corner).lib	laterite_trc	$(corner)	shift	timing model without driving cells, arcs to scan_clk
 )verilog/laterite_trc.v	laterite_trc	-	-	final netlist without fill, taps and decaps
 verilog/trc_capture.v	trc_capture	-	-	final netlist without fill, taps and decaps
 verilog/laterite_trc_flat.v	both	-	-	trc_capture and laterite_trc modules in one file
@@ -191,23 +227,46 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	  --commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty) --out $@
 
 # load check
-# A fresh timer session that reads hand-off views alone, at SS, against sign-off's func figures.
-HANDOFF_REF_SETUP_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(HANDOFF_SIGNOFF)"))["figures"]["setup_slack_func_SS_ns"])' 2>/dev/null)
-HANDOFF_REF_HOLD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(HANDOFF_SIGNOFF)"))["figures"]["hold_slack_func_SS_ns"])' 2>/dev/null)
+# A fresh timer session for each mode and corner reads hand-off views alone: the top's netlist,
+# SPEF and SDC, the partition's and the sampler's models of that corner and the top's own model.
+# Each is held to sign-off's figures of the same mode and corner. HANDOFF_BUILT=1 takes the views
+# as they stand, and make -k runs every check after a failure.
+HANDOFF_LOAD_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-load-func-$(corner)) \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),handoff-load-shift-$(corner))
+HANDOFF_LOAD_VIEWS = $(HANDOFF)/verilog/laterite_trc.v $(HANDOFF)/spef/laterite_trc.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/laterite_trc_$(mode).sdc) $(HANDOFF_LIB) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sampler/trc_sampler_$(corner).lib)
 
-handoff-load: $(HANDOFF)/verilog/laterite_trc.v $(HANDOFF)/spef/laterite_trc.spef $(HANDOFF)/sdc/laterite_trc_func.sdc \
-    $(HANDOFF)/lib/trc_capture_SS.lib $(HANDOFF)/sampler/trc_sampler_SS.lib scripts/handoff_load.tcl
+# $(call handoff_model_lib,LEVEL,MODE,CORNER) and $(call handoff_figure,SIDE,MODE,CORNER)
+handoff_model_lib = $(HANDOFF)/lib/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib
+handoff_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+  $(HANDOFF_SIGNOFF) $(1)_slack_$(2)_$(3)_ns 2>/dev/null)
+
+# mode, corner and figures of the check in hand, from its name
+handoff_load_mode = $(word 1,$(subst -, ,$*))
+handoff_load_corner = $(word 2,$(subst -, ,$*))
+handoff_load_log = $(HANDOFF_LOGS)/load_$(handoff_load_mode)_$(handoff_load_corner).log
+handoff_load_setup = $(call handoff_figure,setup,$(handoff_load_mode),$(handoff_load_corner))
+handoff_load_hold = $(call handoff_figure,hold,$(handoff_load_mode),$(handoff_load_corner))
+
+.PHONY: $(HANDOFF_LOAD_CHECKS)
+handoff-load: $(HANDOFF_LOAD_CHECKS)
+
+$(HANDOFF_LOAD_CHECKS): handoff-load-%: $(if $(HANDOFF_BUILT),,$(HANDOFF_LOAD_VIEWS)) scripts/handoff_load.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	@test -n "$(HANDOFF_REF_SETUP_NS)" -a -n "$(HANDOFF_REF_HOLD_NS)" \
-	  || { echo "load: FAIL (no func SS figures in $(HANDOFF_SIGNOFF))"; false; }
-	@LOAD_CORNER=SS LOAD_NETLIST=$(HANDOFF)/verilog/laterite_trc.v LOAD_SPEF=$(HANDOFF)/spef/laterite_trc.spef \
-	  LOAD_SDC=$(HANDOFF)/sdc/laterite_trc_func.sdc LOAD_CAPTURE_LIB=$(HANDOFF)/lib/trc_capture_SS.lib \
-	  LOAD_SAMPLER_LIB=$(HANDOFF)/sampler/trc_sampler_SS.lib LOAD_REF_SETUP_NS=$(HANDOFF_REF_SETUP_NS) \
-	  LOAD_REF_HOLD_NS=$(HANDOFF_REF_HOLD_NS) $(PNR_RUN) scripts/handoff_load.tcl > $(HANDOFF_LOGS)/load.log 2>&1; \
-	status=$$?; grep '^load:' $(HANDOFF_LOGS)/load.log || tail -n 10 $(HANDOFF_LOGS)/load.log; \
-	if grep -iE 'cannot (read|open)|no such file|not found|black box|unlinked|unknown (cell|module)' $(HANDOFF_LOGS)/load.log; then \
+	@test -n "$(handoff_load_setup)" -a -n "$(handoff_load_hold)" \
+	  || { echo "load: FAIL (no $(handoff_load_mode) $(handoff_load_corner) figures in $(HANDOFF_SIGNOFF))"; false; }
+	@LOAD_MODE=$(handoff_load_mode) LOAD_CORNER=$(handoff_load_corner) LOAD_NETLIST=$(HANDOFF)/verilog/laterite_trc.v \
+	  LOAD_SPEF=$(HANDOFF)/spef/laterite_trc.spef LOAD_SDC=$(HANDOFF)/sdc/laterite_trc_$(handoff_load_mode).sdc \
+	  LOAD_CAPTURE_LIB=$(call handoff_model_lib,trc_capture,$(handoff_load_mode),$(handoff_load_corner)) \
+	  LOAD_TOP_LIB=$(call handoff_model_lib,laterite_trc,$(handoff_load_mode),$(handoff_load_corner)) \
+	  LOAD_SAMPLER_LIB=$(HANDOFF)/sampler/trc_sampler_$(handoff_load_corner).lib \
+	  LOAD_REF_SETUP_NS=$(handoff_load_setup) LOAD_REF_HOLD_NS=$(handoff_load_hold) \
+	  $(PNR_RUN) scripts/handoff_load.tcl > $(handoff_load_log) 2>&1; \
+	status=$$?; grep '^load:' $(handoff_load_log) || tail -n 10 $(handoff_load_log); \
+	if grep -iE 'cannot (read|open)|no such file|not found|black box|unlinked|unknown (cell|module)' $(handoff_load_log); then \
 	  echo "load: FAIL (load warnings above)"; exit 1; fi; \
-	test $$status -eq 0 && grep -q '^load: PASS' $(HANDOFF_LOGS)/load.log
+	test $$status -eq 0 && grep -q '^load: PASS' $(handoff_load_log)
 
 # flat SPEF check
 # Two fresh timer sessions at SS in the func mode on the flat netlist, one with the top's SPEF and

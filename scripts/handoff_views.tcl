@@ -43,16 +43,20 @@ read_db $odb
 read_spef [need_file HANDOFF_SPEF]
 
 # The model would count an input's driving cell into every arc, so the constraints are read
-# with set_driving_cell turned into a no-op, as for the partition's own views.
+# with set_driving_cell turned into a no-op, as for the partition's own views. Paths from the
+# inputs then start with no slew, so the hold read here can be lower than sign-off's. At FF the
+# top's worst hold is then at an AXI input.
+set drivers ""
 if {$step eq "model"} {
   rename set_driving_cell driving_cell_ignored
   proc set_driving_cell {args} {}
+  set drivers " without driving cells"
 }
 set ::clock_tree_built 1
 read_sdc [need_file HANDOFF_SDC]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-puts [format "handoff: %s at %s, setup %.1f ps, hold %.1f ps" [file tail [need HANDOFF_SDC]] $corner \
+puts [format "handoff: %s at %s%s, setup %.1f ps, hold %.1f ps" [file tail [need HANDOFF_SDC]] $corner $drivers \
   [worst_slack -max] [worst_slack -min]]
 
 if {$step eq "sdc"} {
