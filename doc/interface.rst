@@ -408,6 +408,18 @@ up to 32 lines a grant, and requests one line per cycle while the output FIFO ha
 from different instances is free within those rules; lines of one instance leave in the order written. With
 ``trace_ready`` at 1 the drain moves one line every cycle (1000 lines per 1000 cycles while lines wait).
 
+Drain mask (added in release 1.1). Bit k of ``DRAIN_MASK`` enables the drain of instance k. While the bit is 0 the
+arbiter issues no new request to instance k and its round-robin skips it, as if it had no lines waiting. A grant
+held by instance k ends in the first cycle in which the arbiter sees the 0, whether or not a request is issued in
+that cycle, and the next instance with lines waiting and its bit at 1 takes a new grant (a full quantum). An
+instance whose bit is set again starts a new grant when its turn comes, never the rest of an old one. Requests
+already issued complete, and their lines leave in the order written. A masked instance keeps capturing: its handed-
+over banks wait, ``DRAIN_WAIT[k]`` still counts their lines, and once both its banks are handed over its new lines
+are dropped and counted in its ``LINE_DROP_COUNT``. When the bit is set again, its lines wait for their turn in the
+round-robin like any other instance's, and its banks drain in the order they were handed over. With every bit at 0
+no request is issued, and ``trace_valid`` falls once the output FIFO is empty and the requests in flight have left.
+With every bit at 1 the drain is as in release 1.0.
+
 Register map
 ------------
 
@@ -457,9 +469,19 @@ Top registers
      - RO
      - 0
      - bits 9:0, lines handed over by instance k and not yet requested
+   * - 0x030
+     - ``DRAIN_MASK``
+     - RW
+     - 0xF
+     - bits 3:0, bit k enables the drain of instance k; bits 31:4 read 0 and ignore writes; a write with
+       ``wstrb[0]`` at 0 leaves it unchanged (added in release 1.1)
 
 ``LOCK_LOST`` is set when the synchronized lock falls. It is cleared only by writing 1 to bit 1 of ``STATUS``
 or by ``rst_n``, never by the reset that lock loss causes.
+
+``DRAIN_MASK`` is set to 0xF by every core-side reset (``rst_n`` low, lock loss and the 16 core cycles after
+either) and keeps its value through an AXI reset. A written value takes effect no later than the cycle in which
+the write's response leaves the AXI port, the rule that the instance registers follow.
 
 Instance registers (window of instance k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,6 +568,20 @@ Requests that meet
        sync flag; counters are not cleared
    * - ``ENABLE`` written 1 while both banks are handed over
      - capture runs and its lines are dropped and counted until a bank is empty
+   * - ``DRAIN_MASK`` bit k cleared while instance k holds a grant (release 1.1)
+     - the grant ends in the first cycle in which the arbiter sees the 0; requests already issued complete
+       and their lines leave in order; the next instance with lines waiting and its bit at 1 is granted
+   * - ``DRAIN_MASK`` bit k set while instance k has lines waiting (release 1.1)
+     - instance k waits for its turn in the round-robin; its lines leave in the order written, a bank that was
+       partly drained before the mask continues from its next line, and ``trace_last`` marks its last line
+   * - ``DRAIN_MASK`` write accepted before a core-side reset and decoded during it (release 1.1)
+     - answered with SLVERR like every such transfer; the register stays at 0xF
+   * - ``DRAIN_MASK`` write offered during a core-side reset (release 1.1)
+     - not accepted while READY is 0; once the reset ends it is accepted and takes effect as usual
+   * - ``DRAIN_MASK`` write decoded just before a core-side reset (release 1.1)
+     - keeps its OKAY response, which can leave while the reset is on; the write took effect and the reset
+       then set the register to 0xF, so software that sees the reset (``LOCK_LOST`` or its own ``rst_n``) writes
+       the mask again
 
 Resets
 ------
@@ -560,12 +596,13 @@ Resets
    * - ``rst_n`` low
      - 16 core cycles
      - the stations, every capture instance (configuration to reset values, counters, banks empty,
-       pipelines), the timestamp base, the drain arbiter, the output FIFO, ``DRAIN_LINES``, ``LOCK_LOST``
+       pipelines), the timestamp base, the drain arbiter, the output FIFO, ``DRAIN_LINES``, ``LOCK_LOST``,
+       ``DRAIN_MASK`` (to 0xF, release 1.1)
      - the AXI handshake state
    * - ``axi_aresetn`` low
      - 16 AXI cycles
      - the AXI handshake state, outstanding transfers and their tags
-     - capture, drain and every register
+     - capture, drain and every register, ``DRAIN_MASK`` included
    * - ``pll_lock`` low
      - 3 core cycles to be seen
      - as ``rst_n``, held while lock is low and for 16 core cycles after it returns, except ``LOCK_LOST``,
@@ -574,9 +611,14 @@ Resets
 
 The core side is in reset while ``rst_n`` or the synchronized lock is low, and for the stations' lag after
 (16 core cycles in all). The AXI block sees that state at its own edges. While it is set every AXI READY output
-is 0, and a transfer already accepted and forwarded is answered with SLVERR (``resp`` 2'b10), read data 0.
+is 0, and a transfer already accepted and forwarded is answered with SLVERR (``resp`` 2'b10), read data 0. A
+transfer that the register block decoded before the reset began keeps its answer, even where the response leaves
+during the reset.
 Every accepted transfer gets exactly one response. Requests carry a tag, so a response to a transfer that an
 AXI reset forgot is discarded. While ``axi_aresetn`` is low every AXI READY and VALID output is 0.
+A write that an AXI reset cuts off gets no response; it has changed its register (``DRAIN_MASK`` too) only if
+the register block had decoded it, in the core cycle after the AXI edge that passed it on. After an AXI reset,
+software reads back what it needs.
 
 When lock falls, the AXI block first takes every READY and VALID output low at its next edge, and the clock
 gate then stops ``axi_clk`` until lock returns. Responses owed for transfers interrupted in this way are sent

@@ -282,3 +282,86 @@ chain of each instance, with lockup latches where the clock arrival changes. ``s
 its own, and no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG cells with their test
 enable on ``scan_en``. ``scan_en`` and ``test_mode`` are buffered only at the partition boundary, never
 registered, because a register there would shift the chains by a bit at each hop.
+
+Release 1.1: drain mask as a functional ECO
+-------------------------------------------
+
+Release 1.1 adds the top register ``DRAIN_MASK`` (offset 0x030, interface document, register map and drain). It is
+made as a late change to the signed-off top: the release 1.0 RTL, bench and scripts stay as they are, so that
+``make flow`` still rebuilds release 1.0's databases, and the change is a scripted stage on the routed top
+database. The partitions do not change.
+
+Logic. Four flops ``drain_mask[3:0]`` in the register block (``u_axi_regs``), written in the core cycle that
+decodes a top-window write to word 0x00C with ``wstrb[0]`` at 1 and the core side out of reset, and set to 0xF
+by the core-side reset (``core_rst``, the reset that clears every other top register). They leave the register
+block as a 4-bit output and enter the drain arbiter (``u_drain_arbiter``) as ``mask``, where bit k gates that
+instance's "lines waiting" term: ``waiting[k] = mask[k] && unrequested[k] != 0``. The round-robin then skips an
+instance that is not waiting, and a grant is kept only while its instance is waiting. So that a masked grant
+ends even in a cycle that issues nothing (a full FIFO, or no other instance waiting), the quantum is set to its
+end (32) in any cycle without a request whose granted instance is masked. An instance unmasked later therefore
+starts a new grant in its turn, never the rest of the old one. The in-flight counts still count every issued
+request until its line is shown and returned, and the read path gains word 0x00C in the top register read
+multiplexer, bits 3:0.
+
+Path and timing. The mask is one register stage on ``core_clk`` from the decode to the arbiter, with no
+crossing: the register block runs on ``core_clk``, and only its AXI side waits for ``axi_clk`` edges. The arbiter
+sees a written value one core cycle after the decode cycle, and the response leaves at least two core cycles
+after the decode (reply state, then the registered response pulse before an AXI edge), so the value acts before
+the response leaves. The change brings three paths, all inside ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - what bounds it
+   * - ``drain_mask`` and ``drn_avail`` through ``waiting`` to the arbiter's registers
+     - The AND sits on the arbiter's existing worst path (in-flight count, 10-bit subtraction, zero test,
+       pick, in-flight adder), which had the least arbiter slack of release 1.0. Synthesis maps the new cone
+       afresh against the same constraints, so the mask can join the zero test's last gate. Setup at SS must
+       stay positive with the 21 ps uncertainty; the ECO repairs this path first if it does not.
+   * - ``drain_mask`` to ``answer_rdata[3:0]`` through the read multiplexer
+     - The new flops stand by the arbiter, about 40 um from the register block's answer flops, one buffered
+       wire more than release 1.0's read paths from the arbiter's wait counts, which reach the same flops.
+   * - decode state, address, strobe and write data to ``drain_mask``
+     - A decode of two address bits and an enable, also across that 40 um.
+
+Hold at FF on all three is flop to flop on leaves of the same tree with at least one gate between, and the
+ECO's hold repair covers what does not meet the 10 ps margin of the flow. The ECO's run record gives each
+path's setup slack at SS and hold slack at FF from the extracted layout.
+
+Registers whose next state changes. By the RTL: the four new ``drain_mask`` flops; ``answer_rdata[3:0]`` in the
+register block (read data of word 0x00C); and every arbiter register that depends on ``waiting``: ``drn_req``,
+``grant``, ``quantum``, ``flight_valid[0]``, ``flight_instance[0]``, ``flight_count`` and ``flight_total``.
+``eco/drain_mask/registers.txt`` names them. A structural comparison of the two syntheses' cones cannot find
+them, because synthesis maps shared logic differently from one run to the next: on this change it flagged
+3,384 registers. The new flops are found as the registers that only the patched netlist has, and the
+equivalence check of the last netlist against the patched RTL shows that no other register changed.
+
+The stage. ``eco/drain_mask/`` holds the RTL patch and the bench patch; make applies them to a copy under
+build/ and never edits ``rtl/`` or ``tb/``. The patched top is synthesized with release 1.0's settings. The ECO
+stage then reads release 1.0's routed top database and:
+
+#. copies the fan-in cone of each changed register from the patched netlist into the database, with new
+   instance and net names, joins the cone's inputs to the nets of the registers and ports of the same name,
+   and moves each changed register's D pin to its new cone;
+#. creates the new flops as scan flops, on the clock leaf net and scan enable net of their nearest register
+   in the arbiter, and stitches them into that register's chain;
+#. removes the gates left without loads, repeatedly;
+#. locks every start cell, places the new cells in free sites near their loads, and repairs only the nets
+   and paths that it touched;
+#. routes the changed nets incrementally, fills, and writes the final database, SPEF, GDS and views.
+
+A database is saved after each step. The sign-off configuration of the ECO (``signoff/laterite_trc_eco.toml``)
+includes the locked ``laterite_trc`` limits unchanged and adds a ``[frozen]`` table against release 1.0's final
+top database: ports, pins, pin order, outline, placement and clock tree are kept, and only the removed dead
+gates and the new flops are excepted. Its own goals are no start cell moved, and ceilings on cells added and
+nets rerouted, set from the synthesized cone.
+
+Ceilings. The patched synthesis gives cones of 414 gates for the 40 changed registers and the 4 new flops, with
+434 new nets and 178 nets where the cones start (``build/eco_drain_mask/cones.json``). We allow half again for
+repair, so ``cells_added`` may be at most 1.5 x 418 = 627. Every net that the cones touch is routed again (the
+new nets, the nets where they start, the 40 old D nets, and the clock and scan enable nets of the new flops),
+and the detailed router also takes up neighbouring wires, so ``nets_rerouted`` may be at most
+2 x (434 + 178 + 40 + 8) = 1,320. That ceiling was first set at 1.5 times. A trial stage run on the same
+cone, before the bench and sign-off, routed 1,252 nets again, most of them neighbours, so we doubled the
+allowance for them.
