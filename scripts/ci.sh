@@ -1,6 +1,7 @@
 #!/bin/bash
-# Landing checks: sign-off's function groups, the flow at full size, early sign-off on the placed
-# levels, the floorplan check, equivalence of the last netlist and the flow's slack and router gate.
+# Landing checks: sign-off's function groups of both levels and the ECO, the flow and the ECO at full
+# size, early sign-off on the placed levels, the floorplan check, equivalence of the last netlists and
+# the flow's slack and router gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,8 +35,14 @@ for level in $levels; do
   step "function-$level" signoff run "signoff/$level.toml" --only "$function_checks" --out "$out/$level.function"
 done
 
-# flow at full size, as far as each level goes
+# the drain-mask ECO's patched sources, and its function groups with the base levels'
+step eco-sources make eco-src
+step function-laterite_trc_eco signoff run signoff/laterite_trc_eco.toml --only "$function_checks" \
+  --out "$out/laterite_trc_eco.function"
+
+# flow at full size, as far as each level goes, then the ECO on the routed top and its [frozen] table
 step flow make -k flow
+step eco make eco eco-frozen
 
 # early sign-off on what each level placed, else its netlist
 for level in $levels; do
@@ -51,9 +58,10 @@ step sampler-views python3 scripts/check_sampler_views.py
 step floorplan make check-floorplan
 step checks make checks
 step check-targets make check-targets
-step bad-inputs make test-checks test-floorplan-check test-power-checks
+step bad-inputs make test-checks test-floorplan-check test-power-checks test-lef-pins-check test-eco-checks
 step flow-gate python3 scripts/flow_gate.py --pending signoff/pending $levels
 step equivalence make equiv
+step eco-equivalence make eco-equiv
 
 echo
 if [ $failed -gt 0 ]; then

@@ -1,0 +1,137 @@
+# Make rules of the drain-mask ECO on release 1.0's routed top
+#
+# rtl/ and tb/ stay as released. The patches in eco/drain_mask/ are applied to a copy, the copy is
+# synthesized with the top's settings, and the ECO stage edits release 1.0's final database.
+
+ECO_NAME := drain_mask
+ECO := $(BUILD)/eco_$(ECO_NAME)
+ECO_DIR := eco/$(ECO_NAME)
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*.f tb/models/*))
+ECO_PREFIX := eco_mask
+ECO_ENV = BUILD_DIR=$(CURDIR)/$(ECO) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
+  SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)))
+
+.PHONY: eco-src eco-synth eco eco-gds
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO)/synth.v
+eco: $(ECO)/final.odb $(ECO)/final.png
+eco-gds: $(ECO)/final.gds
+
+# patched copy of the RTL and the bench
+$(ECO)/src.stamp: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+# synthesis of the patched top, with the release's settings
+ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/capture/trc_capture.v) \
+  $(SAMPLER_VIEWS)/trc_sampler.v
+ECO_SYNTH_ARGS = -top laterite_trc -out $(ECO) -sdc $(TOP_SDC) -blackbox trc_capture \
+  -macro_lib $(SAMPLER_VIEWS)/trc_sampler_SS.lib $(ECO_RTL)
+
+$(ECO)/synth.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) $(TOP_SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) $(ECO_SYNTH_ARGS))
+
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	$(SYNTH_RUN) $(ECO_SYNTH_ARGS) > $(ECO)/synth.log 2>&1 || { tail -n 30 $(ECO)/synth.log; false; }
+	@cat $(ECO)/synth_cells.rpt
+
+# the changed registers' cones, as a patch for the layout
+ECO_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(ECO)/cones.tcl $(ECO)/cones.json &: $(ECO)/synth.v $(TOP)/synth.v $(ECO_DIR)/registers.txt flow/eco/cones.py \
+    scripts/scan_shift.py $(CAP)/trc_capture.lef
+	python3 flow/eco/cones.py --base $(TOP)/synth.v --patched $(ECO)/synth.v --registers $(ECO_DIR)/registers.txt \
+	  --top laterite_trc --prefix $(ECO_PREFIX) --tcl $(ECO)/cones.tcl --report $(ECO)/cones.json \
+	  $(addprefix --lef ,$(ECO_CELL_LEFS) $(CAP)/trc_capture.lef $(SAMPLER_VIEWS)/trc_sampler.lef)
+
+# ECO stage on release 1.0's final database, then fill and the final results as the top's flow
+# writes them
+$(ECO)/eco.stamp: $(TOP)/final.odb $(ECO)/cones.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) flow/eco/eco.tcl flow/common/scan.tcl,$(PNR_RUN))
+
+$(ECO)/eco.odb $(ECO)/eco.def $(ECO)/eco_removed.txt &: $(ECO)/eco.stamp
+	$(ECO_ENV) ECO_START=$(CURDIR)/$(TOP)/final.odb ECO_PATCH=$(CURDIR)/$(ECO)/cones.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  $(PNR_RUN) flow/eco/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -n 30 $(ECO)/eco.log; false; }
+	@grep '^eco' $(ECO)/eco.log
+
+$(ECO)/final.stamp: $(ECO)/eco.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/final.tcl,$(PNR_RUN))
+
+$(ECO)/final.odb $(ECO)/final.def &: $(ECO)/final.stamp
+	$(ECO_ENV) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(ECO)/final.log 2>&1 || { tail -n 30 $(ECO)/final.log; false; }
+	@grep '^final:' $(ECO)/final.log
+
+$(ECO)/final.gds: $(ECO)/final.def $(CAP)/final.gds flow/common/gds.py
+	$(PYTHON_EXE) flow/common/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS) $(CAP)/final.gds) \
+	  --top laterite_trc --allow-empty 'trc_sampler|fakeram_256x64' --out $@ > $(ECO)/gds.log 2>&1 \
+	  || { tail -n 30 $(ECO)/gds.log; false; }
+	@grep '^gds:' $(ECO)/gds.log
+
+$(ECO)/final.png: $(ECO)/final.def $(TOP_FLOW)/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
+	  $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(ECO)/final_picture.log 2>&1 \
+	  || { tail -n 30 $(ECO)/final_picture.log; false; }
+	@test -s $@
+
+# sign-off's [frozen] table: the new flops and the removed dead gates, against the committed one
+ECO_FLOPS := u_axi_regs.drain_mask*
+ECO_FROZEN := signoff/laterite_trc_eco.frozen.toml
+ECO_FROZEN_ARGS = --start $(TOP)/final.def --removed $(ECO)/eco_removed.txt --cones $(ECO)/cones.json \
+  --flops '$(ECO_FLOPS)' --generator 'make eco-frozen'
+
+.PHONY: eco-frozen eco-frozen-update
+eco-frozen: $(ECO)/eco_removed.txt $(ECO)/cones.json scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO)/frozen.toml --check $(ECO_FROZEN)
+
+eco-frozen-update: $(ECO)/eco_removed.txt $(ECO)/cones.json scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
+
+# own checks on the ECO layout: flat timing of both levels, clock slew, timing without the
+# borrowing latches, sample latency and scan shift, then power and VDDA, Vt mix and floorplan
+ECO_CHECKS := $(BUILD)/checks_eco
+ECO_OWN = OWN_TOP_ODB=$(ECO)/final.odb CHECKS=$(ECO_CHECKS) OWN_WORK=$(BUILD)/work_own_eco
+
+.PHONY: signoff-own-eco eco-check-power eco-check-targets eco-check-floorplan eco-measured-report
+signoff-own-eco:
+	@$(MAKE) --no-print-directory signoff-own $(ECO_OWN) \
+	  OWN_TARGETS="flat-timing clock-slew timing-detail latency-report scan-shift"
+
+eco-check-power:
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/check_power.py --level laterite_trc_eco --report $(SIGNOFF_REPORTS)/laterite_trc_eco \
+	  --volts $(SUPPLY_VOLTS) $(POWER_ARGS_laterite_trc) | tee $(ECO_CHECKS)/measured_power.txt
+
+eco-check-targets:
+	python3 scripts/check_targets.py --level trc_capture=$(TARGETS_CAP_DEF) --level laterite_trc=$(ECO)/final.def \
+	  --macro fakeram_256x64 --macro trc_capture --macro trc_sampler --max-slvt-pct $(MAX_SLVT_PCT)
+
+eco-check-floorplan: $(ECO)/final.def
+	python3 scripts/check_floorplan.py --top $(ECO)/final.def --partition $(CAP)/placed.def \
+	  --partition-floorplan $(CAP)/floorplan.def --top-settings $(TOP_FLOW)/settings.tcl \
+	  --partition-settings flow/trc_capture/settings.tcl $(addprefix --lef ,$(TOP_LEFS))
+
+eco-measured-report: eco-check-power
+	@$(MAKE) --no-print-directory measured-report $(ECO_OWN) MEASURED_POWER=$(ECO_CHECKS)/measured_power.txt \
+	  MEASURED_LATENCY=$(ECO_CHECKS)/latency.txt
+
+# The ECO's last netlist against the patched RTL, as the top's equivalence check runs.
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory equiv-top TOP_DIR=$(ECO) TOP_RTL="$(ECO_RTL)" TOP_SYNTH_ARGS="$(ECO_SYNTH_ARGS)" \
+	  CHECKS=$(ECO_CHECKS) EQUIV_TOP_ODB=$(ECO)/final.odb
+
+# the cone patch and the [frozen] table shown failing on bad inputs
+.PHONY: test-eco-checks
+test-eco-checks:
+	bash tests/cases/eco/run.sh
