@@ -200,6 +200,43 @@ foreach name $partitions {
   lappend lines [format "%s %s %s worst hold %.1f ps, %s" $mode $corner $name {*}$worst_hold]
 }
 
+# named path groups, one a line: name, start cells, end cells (patterns)
+if {[info exists ::env(FLAT_PATH_GROUPS)] && $::env(FLAT_PATH_GROUPS) ne ""} {
+  set channel [open [need_file FLAT_PATH_GROUPS]]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "cannot read the path group '$line'"
+    }
+    lassign $line name from to
+    set ends {}
+    if {$from ne "*"} {
+      set from_cells [get_cells -quiet $from]
+      if {![llength $from_cells]} {
+        error "path group $name: no cells match $from"
+      }
+      lappend ends -from $from_cells
+    }
+    set to_cells [get_cells -quiet $to]
+    if {![llength $to_cells]} {
+      error "path group $name: no cells match $to"
+    }
+    lappend ends -to $to_cells
+    set setup [worst_end {*}$ends -path_delay max -group_path_count 1]
+    set hold [worst_end {*}$ends -path_delay min -group_path_count 1]
+    if {$setup eq "" || $hold eq ""} {
+      error "path group $name: no timed path from $from to $to"
+    }
+    lassign [end_figures $setup] setup_slack setup_span
+    lassign [end_figures $hold] hold_slack hold_span
+    lappend lines [format "%s %s path %s: setup %s, %s; hold %s, %s" $mode $corner $name [slack_text $setup_slack] \
+      $setup_span [slack_text $hold_slack] $hold_span]
+  }
+  close $channel
+}
+
 # report
 set report [need FLAT_REPORT]
 set channel [open $report w]

@@ -53,6 +53,7 @@ FLAT_CAPTURE_NETLIST ?= $(OWN_NETLISTS)/trc_capture.v
 FLAT_TOP_SPEF ?= $(OWN_NETLISTS)/laterite_trc.spef
 FLAT_CAPTURE_SPEF ?= $(OWN_NETLISTS)/trc_capture.spef
 FLAT_SDC_DIR ?= constraints/laterite_trc
+FLAT_PATH_GROUPS ?=
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
 .PHONY: $(FLAT_RUNS)
@@ -60,6 +61,7 @@ $(FLAT_RUNS): flat-timing-%:
 	@mkdir -p $(CHECKS)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	FLAT_STEP=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc \
+	  FLAT_PATH_GROUPS=$(FLAT_PATH_GROUPS) \
 	  FLAT_SAMPLER_DIR=macros/trc_sampler FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_CAPTURE_NETLIST=$(FLAT_CAPTURE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_CAPTURE_SPEF=$(FLAT_CAPTURE_SPEF) FLAT_REPORT=$(CHECKS)/flat_timing_$*.rpt \

@@ -100,7 +100,8 @@ eco-frozen-update: $(ECO)/eco_removed.txt $(ECO)/cones.json scripts/eco_frozen.p
 # own checks on the ECO layout: flat timing of both levels, clock slew, timing without the
 # borrowing latches, sample latency and scan shift, then power and VDDA, Vt mix and floorplan
 ECO_CHECKS := $(BUILD)/checks_eco
-ECO_OWN = OWN_TOP_ODB=$(ECO)/final.odb CHECKS=$(ECO_CHECKS) OWN_WORK=$(BUILD)/work_own_eco
+ECO_OWN = OWN_TOP_ODB=$(ECO)/final.odb CHECKS=$(ECO_CHECKS) OWN_WORK=$(BUILD)/work_own_eco \
+  FLAT_PATH_GROUPS=$(ECO_DIR)/paths.txt
 
 .PHONY: signoff-own-eco eco-check-power eco-check-targets eco-check-floorplan eco-measured-report
 signoff-own-eco:
@@ -135,3 +136,16 @@ eco-equiv: $(ECO_SRC)/applied
 .PHONY: test-eco-checks
 test-eco-checks:
 	bash tests/cases/eco/run.sh
+
+# hand-off views of the ECO top, loaded against its sign-off, with its pins against release 1.0's
+ECO_HANDOFF := $(BUILD)/handoff_eco
+ECO_HANDOFF_VARS = HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_DIR=$(ECO) \
+  HANDOFF_SIGNOFF=$(SIGNOFF_REPORTS)/laterite_trc_eco/report.json
+
+.PHONY: eco-handoff
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-load $(ECO_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory $(BUILD)/handoff/lef/laterite_trc.lef
+	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=$(BUILD)/handoff/lef/laterite_trc.lef \
+	  LEF_PINS_NEW=$(ECO_HANDOFF)/lef/laterite_trc.lef
