@@ -1,6 +1,6 @@
 #!/bin/bash
-# Flat timing on bad inputs: a missing partition SPEF and constraints that no layout meets must
-# both fail, the second after printing its figures. Both use the netlists of the last flat run.
+# Flat timing on bad inputs: a missing partition SPEF, constraints that no layout meets and a path
+# group that names no cells must each fail, the second after printing its figures. Both use the netlists of the last flat run.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 cases=tests/cases/flat_timing
@@ -29,6 +29,7 @@ expect() {
 
 expect missing_spef "cannot read $cases/missing/trc_capture.spef" FLAT_CAPTURE_SPEF=$cases/missing/trc_capture.spef
 expect tight_clock "FAIL func SS, worst slack -" FLAT_SDC_DIR=$cases/tight
+expect unmatched_path_group "path group mask_to_arbiter: no cells match" FLAT_PATH_GROUPS=$cases/unmatched_group.txt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
