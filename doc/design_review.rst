@@ -3,7 +3,9 @@ Laterite-TRC design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases from the
 requirements and the plan. A second review raised four more cases against the plan after the RTL had been started,
-and each was tested on the design and fixed at its cause. Each row below is a fault that was shown with its failing case, the fix that the plan
+and each was tested on the design and fixed at its cause. The release 1.1 change (``DRAIN_MASK``) was reviewed
+before its patch was written, from the requirements, the specification and the plan's ECO section, with the
+cases worked on short simulations of the release 1.0 RTL with the planned logic added by hand. Each row below is a fault that was shown with its failing case, the fix that the plan
 and the specification took, and the test or run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench (``tb/laterite_trc_tb.sv``); scripts are in ``scripts/``.
 
@@ -159,3 +161,56 @@ Second review
      - ``LOCK_LOST`` is excluded from the lock-loss reset. It is set when the synchronized lock falls and cleared
        only by writing 1 or by ``rst_n``.
      - bench ``lock`` and ``resets`` (``LOCK_LOST`` reads 1 after relock until written 1)
+
+Release 1.1 review
+------------------
+
+The cases worked were a mask cleared in the cycle of a grant with requests in flight, all four masked with
+lines in the output FIFO and ``trace_ready`` low, a bit set again while ``DRAIN_WAIT`` is at its largest with a
+bank half drained, a ``DRAIN_MASK`` write in the first cycle after each reset ends, the AXI reset alone with a
+mask in use, and the new paths at SS and FF. These showed no fault beyond the four rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the mask gating only the "lines waiting" term, grant and quantum changed only when a request
+       was issued. An instance masked while the FIFO was full, or while no other instance waited, kept its
+       grant and the rest of its quantum, and took them up again when unmasked (19 more lines of instance 0
+       before instance 2's turn in the full-FIFO case).
+     - medium
+     - The quantum is set to its end in any cycle without a request whose granted instance is masked, so the
+       grant ends at once and an unmasked instance starts a new grant in its turn. The specification says so.
+     - bench ``mask`` (a mask change in each cycle of a quantum, with the FIFO full and with one instance
+       alone); ``make eco-mutants`` (29 drain-mask mutants, none surviving)
+   * - R2
+     - The specification's row for a ``DRAIN_MASK`` write during a core reset promised SLVERR and 0xF, but a
+       write offered during the reset is not accepted while READY is 0; it is accepted afterwards, answered
+       OKAY and takes effect.
+     - low
+     - Two rows: a write accepted before the reset and decoded during it gets SLVERR and leaves 0xF; a write
+       offered during the reset waits and then takes effect.
+     - bench ``mask`` (writes offered during and just before each core-side reset)
+   * - R3
+     - A write decoded in the last cycles before a core reset keeps its OKAY, which can leave while the reset
+       is on, though the reset has set ``DRAIN_MASK`` back to 0xF. The Resets section said that every transfer
+       answered during the reset gets SLVERR.
+     - low
+     - The Resets section and a row of requests that meet say that a transfer decoded before the reset keeps
+       its answer and that the reset then sets the register to 0xF. The logic of release 1.0 stays.
+     - bench ``mask`` (a write decoded before ``rst_n`` falls, read back after the reset)
+   * - R4
+     - The plan called the mask path shorter than the arbiter's worst path, but the AND on ``waiting`` sits on
+       that path (about 47 ps of setup slack at SS by an estimate on placement wires), and the read-back and
+       write paths of the new flops were not budgeted.
+     - medium
+     - The plan budgets the three paths and the ECO's flat timing reports each at SS and FF.
+     - flat timing of the ECO layout (``make signoff-own-eco``, path groups of ``eco/drain_mask/paths.txt``):
+       see the release 1.1 run record
+

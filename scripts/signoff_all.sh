@@ -49,6 +49,7 @@ step eco make eco eco-gds eco-frozen
 step eco-equiv make eco-equiv
 step signoff-laterite_trc_eco signoff run signoff/laterite_trc_eco.toml -j "$cores" ${SIGNOFF_FLAGS:-}
 step eco-signoff-own make signoff-own-eco
+step eco-mutants make eco-mutants
 step eco-measured-report make eco-measured-report
 step eco-check-targets make eco-check-targets
 step eco-floorplan make eco-check-floorplan

@@ -149,3 +149,8 @@ eco-handoff:
 	@$(MAKE) --no-print-directory $(BUILD)/handoff/lef/laterite_trc.lef
 	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=$(BUILD)/handoff/lef/laterite_trc.lef \
 	  LEF_PINS_NEW=$(ECO_HANDOFF)/lef/laterite_trc.lef
+
+# the drain-mask mutants on the patched RTL, each against the bench's mask runs
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/applied
+	bash tests/eco_mutants/run.sh
