@@ -154,3 +154,16 @@ eco-handoff:
 .PHONY: eco-mutants
 eco-mutants: $(ECO_SRC)/applied
 	bash tests/eco_mutants/run.sh
+
+# pictures of the ECO top for the run records: the whole layout, and the new cells alone in the
+# window of the arbiter and the register block
+ECO_PICTURE_AREA := 110 330 210 420
+.PHONY: eco-record-picture
+eco-record-picture: $(ECO)/final.def $(TOP_FLOW)/picture.tcl flow/eco/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_eco_routed.png \
+	  PICTURE_RESOLUTION=0.4 $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(ECO)/record_picture.log 2>&1 \
+	  || { tail -n 30 $(ECO)/record_picture.log; false; }
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_eco_arbiter.png \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=0.12 PICTURE_KEEP="$(ECO_PREFIX)_* u_axi_regs.drain_mask*" \
+	  $(VIEW_RUN) flow/eco/picture.tcl > $(ECO)/record_picture_arbiter.log 2>&1 \
+	  || { tail -n 30 $(ECO)/record_picture_arbiter.log; false; }

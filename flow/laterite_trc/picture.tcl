@@ -14,4 +14,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image {*}$area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
