@@ -40,6 +40,17 @@ budgets are derived in the plan (Laterite-TRC plan). The main figures at hand-of
      - 3 core cycles in all four instances
      - measured report of run 010
 
+Release 1.1
+-----------
+
+Release 1.1 adds the top register ``DRAIN_MASK`` at 0x030 (reset 0xF), whose bit k enables the drain of
+instance k (Laterite-TRC interface, Register map and Drain and trace stream). With every bit at 1 the block
+behaves exactly as release 1.0. The change was made on release 1.0's routed top: the outline, the pins, the
+partitions, the power grid and the placement of every other cell are unchanged, so the abstract and the pin
+list are the same as release 1.0's. ``make eco-handoff HANDOFF_RUN=NNN`` writes the release 1.1 views into
+``build/handoff_eco/`` with their manifest, loads them against the ECO's sign-off, and compares their LEF pins
+with release 1.0's, shape by shape. The partition views are release 1.0's.
+
 Hand-off views
 --------------
 
