@@ -286,8 +286,8 @@ registered, because a register there would shift the chains by a bit at each hop
 Release 1.1: drain mask as a functional ECO
 -------------------------------------------
 
-Release 1.1 adds the top register ``DRAIN_MASK`` (offset 0x030, interface document, register map and drain). It is
-made as a late change to the signed-off top: the release 1.0 RTL, bench and scripts stay as they are, so that
+Release 1.1 adds the top register ``DRAIN_MASK`` (offset 0x030; Laterite-TRC interface, Register map and Drain and
+trace stream). It is made as a late change to the signed-off top: the release 1.0 RTL, bench and scripts stay as they are, so that
 ``make flow`` still rebuilds release 1.0's databases, and the change is a scripted stage on the routed top
 database. The partitions do not change.
 
@@ -349,7 +349,8 @@ stage then reads release 1.0's routed top database and:
 #. removes the gates left without loads, repeatedly;
 #. locks every start cell, places the new cells in free sites near their loads, and repairs only the nets
    and paths that it touched;
-#. routes the changed nets incrementally, fills, and writes the final database, SPEF, GDS and views.
+#. routes the changed nets incrementally. The top's final stage then fills and writes the final database, and
+   the hand-off writes the SPEF and views from it.
 
 A database is saved after each step. The sign-off configuration of the ECO (``signoff/laterite_trc_eco.toml``)
 includes the locked ``laterite_trc`` limits unchanged and adds a ``[frozen]`` table against release 1.0's final
@@ -362,6 +363,6 @@ Ceilings. The patched synthesis gives cones of 414 gates for the 40 changed regi
 repair, so ``cells_added`` may be at most 1.5 x 418 = 627. Every net that the cones touch is routed again (the
 new nets, the nets where they start, the 40 old D nets, and the clock and scan enable nets of the new flops),
 and the detailed router also takes up neighbouring wires, so ``nets_rerouted`` may be at most
-2 x (434 + 178 + 40 + 8) = 1,320. That ceiling was first set at 1.5 times. A trial stage run on the same
-cone, before the bench and sign-off, routed 1,252 nets again, most of them neighbours, so we doubled the
+2 x (434 + 178 + 40 + 8) = 1,320. That ceiling was first set at 1.5 times. Sign-off's frozen check of a trial
+run of the stage on the same cone counted 1,252 nets routed again, most of them neighbours, so we doubled the
 allowance for them.
