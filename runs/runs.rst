@@ -151,3 +151,30 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 011
+     - trc_capture
+     - release 1.0 rebuilt, ``make signoff``, PASS
+     - +33.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 24,106 (118.1 x 204.1)
+   * - 011
+     - laterite_trc
+     - release 1.0 rebuilt, ``make signoff``, PASS
+     - 0.0 (+20.5 without borrowing latches)
+     - 0
+     - +3.8
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
+   * - 011
+     - laterite_trc_eco
+     - release 1.1, drain-mask ECO, ``make signoff`` and ``--release``, PASS
+     - 0.0 (+11.8 without borrowing latches)
+     - 0
+     - +3.4
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
