@@ -55,7 +55,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # floorplan
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_LAYOUT_SCRIPTS) $(TOP_FLOW)/floorplan.tcl \
-	  flow/common/scan.tcl,$(PNR_RUN))
+	  flow/common/scan.tcl $(wildcard releases/laterite_trc_*.def),$(PNR_RUN))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call top_layout,floorplan)
@@ -76,8 +76,15 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.stamp
 	$(call top_layout,place)
 	@grep '^scan:' $(TOP)/place.log
 
+# spare cells
+$(TOP)/spares.stamp: $(TOP)/placed.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/spares.tcl flow/common/spares.tcl,$(PNR_RUN))
+
+$(TOP)/spares.odb: $(TOP)/spares.stamp
+	$(call top_layout,spares)
+
 # clock tree, then repair behind it at SS and FF
-$(TOP)/tree.stamp: $(TOP)/placed.odb FORCE
+$(TOP)/tree.stamp: $(TOP)/spares.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/tree.tcl,$(PNR_RUN))
 
 $(TOP)/tree.odb: $(TOP)/tree.stamp

@@ -43,6 +43,8 @@ set s0_pattern u_station_s0*
 set s0_band_top 60.0
 
 # pins
+# Release 1.2 keeps release 1.1's pins; an empty name lets the pin placer decide.
+set release_pins releases/laterite_trc_1.1.def
 # North edge, by interface from west to east, within the spine's rows. Each band gets a share
 # of the edge for its ports plus ten more, so that the small bands are not crowded, and the pin
 # placer spreads the band over it. The pins are on M3 because the grid's M5 straps run to the
@@ -136,6 +138,32 @@ set place_density 0.55
 set port_buffer BUFx2_ASAP7_75t_R
 set analog_ports {probe* pll_ref}
 set setup_margin 10
+
+# spare cells
+# The same kit as the partition's, one group in each region of the grid over the spine's rows and
+# two more at the register median of the drain arbiter and of the register block.
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_kit {
+  INVx2_ASAP7_75t_L    2
+  NAND2xp5_ASAP7_75t_L 2
+  NOR2xp67_ASAP7_75t_L 2
+  AOI21xp5_ASAP7_75t_L 1
+  OAI21xp5_ASAP7_75t_L 1
+  AOI22xp5_ASAP7_75t_L 1
+  OAI22xp5_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L    1
+  SDFHx1_ASAP7_75t_R   1
+}
+set spare_area {124.146 51.84 244.404 419.85}
+set spare_grid {3 9}
+set spare_units {
+  arbiter   {u_drain_arbiter.*}
+  registers {u_axi_regs.*}
+}
+set spare_unit_groups 3
+set spare_unit_spacing 3.0
+set spare_unit_reach 10.0
 
 # clock tree
 # As in the partition, the tree runs on M5 with LVT buffers. The sampler's clock pin comes off

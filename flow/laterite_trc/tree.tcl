@@ -5,7 +5,7 @@ source $flow_dir/common/stage.tcl
 source $flow_dir/laterite_trc/load.tcl
 source $flow_dir/laterite_trc/report.tcl
 
-load_top_stage $build_dir/placed.odb SS
+load_top_stage $build_dir/spares.odb SS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

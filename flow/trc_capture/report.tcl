@@ -165,7 +165,7 @@ proc report_port_skew {name} {
   set sum 0.0
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![string match SDFH* [get_property $cell ref_name]]} {
+    if {![string match SDFH* [get_property $cell ref_name]] || [string match spare_* [get_full_name $cell]]} {
       continue
     }
     set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
@@ -189,4 +189,25 @@ proc report_port_skew {name} {
   }
   puts [format "%s: clock mean %.1f ps, %d port registers within %.1f ps of it" $name $mean $count $worst]
   return $worst
+}
+
+# Returns the worst slew in ps at the clock pins of registers, clock gates, SRAMs and the tree's
+# own buffer inputs, and the pin.
+proc worst_clock_pin_slew {} {
+  set icgs [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  set pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $icgs -filter "is_clock == 1"] \
+    [get_pins -quiet clkbuf*/A] [get_pins -quiet */$::sram_clock_pin]]
+  set worst 0.0
+  set where ""
+  foreach pin $pins {
+    if {[string match spare_* [get_full_name $pin]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  return [list $worst $where]
 }

@@ -64,8 +64,16 @@ $(CAP)/placed.png: $(CAP)/placed.odb flow/common/picture.tcl
 	  || { tail -n 30 $(CAP)/picture.log; false; }
 	@test -s $@
 
+# spare cells
+$(CAP)/spares.stamp: $(CAP)/placed.odb FORCE
+	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_FLOW)/spares.tcl flow/common/spares.tcl,$(PNR_RUN))
+
+$(CAP)/spares.odb: $(CAP)/spares.stamp
+	$(call layout,spares,spares)
+	@grep '^spares:' $(CAP)/spares.log
+
 # clock tree at SS, then repair at SS and FF
-$(CAP)/tree.stamp: $(CAP)/placed.odb FORCE
+$(CAP)/tree.stamp: $(CAP)/spares.odb FORCE
 	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/tree.tcl $(LAYOUT_HOOKS),$(PNR_RUN))
 
 $(CAP)/tree.odb: $(CAP)/tree.stamp

@@ -72,15 +72,47 @@ set slvt_limit 0.32
 # cells kept out of every repair
 set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7_* *xp33_ASAP7_*}
 
+# spare cells
+# A group is a tie cell and this kit, with every input tied low and the outputs open. One group
+# stands in each region of the grid over the logic rows east of the SRAM columns, and two more at
+# the register median of each control unit. The plan derives the counts and the reach.
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_kit {
+  INVx2_ASAP7_75t_L    2
+  NAND2xp5_ASAP7_75t_L 2
+  NOR2xp67_ASAP7_75t_L 2
+  AOI21xp5_ASAP7_75t_L 1
+  OAI21xp5_ASAP7_75t_L 1
+  AOI22xp5_ASAP7_75t_L 1
+  OAI22xp5_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L    1
+  SDFHx1_ASAP7_75t_R   1
+}
+set spare_area {48.06 2.16 115.94 201.69}
+set spare_grid {4 10}
+set spare_units {
+  detect {u_front.u_detect.*}
+  marks  {u_front.u_marks.*}
+  merge  {u_front.s2_phase_total* u_front.s2_kept* u_front.s3_kept* u_front.s3_total* u_front.s4_* u_front.mrg_*}
+  packer {u_packer.*}
+  bank   {u_bank_ctrl.*}
+}
+set spare_unit_groups 3
+set spare_unit_spacing 3.0
+set spare_unit_reach 10.0
+
 # clock tree
 # The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 with 19, so the tree is
 # built and timed with M5's values. LVT buffers keep the insertion short without adding to the
-# SLVT count. The slew aim is the sign-off limit at TT, met at SS with room to spare.
+# SLVT count. The tree is built to a slew of 50 ps at SS, 10 ps under the sign-off limit, which
+# leaves room for the spare flops and wire that a metal-only fix may hang on a leaf.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
+set clock_slew_target 50
 # The read-ahead buffer's eight clock gates sit mid-height and clock registers along the whole
 # partition, so their trunks run 90 um each way. Left unbuffered they reach 73 ps of slew at SS.
 set clock_buffer_distance 50

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/trc_capture/settings.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/trc_capture/report.tcl
 
-load_stage $build_dir/placed.odb $sdc_file
+load_stage $build_dir/spares.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -37,10 +37,25 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
   set tree_options [clock_tree_options]
 }
+# The spares are fixed in place, and the tree builder treated them so: with them fixed it built 11
+# levels and 250 ps of insertion, against 7 levels and 200 ps without them. They are merely placed
+# while it runs, and fixed again before anything is legalized.
+set spare_states {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_states [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
-set_max_transition $clock_max_slew -clock_path [all_clocks]
+set_max_transition 60 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -distance_between_buffers $clock_buffer_distance {*}$tree_options
+
+foreach entry $spare_states {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
 
 # SRAMs on the register tree
 # Each SRAM gets a copy of the nearest leaf buffer, fed from that buffer's input net, so that
@@ -92,19 +107,38 @@ foreach sram $srams {
       set best $distance
     }
   }
+  # Two buffers at the depths of the leaf's driver and of the leaf: a middle tree buffer beside
+  # that driver, fed from its input, and the strongest beside the SRAM's pin. A single buffer on the
+  # leaf's feed stretched that feed by up to 35 um, which read 59.1 ps of slew at SS, the worst clock
+  # pin of the partition, and one beside the leaf could not drive the SRAM's 25 fF pin over 60 um.
   set feed [[$nearest findITerm A] getNet]
+  set driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} {
+    error "tree: the feed of [$nearest getName] has no tree buffer as its driver"
+  }
   set label [regsub -all {[^A-Za-z0-9_]} $name _]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$label]
-  set net [odb::dbNet_create $block clknet_sram_$label]
+  set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] clkbuf_sram_${label}_0]
+  set second [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_sram_${label}_1]
+  set link [odb::dbNet_create $block clknet_sram_${label}_0]
+  set net [odb::dbNet_create $block clknet_sram_${label}_1]
+  $link setSigType CLOCK
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
+  [$first findITerm A] connect [[$driver findITerm A] getNet]
+  [$first findITerm Y] connect $link
+  [$second findITerm A] connect $link
+  [$second findITerm Y] connect $net
   $pin connect $net
-  # Halfway between the leaf and the SRAM, so neither the feed nor the buffer's own wire is long
-  # enough to break the clock-pin slew limit when the nearest ungated leaf is far away.
-  lassign [$nearest getLocation] lx ly
-  $buffer setLocation [expr {($lx + $px) / 2}] [expr {($ly + $py) / 2}]
-  $buffer setPlacementStatus PLACED
+  set step [expr {2 * $dbu}]
+  lassign [$driver getLocation] dx dy
+  $first setLocation [expr {$dx + max(-$step, min($step, $px - $dx))}] [expr {$dy + max(-$step, min($step, $py - $dy))}]
+  $second setLocation [expr {$px + max(-$step, min($step, $dx - $px))}] [expr {$py + max(-$step, min($step, $dy - $py))}]
+  $first setPlacementStatus PLACED
+  $second setPlacementStatus PLACED
   puts [format "tree: %s hung on %s, %.1f um from its pin" $name [$nearest getName] [expr {$best / double($dbu)}]]
 }
 global_connect
@@ -117,6 +151,11 @@ estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_tree tree SS
+lassign [worst_clock_pin_slew] worst where
+puts [format "tree: worst clock pin slew %.1f ps at SS at %s, target %s ps" $worst $where $clock_slew_target]
+if {$worst > $clock_slew_target} {
+  puts "tree: MISS, the clock slew target is not met; the routed figure decides"
+}
 report_port_skew tree
 report_stage tree SS
 
