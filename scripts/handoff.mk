@@ -294,3 +294,30 @@ handoff-flat-spef-check: $(if $(HANDOFF_BUILT),,$(HANDOFF_FLAT_CHECK_VIEWS)) $(H
 
 test-flat-spef-check:
 	bash tests/cases/flat_spef/run.sh
+
+# pins against release 1.1
+# The chip's floorplan and budgets are built on release 1.1's abstracts, kept in releases/ as the
+# hand-off of run 011 wrote them.
+HANDOFF_PINS_RELEASE ?= 1.1
+.PHONY: handoff-pins
+handoff-pins: $(HANDOFF_LEF)
+	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=releases/laterite_trc_$(HANDOFF_PINS_RELEASE).lef \
+	  LEF_PINS_NEW=$(HANDOFF)/lef/laterite_trc.lef
+	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=releases/trc_capture_$(HANDOFF_PINS_RELEASE).lef \
+	  LEF_PINS_NEW=$(HANDOFF)/lef/trc_capture.lef
+
+# die, rows, macros and pins of a released layout, the start of sign-off's [frozen] check
+RELEASE ?=
+RELEASE_CAP_DEF ?=
+RELEASE_TOP_DEF ?=
+RELEASE_NOTE ?=
+.PHONY: release-starts
+release-starts:
+	@test -n "$(RELEASE)" -a -n "$(RELEASE_CAP_DEF)" -a -n "$(RELEASE_TOP_DEF)" \
+	  || { echo "release-starts: give RELEASE, RELEASE_CAP_DEF and RELEASE_TOP_DEF"; false; }
+	python3 scripts/def_extract.py --def $(RELEASE_CAP_DEF) --macro fakeram_256x64 \
+	  --name "release $(RELEASE)'s trc_capture$(if $(RELEASE_NOTE), ($(RELEASE_NOTE)))" --generator "make release-starts" \
+	  --out releases/trc_capture_$(RELEASE).def
+	python3 scripts/def_extract.py --def $(RELEASE_TOP_DEF) --macro trc_capture --macro trc_sampler \
+	  --name "release $(RELEASE)'s laterite_trc$(if $(RELEASE_NOTE), ($(RELEASE_NOTE)))" --generator "make release-starts" \
+	  --out releases/laterite_trc_$(RELEASE).def

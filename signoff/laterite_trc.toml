@@ -59,3 +59,9 @@ reason = "every register is a 32-bit word, so the byte address bits below the wo
 [[timing.offset]]
 name = ["scan_retime_*"]
 reason = "each chain's retiming latch is clocked about 50 ps after the top registers' mean, behind two buffers of its own, so that scan_in's functional budget into it is met with margin in the flat timing of both levels; the latch hands on to the first scan flop only at the next rising edge"
+
+# release 1.1's outline and pins, which the chip's floorplan and budgets are built on
+[frozen]
+start = "releases/laterite_trc_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a respin on release 1.1's abstract; releases/laterite_trc_1.1.def holds the ECO layout's die, rows and pins"

@@ -46,3 +46,9 @@ load_ff = 4.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "every partition carries the test-mode port of the plan; nothing inside depends on it, since its clock gates take scan_en and it has no synchronizer or clock mux"
+
+# release 1.1's outline and pins, which the chip's floorplan and budgets are built on
+[frozen]
+start = "releases/trc_capture_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a respin on release 1.1's abstract; releases/trc_capture_1.1.def holds that layout's die, rows and pins"
