@@ -238,5 +238,49 @@ for {set x $m5_strap_offset} {$x < $die_width} {set x [expr {$x + $m5_strap_pitc
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
   -exclude left:* -exclude right:* -exclude bottom:* {*}$strap_excludes
 
+# released pins
+# A respin keeps the pins of the released abstract, which the chip's floorplan is built on. The pin
+# placer orders a band by the netlist, so each signal pin is put back, shape for shape, where the
+# release had it. place_pin rounds a shape of odd size by a nanometre.
+if {$release_pins ne ""} {
+  set channel [open [file join [file dirname $flow_dir] $release_pins]]
+  set name ""
+  set restored 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*- (\S+) \+ NET \S+ .*\+ USE SIGNAL} $line -> name]} {
+      set layer ""
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+    } elseif {$name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> px py orient]} {
+      if {$orient ne "N" || $layer eq ""} {
+        error "floorplan: pin $name of $release_pins is not a single shape in orientation N"
+      }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "floorplan: the design has no port $name of $release_pins"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]
+      $bpin setPlacementStatus FIRM
+      incr restored
+      set name ""
+    }
+  }
+  close $channel
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$restored != $signals} {
+    error "floorplan: $restored pins restored from $release_pins, but the design has $signals signal ports"
+  }
+  puts "floorplan: $restored pins as in $release_pins"
+}
+
 report_design_area
 save_stage floorplan
