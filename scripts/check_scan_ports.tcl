@@ -114,6 +114,7 @@ puts "check_scan_ports: [$block getName] from $source"
 # Every SE and TE pin of a cell wants scan_en. A hardened partition's own scan_en and test_mode
 # pins want the ports of the same name.
 set targets {}
+set spare_targets {}
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -128,6 +129,8 @@ foreach inst [$block getInsts] {
         lappend targets [list $iterm $pin]
         dict incr counts "partition $pin pins"
       }
+    } elseif {$pin eq "SE" && [string match spare_* [$inst getName]]} {
+      lappend spare_targets $iterm
     } elseif {$pin in {SE TE}} {
       lappend targets [list $iterm scan_en]
       if {[string match ICG* [$master getName]]} {
@@ -142,8 +145,41 @@ if {![dict exists $counts "flop SE pins"]} {
   check_fail "no scan flop found; the check needs the netlist after the scan swap"
 }
 
-# walk back
+# spare flops
+# Spare flops stay off the chains, their SE tied low by a tie cell of their group, so they are left
+# out of the walk to scan_en. A spare SE on anything but a TIELO output is a fault.
 set faults {}
+set spare_tied 0
+foreach iterm $spare_targets {
+  set where "[[$iterm getInst] getName]/SE"
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    lappend faults "$where: spare flop SE is on no net, not tied low"
+    continue
+  }
+  set drivers {}
+  set tied 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend drivers "port [$bterm getName]"
+    }
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set master [[$driver getInst] getMaster]
+      lappend drivers "[[$driver getInst] getName] ([$master getName])"
+      set tied [expr {[$master getType] eq "CORE_TIELOW" || [string match TIELO* [$master getName]]}]
+    }
+  }
+  if {[llength $drivers] != 1 || !$tied} {
+    set named [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]
+    lappend faults "$where: spare flop SE is on net [$net getName], driven by $named, not by a TIELO cell alone"
+    continue
+  }
+  incr spare_tied
+}
+
+# walk back
 set deepest 0
 set cache [dict create]
 foreach target $targets {
@@ -180,6 +216,7 @@ foreach target $targets {
 dict for {kind count} $counts {
   puts "check_scan_ports: $count $kind"
 }
+puts "check_scan_ports: $spare_tied spare flop SE pins tied low, left out of the scan-enable check"
 puts "check_scan_ports: longest buffer path $deepest cells"
 foreach fault [lrange $faults 0 19] {
   puts "check_scan_ports: fault $fault"
@@ -188,7 +225,7 @@ if {[llength $faults] > 20} {
   puts "check_scan_ports: [expr {[llength $faults] - 20}] more faults"
 }
 if {[llength $faults] > 0} {
-  check_fail "[llength $faults] of [llength $targets] pins"
+  check_fail "[llength $faults] of [expr {[llength $targets] + [llength $spare_targets]}] pins"
 }
 puts "check_scan_ports: PASS ([llength $targets] pins)"
 exit 0

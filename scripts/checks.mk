@@ -161,9 +161,96 @@ equiv-top:
 	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off \
 	  $(EQUIV_TOP_SCAN_OPTIONS) $(EQUIV_TOP_RTL)
 
+# equivalence with release 1.1
+# The golden side is release 1.1 rebuilt from git history, as the RTL of its commit with that
+# commit's drain-mask patch applied. Synthesis of that RTL only supplies hints, which the checker
+# verifies rather than trusts. The netlist under test may therefore come from RTL edited since the
+# release, and it is not compared byte for byte with a fresh synthesis as in equiv-top.
+RELEASE_COMMIT ?= 1473ce9
+RELEASE_PATCH ?= eco/drain_mask/rtl.patch
+RELEASE_NETLIST ?= $(TOP_DIR)/synth.v
+RELEASE_DIR ?= $(EQUIV_DIR)/release
+RELEASE_RUN_DIR ?= $(RELEASE_DIR)/run
+RELEASE_SRC = $(RELEASE_DIR)/src
+RELEASE_SDC = $(or $(TOP_SDC),constraints/laterite_trc/flow.sdc)
+
+# A synthesized netlist has no chains and ties scan_out to 0 as the RTL does, so it is compared
+# with its scan pins as they are. A layout netlist needs $(EQUIV_TOP_SCAN_OPTIONS) here.
+RELEASE_SCAN_OPTIONS ?=
+
+.PHONY: equiv-release test-equiv-release
+equiv-release:
+	@rm -rf $(RELEASE_DIR) $(RELEASE_RUN_DIR) && mkdir -p $(RELEASE_SRC) $(RELEASE_RUN_DIR)
+	@test -r $(RELEASE_NETLIST) || { echo "equiv-release: FAIL (cannot read the netlist $(RELEASE_NETLIST))"; false; }
+
+	@git rev-parse -q --verify '$(RELEASE_COMMIT)^{commit}' > /dev/null 2>&1 || { \
+	  echo "equiv-release: FAIL (commit $(RELEASE_COMMIT) is not in this checkout's git history)"; false; }
+	@git archive -o $(RELEASE_DIR)/release.tar $(RELEASE_COMMIT) rtl macros/trc_sampler/trc_sampler.v \
+	  $(RELEASE_PATCH) > $(RELEASE_DIR)/archive.log 2>&1 && tar -xf $(RELEASE_DIR)/release.tar -C $(RELEASE_SRC) \
+	  || { cat $(RELEASE_DIR)/archive.log; \
+	  echo "equiv-release: FAIL (no rtl/ or $(RELEASE_PATCH) in commit $(RELEASE_COMMIT))"; false; }
+	@patch -d $(RELEASE_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- \
+	  < $(RELEASE_SRC)/$(RELEASE_PATCH) > $(RELEASE_DIR)/patch.log 2>&1 \
+	  || { cat $(RELEASE_DIR)/patch.log; \
+	  echo "equiv-release: FAIL ($(RELEASE_PATCH) does not apply to the RTL of $(RELEASE_COMMIT))"; false; }
+
+	@rtl="$$(ls $(RELEASE_SRC)/rtl/common/*.v $(RELEASE_SRC)/rtl/top/*.v) $(RELEASE_SRC)/rtl/capture/trc_capture.v \
+	  $(RELEASE_SRC)/macros/trc_sampler/trc_sampler.v"; \
+	echo $$rtl > $(RELEASE_DIR)/rtl_files.txt; \
+	$(call equiv_synth,$(RELEASE_DIR)/stages) -top laterite_trc -out $(RELEASE_DIR) -sdc $(RELEASE_SDC) \
+	  -blackbox trc_capture -macro_lib macros/trc_sampler/trc_sampler_SS.lib $$rtl > $(RELEASE_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_DIR)/synth.log; echo "equiv-release: FAIL (synthesis of the release RTL)"; false; }
+
+	@$(EQUIV_CHECK_RUN) --top laterite_trc --run-dir $(RELEASE_RUN_DIR) --netlist $(RELEASE_NETLIST) \
+	  --stages $(RELEASE_DIR)/stages $(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
+	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off $(RELEASE_SCAN_OPTIONS) \
+	  $$(cat $(RELEASE_DIR)/rtl_files.txt) > $(RELEASE_RUN_DIR)/equiv.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^equiv laterite_trc: (PASS|FAIL) ' $(RELEASE_RUN_DIR)/equiv.log | tail -n 1 \
+	  | sed 's|^equiv laterite_trc: \([A-Z]*\) (|\1 ($(RELEASE_NETLIST) against $(RELEASE_COMMIT) with its patch; |'); \
+	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^PASS '; then \
+	  echo "equiv-release: $$verdict"; \
+	elif echo "$$verdict" | grep -q '^FAIL '; then \
+	  echo "equiv-release: $$verdict"; false; \
+	else \
+	  tail -n 20 $(RELEASE_RUN_DIR)/equiv.log; \
+	  echo "equiv-release: FAIL (the check ended with exit $$status and no verdict, see $(RELEASE_RUN_DIR))"; false; \
+	fi
+
+# drain-mask mutants of the RTL, each against the bench's mask parts
+MASK_MUTANTS_BUILD ?= $(BUILD)/mask_mutants
+
+.PHONY: mask-mutants
+mask-mutants:
+	MUTANTS_BUILD=$(MASK_MUTANTS_BUILD) bash tests/mask_mutants/run.sh
+
 # each check shown failing on a bad input
-# The equivalence case needs the flow's results, the others only the sources.
+# The equivalence cases need the flow's results, the others only the sources.
 test-checks:
 	@status=0; \
-	for case in netlist_checks xcheck equiv; do bash tests/cases/$$case/run.sh || status=1; done; \
+	for case in netlist_checks xcheck equiv equiv_release; do bash tests/cases/$$case/run.sh || status=1; done; \
 	exit $$status
+
+test-equiv-release:
+	bash tests/cases/equiv_release/run.sh
+
+# spare cells of each level
+SPARE_CAP_DEF ?= $(CAP_DIR)/final.def
+SPARE_TOP_DEF ?= $(TOP_DIR)/final.def
+
+# $(call spare_report,LEVEL,DEF,LEFS) checks one level and keeps its report in CHECKS.
+define spare_report
+	rm -f $(CHECKS)/spares_$(1).txt; \
+	python3 scripts/spare_report.py --def $(2) --settings flow/$(1)/settings.tcl $(addprefix --lef ,$(3)) \
+	  --report $(CHECKS)/spares_$(1).txt || status=1
+endef
+
+.PHONY: spare-report test-spare-report
+spare-report:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(call spare_report,trc_capture,$(SPARE_CAP_DEF),$(CAP_GDS_LEFS)); \
+	$(call spare_report,laterite_trc,$(SPARE_TOP_DEF),$(TOP_LEFS)); \
+	exit $$status
+
+test-spare-report:
+	bash tests/cases/spares/run.sh

@@ -212,6 +212,21 @@ def scan_input_faults(module, chains):
     return faults
 
 
+def spare_tied(top, modules, name):
+    """True of a spare flop whose CLK, SE and SI are all held by a tie cell, so a used one counts as a flop."""
+    module = top
+    *path, leaf = name.split('/')
+    for step in path:
+        module = modules[module.instances[step][0]]
+    _, connections = module.instances[leaf]
+    for pin in ('CLK', 'SE', 'SI'):
+        nets = connections.get(pin, [])
+        driver = module.drivers.get(nets[0]) if len(nets) == 1 else None
+        if driver is None or not module.instances[driver[0]][0].startswith('TIELO'):
+            return False
+    return True
+
+
 def scan_flops(module, modules, prefix=''):
     """Hierarchical names of every scan flop below a module."""
     names = set()
@@ -270,17 +285,23 @@ def main():
         for cell in sorted({cell for cell, _ in top.instances.values() if cell in modules}):
             faults += scan_input_faults(modules[cell], args.chains)
         # A flop dropped from the chains shortens one of them, and the simulation alone would accept it.
+        # Spare flops are left off the chains with SI and SE tied low, so they are counted apart.
         unchained = sorted(scan_flops(top, modules) - set(chained))
+        spares = [name for name in unchained if fnmatch.fnmatch(name.split('/')[-1], 'spare_*')
+                  and spare_tied(top, modules, name)]
+        unchained = sorted(set(unchained) - set(spares))
         if unchained:
             faults.append(f'{len(unchained)} scan flops are on no chain, the first {unchained[0]}')
         lines.append(f'total {len(chained):7d}')
+        spare_line = f'{len(spares)} spare flops (spare_*) are on no chain by plan, tied off'
         with open(args.plusargs, 'w') as output:
             output.write('\n'.join(plusargs) + '\n')
         with open(args.report, 'w') as output:
             output.write('chain   flops latches invert  last flop\n' + '\n'.join(lines) + '\n')
+            output.write(f'note: {spare_line}\n')
             output.write(''.join(f'fault: {fault}\n' for fault in faults))
         print('\n'.join(['scan_shift: chain   flops latches invert  last flop'] +
-                        [f'scan_shift: {line}' for line in lines]))
+                        [f'scan_shift: {line}' for line in lines + [spare_line]]))
         for fault in faults:
             print(f'scan_shift: FAIL, {fault}')
         return 1 if faults else 0

@@ -31,6 +31,14 @@ expect registered_scan_enable check-scan-ports-capture CAP_CHECK_DEF 2 \
 expect inverted_scan_enable check-scan-ports-capture CAP_CHECK_DEF 2 "scan_en arrives inverted"
 expect missing check-scan-ports-capture CAP_CHECK_DEF 2 "FAIL (cannot read"
 
+# spare flops: SE tied low passes, SE on scan_en fails, and a tied SE of an ordinary flop still fails
+expect spare_scan_enable check-scan-ports-capture CAP_CHECK_DEF 0 \
+  "1 spare flop SE pins tied low, left out of the scan-enable check"
+expect spare_on_scan_enable check-scan-ports-capture CAP_CHECK_DEF 2 \
+  "spare_grid_0_0_sdfhx1_0/SE: spare flop SE is on net scan_en_buffered, driven by u_scan_en_buffer"
+expect tied_scan_enable check-scan-ports-capture CAP_CHECK_DEF 2 \
+  "u_flop/SE: logic cell u_tie (TIELOx1_ASAP7_75t_R) drives net tie_lo"
+
 # AXI clock gate enable
 expect registered_gate_enable check-gate-enable TOP_CHECK_DEF 0 "div_phase reaches the enable through 1 register stages"
 expect port_gate_enable check-gate-enable TOP_CHECK_DEF 2 "port div_phase reaches the enable without a register"

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Chain tracing on small netlists (a forked chain, a flop on no chain, one that ends on a
-# synchronizer's first stage and a partition scan_in that reaches logic must fail), then the shift
+# Chain tracing on small netlists (a forked chain, a flop on no chain, also beside a tied-off spare
+# flop, one that ends on a synchronizer's first stage and a partition scan_in that reaches logic must
+# fail, while spare flops alone off the chains pass), then the shift
 # simulation of the routed top given a wrong length, a partition netlist with a flop cut out of
 # chain 0, and one with a flop of chain 3 held out of shift. Each simulation must lose exactly the chain that was broken.
 set -uo pipefail
@@ -38,6 +39,9 @@ expect_trace() {
 expect_trace good 0 "0       4       L      1  u_capture_sw/u_flop_c"
 expect_trace branch 1 "the chain after u_flop_a reaches 2 scan elements"
 expect_trace unchained 1 "1 scan flops are on no chain, the first u_flop_d"
+expect_trace spare_unchained 0 "2 spare flops (spare_\*) are on no chain by plan, tied off"
+expect_trace spare_and_unchained 1 "1 scan flops are on no chain, the first u_flop_d"
+expect_trace spare_clocked 1 "scan flops are on no chain, the first u_capture_sw/spare_grid_0_0_sdfhx1_0"
 expect_trace scan_in_logic 1 "scan_in\[0\] reaches nand1/A, not only scan inputs"
 expect_trace sync_end 1 "segment ends on the synchronizer stage u_lock_sync.u_stage1"
 expect_trace missing 1 "cannot trace the chains"
