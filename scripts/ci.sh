@@ -1,7 +1,7 @@
 #!/bin/bash
-# Landing checks: sign-off's function groups of both levels and the ECO, the flow and the ECO at full
-# size, early sign-off on the placed levels, the floorplan check, equivalence of the last netlists and
-# the flow's slack and router gate.
+# Landing checks: sign-off's function groups of both levels, the flow at full size, the spare cells,
+# early sign-off on the placed levels, the floorplan check, equivalence of the last netlists and of the
+# top with release 1.1, and the flow's slack and router gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,14 +35,9 @@ for level in $levels; do
   step "function-$level" signoff run "signoff/$level.toml" --only "$function_checks" --out "$out/$level.function"
 done
 
-# the drain-mask ECO's patched sources, and its function groups with the base levels'
-step eco-sources make eco-src
-step function-laterite_trc_eco signoff run signoff/laterite_trc_eco.toml --only "$function_checks" \
-  --out "$out/laterite_trc_eco.function"
-
-# flow at full size, as far as each level goes, then the ECO on the routed top and its [frozen] table
+# flow at full size, as far as each level goes, and the spare cells of each level
 step flow make -k flow
-step eco make eco eco-frozen
+step spare-report make spare-report
 
 # early sign-off on what each level placed, else its netlist
 for level in $levels; do
@@ -58,10 +53,11 @@ step sampler-views python3 scripts/check_sampler_views.py
 step floorplan make check-floorplan
 step checks make checks
 step check-targets make check-targets
-step bad-inputs make test-checks test-floorplan-check test-power-checks test-lef-pins-check test-eco-checks
+step bad-inputs make test-checks test-floorplan-check test-power-checks test-lef-pins-check test-eco-checks \
+  test-spare-report
 step flow-gate python3 scripts/flow_gate.py --pending signoff/pending $levels
 step equivalence make equiv
-step eco-equivalence make eco-equiv
+step release-equivalence make equiv-release
 
 echo
 if [ $failed -gt 0 ]; then

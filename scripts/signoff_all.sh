@@ -1,6 +1,5 @@
 #!/bin/bash
-# Whole sign-off: rebuild both levels and the drain-mask ECO, run the sign-off command on each, and the
-# project's own checks on both layouts of the top.
+# Whole sign-off: rebuild both levels, run the sign-off command on each, and the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,16 +42,11 @@ step measured-report make measured-report
 step check-targets make check-targets
 step floorplan make check-floorplan
 
-# release 1.1: the drain-mask ECO on the routed top, its [frozen] table against the committed one,
-# its equivalence with the patched RTL, its sign-off and the own checks on its layout
-step eco make eco eco-gds eco-frozen
-step eco-equiv make eco-equiv
-step signoff-laterite_trc_eco signoff run signoff/laterite_trc_eco.toml -j "$cores" ${SIGNOFF_FLAGS:-}
-step eco-signoff-own make signoff-own-eco
-step eco-mutants make eco-mutants
-step eco-measured-report make eco-measured-report
-step eco-check-targets make eco-check-targets
-step eco-floorplan make eco-check-floorplan
+# release 1.2: the new top netlist against release 1.1's function, the spare cells of both levels
+# and the drain-mask mutants
+step equiv-release make equiv-release
+step spare-report make spare-report
+step mask-mutants make mask-mutants
 
 echo
 if [ $failed -gt 0 ]; then

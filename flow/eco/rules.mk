@@ -1,15 +1,25 @@
-# Make rules of the drain-mask ECO on release 1.0's routed top
+# Make rules of a functional ECO on the routed top
 #
-# rtl/ and tb/ stay as released. The patches in eco/drain_mask/ are applied to a copy, the copy is
-# synthesized with the top's settings, and the ECO stage edits release 1.0's final database.
+# An ECO is named on make's command line (make eco ECO_NAME=NAME) and described by eco/NAME/: its RTL
+# and bench patches, the registers whose next state changes, the flat timing paths to report, and
+# eco.mk with the names of its new cells (ECO_PREFIX, ECO_FLOPS), the window of its picture
+# (ECO_PICTURE_AREA) and its sign-off configuration (ECO_SIGNOFF). rtl/ and tb/ stay as they are: the
+# patches are applied to a copy, the copy is synthesized with the top's settings, and the ECO stage
+# edits the top's final database. With no ECO_NAME these rules are left out.
 
-ECO_NAME := drain_mask
-ECO := $(BUILD)/eco_$(ECO_NAME)
+# the cone patch and the [frozen] table shown failing on bad inputs
+.PHONY: test-eco-checks
+test-eco-checks:
+	bash tests/cases/eco/run.sh
+
+ECO_NAME ?=
+ifneq ($(ECO_NAME),)
 ECO_DIR := eco/$(ECO_NAME)
+include $(ECO_DIR)/eco.mk
+ECO := $(BUILD)/eco_$(ECO_NAME)
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*.f tb/models/*))
-ECO_PREFIX := eco_mask
 ECO_ENV = BUILD_DIR=$(CURDIR)/$(ECO) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
   SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)))
 
@@ -85,8 +95,7 @@ $(ECO)/final.png: $(ECO)/final.def $(TOP_FLOW)/picture.tcl
 	@test -s $@
 
 # sign-off's [frozen] table: the new flops and the removed dead gates, against the committed one
-ECO_FLOPS := u_axi_regs.drain_mask*
-ECO_FROZEN := signoff/laterite_trc_eco.frozen.toml
+ECO_FROZEN := $(ECO_DIR)/frozen.toml
 ECO_FROZEN_ARGS = --start $(TOP)/final.def --removed $(ECO)/eco_removed.txt --cones $(ECO)/cones.json \
   --flops '$(ECO_FLOPS)' --generator 'make eco-frozen'
 
@@ -132,11 +141,6 @@ eco-equiv: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory equiv-top TOP_DIR=$(ECO) TOP_RTL="$(ECO_RTL)" TOP_SYNTH_ARGS="$(ECO_SYNTH_ARGS)" \
 	  CHECKS=$(ECO_CHECKS) EQUIV_TOP_ODB=$(ECO)/final.odb
 
-# the cone patch and the [frozen] table shown failing on bad inputs
-.PHONY: test-eco-checks
-test-eco-checks:
-	bash tests/cases/eco/run.sh
-
 # hand-off views of the ECO top, loaded against its sign-off, with its pins against release 1.0's
 ECO_HANDOFF := $(BUILD)/handoff_eco
 ECO_HANDOFF_VARS = HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_DIR=$(ECO) \
@@ -150,20 +154,16 @@ eco-handoff:
 	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=$(BUILD)/handoff/lef/laterite_trc.lef \
 	  LEF_PINS_NEW=$(ECO_HANDOFF)/lef/laterite_trc.lef
 
-# the drain-mask mutants on the patched RTL, each against the bench's mask runs
-.PHONY: eco-mutants
-eco-mutants: $(ECO_SRC)/applied
-	bash tests/eco_mutants/run.sh
-
 # pictures of the ECO top for the run records: the whole layout, and the new cells alone in the
-# window of the arbiter and the register block
-ECO_PICTURE_AREA := 110 330 210 420
+# ECO's window
 .PHONY: eco-record-picture
 eco-record-picture: $(ECO)/final.def $(TOP_FLOW)/picture.tcl flow/eco/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_eco_routed.png \
 	  PICTURE_RESOLUTION=0.4 $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(ECO)/record_picture.log 2>&1 \
 	  || { tail -n 30 $(ECO)/record_picture.log; false; }
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_eco_arbiter.png \
-	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=0.12 PICTURE_KEEP="$(ECO_PREFIX)_* u_axi_regs.drain_mask*" \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=0.12 PICTURE_KEEP="$(ECO_PREFIX)_* $(ECO_FLOPS)" \
 	  $(VIEW_RUN) flow/eco/picture.tcl > $(ECO)/record_picture_arbiter.log 2>&1 \
 	  || { tail -n 30 $(ECO)/record_picture_arbiter.log; false; }
+
+endif

@@ -1,79 +1,0 @@
-include = ["signoff/laterite_trc.limits.toml", "signoff/laterite_trc.power.toml", "signoff/laterite_trc_eco.frozen.toml"]
-name = "laterite_trc_eco"
-design = "designs/laterite_trc_eco.json"
-patience = 4
-
-[vars]
-eco = "build/eco_drain_mask"
-
-[files]
-synth = "$eco/synth.v"
-def = "$eco/final.def"
-gds = "$eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/laterite_trc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/laterite_trc/shift.sdc"]
-
-[[macro]]
-name = "trc_capture"
-lef = "build/trc_capture/trc_capture.lef"
-gds = "build/trc_capture/final.gds"
-lib = { slow = "build/trc_capture/trc_capture_SS.lib", typical = "build/trc_capture/trc_capture_TT.lib", fast = "build/trc_capture/trc_capture_FF.lib" }
-
-[[macro]]
-name = "trc_sampler"
-lef = "macros/trc_sampler/trc_sampler.lef"
-lib = { slow = "macros/trc_sampler/trc_sampler_SS.lib", typical = "macros/trc_sampler/trc_sampler_TT.lib", fast = "macros/trc_sampler/trc_sampler_FF.lib" }
-model = ["tb/trc_sampler_feed.sv", "tb/models/trc_sampler.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[timing.analog_port]]
-name = ["probe*", "pll_ref"]
-reason = "probe nets and the PLL reference run straight to the sampler, which samples them asynchronously"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sampler/pll_lock"]
-reason = "PLL lock status, the only asynchronous input to logic, through the two-stage u_lock_sync"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_capture_*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis, and the chains are stitched into the partitions' scan_in pins, which the RTL ties low"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*", "scan_retime_*"]
-reason = "lockup latches in front of each partition on the scan chains, where the clock arrival changes, and a latch open while the clock is high at the head of each chain, which takes scan_in half a period after the port edge so that hold at the port needs no delay cells"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "every register is a 32-bit word, so the byte address bits below the word are not decoded"
-
-[[timing.offset]]
-name = ["scan_retime_*"]
-reason = "each chain's retiming latch is clocked about 50 ps after the top registers' mean, behind two buffers of its own, so that scan_in's functional budget into it is met with margin in the flat timing of both levels; the latch hands on to the first scan flop only at the next rising edge"
-
-# ECO goals: no start cell moves, and ceilings from the patched synthesis's cones (doc/plan.rst,
-# Release 1.1), each with half again for repair
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 627
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1320
