@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
 requirements and the plan. A second review raised four more cases against the plan after the RTL had been started,
 and each was tested on the design and fixed at its cause. The release 1.1 change (``DRAIN_MASK``) was reviewed
 before its patch was written, from the requirements, the specification and the plan's ECO section, with the
-cases worked on short simulations of the release 1.0 RTL with the planned logic added by hand. Each row below is a fault that was shown with its failing case, the fix that the plan
-and the specification took, and the test or run that covers it. Bench runs are the ``+test=`` runs of the
+cases worked on short simulations of the release 1.0 RTL with the planned logic added by hand. The release 1.2
+spare cells were reviewed from the requirements and the plan's spare-cell section, after a first trial of the
+spare stage on the partition, with each case worked on that database by placement-estimate timing. Each row
+below is a fault that was shown with its failing case, the fix that the plan and the specification took, and
+the test or run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench (``tb/laterite_trc_tb.sv``); scripts are in ``scripts/``.
 
 First review
@@ -188,7 +191,7 @@ mask in use, and the new paths at SS and FF. These showed no fault beyond the fo
      - The quantum is set to its end in any cycle without a request whose granted instance is masked, so the
        grant ends at once and an unmasked instance starts a new grant in its turn. The specification says so.
      - bench ``mask`` (a mask change in each cycle of a quantum, with the FIFO full and with one instance
-       alone); ``make eco-mutants`` (29 drain-mask mutants, none surviving)
+       alone); ``make mask-mutants`` (29 drain-mask mutants, none surviving)
    * - R2
      - The specification's row for a ``DRAIN_MASK`` write during a core reset promised SLVERR and 0xF, but a
        write offered during the reset is not accepted while READY is 0; it is accepted afterwards, answered
@@ -213,4 +216,95 @@ mask in use, and the new paths at SS and FF. These showed no fault beyond the fo
      - The plan budgets the three paths and the ECO's flat timing reports each at SS and FF.
      - flat timing of the ECO layout (``make signoff-own-eco``, path groups of ``eco/drain_mask/paths.txt``):
        see the release 1.1 run record
+
+Release 1.2 spare-cell review
+-----------------------------
+
+The cases worked were a fix that inverts a status bit, adds a term to an enable or adds a one-cycle delay flop in
+each control unit of both levels, the wires such fixes get, spare flops' reset and scan state in shift mode,
+floating outputs and antennas, the spares' leakage at SS, and a spare flop joined to a clock leaf at SS. Each
+fix was made on a copy of the partition's first database with spares (grid and two groups at each unit's
+register median) and timed with placement estimates. The top had no spares yet, so its groups were placed by the
+stage's arithmetic without legalizing. These showed no fault beyond the rows below: every register lies within
+the grid's reach (18.5 um, 40.5 um at the top), each case fits one group's cells, a delay flop on its
+register's own leaf met setup and hold, a spare flop stitched into a chain met hold in shift mode, two spare
+flops at the reach add about 7 ps of slew to a leaf, and the subsystem's spares leak about 30 uW at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A NAND2 term in front of ``u_front.s3_total[7]`` (40.8 ps of setup slack at SS) from the nearest group,
+       13.4 um away, left -36.1 ps, and one in front of ``u_packer.idle_near`` (42.9 ps), 12.8 um away,
+       left -21.5 ps. The old driver must charge the new wire, so such a term costs 17 ps at 1 um and 39 ps at
+       5 um. The plan sized the spares by distance alone.
+     - high
+     - The plan gives the cost against distance, and each control unit's three extra groups stand at its
+       registers of least setup slack after placement, at least 10 um apart.
+     - the spare stage's log (each unit group with its register and slack); ``make spare-report`` (each unit
+       group holds the kit within 10 um of a register of its unit); run 012
+   * - S2
+     - The unit groups stood at the median of all the unit's registers, among the packer's line registers and
+       81 um from ``u_front.s3_total[*]``, so only 2 to 11% of the detector, coder, merge and packer registers
+       had the promised three groups within 10 um.
+     - medium
+     - The same fix as S1. The plan promises groups by the least-slack registers, not three groups near every
+       register.
+     - ``make spare-report``
+   * - S3
+     - A fix to per-channel logic needs 64 copies. Delaying ``u_marks.due[*]`` in every channel found spare
+       flops for 50 channels only, at a median of 86 um.
+     - medium
+     - The plan says that the spares serve logic that exists once, and that a per-channel fix needs a
+       base-layer change.
+     - the plan (a scope, not a test)
+   * - S4
+     - Ten of the partition's 50 spare flops had a gated leaf as their nearest leaf (read-ahead entries, glitch
+       counters, the packer's record gate). A delay flop on ``u_packer.sync_pending`` joined there met timing
+       but would sample only while that gate is open.
+     - medium
+     - The plan says that a spare flop joins the leaf of the register that launches its ``D``, or the nearest
+       ungated leaf.
+     - not covered yet: the equivalence check of the first metal-only ECO against its fixed RTL is where a
+       gated clock would show
+   * - S5
+     - The plan named ``make spare-report``, which did not exist, so no run checked the zones, ties and fixed
+       state.
+     - medium
+     - ``scripts/spare_report.py`` and the targets ``spare-report`` and ``test-spare-report``.
+     - ``make test-spare-report`` (a group removed, an output connected, a spare not fixed, an input off its
+       tie net, each failing); ``make signoff``
+   * - S6
+     - The scan checks leave out flops named ``spare_*``, so a used spare that was clocked but not stitched
+       would pass.
+     - low
+     - A spare flop is left out only while its ``CLK``, ``SE`` and ``SI`` are on a spare tie net; otherwise it
+       counts as any other flop.
+     - ``tests/cases/scan_shift`` (a clocked spare off the chains fails)
+   * - S7
+     - The tree stage read 52.1 ps at SS against the 50 ps target, at the input of the first buffer of an SRAM's
+       hang (54.5 ps routed), while register leaves read 38.5 ps.
+     - low
+     - The first buffer of each SRAM hang is a ``BUFx8``, the plan keeps the 50 ps budget for the leaves that
+       spares join, and the tree stage flags a miss.
+     - the tree stage's log; the clock-slew check (run 012)
+   * - S8
+     - The plan said each group lies in one row, but after legalizing a group covers three to five rows within
+       about 4 um.
+     - low
+     - The plan says so.
+     - ``make spare-report`` (the groups by region)
+   * - S9
+     - The spares' tie nets are ``dont_touch``, so a trial fix that moved a spare's input off its tie net was
+       refused by the database.
+     - low
+     - The plan says that the ECO clears ``dont_touch`` on the cells it takes and their tie net, and sets it
+       again on what stays spare.
+     - not covered yet: the first metal-only ECO's stage
 

@@ -366,3 +366,162 @@ and the detailed router also takes up neighbouring wires, so ``nets_rerouted`` m
 2 x (434 + 178 + 40 + 8) = 1,320. That ceiling was first set at 1.5 times. Sign-off's frozen check of a trial
 run of the stage on the same cone counted 1,252 nets routed again, most of them neighbours, so we doubled the
 allowance for them.
+
+Release 1.2: the drain mask in the source, and spare cells
+----------------------------------------------------------
+
+Release 1.2 is the base-layer revision that the chip takes to tape-out. It has release 1.1's function, the same
+outlines, pins and port budgets, and spare cells in both levels, so that a fix found after tape-out can be made
+in metal alone.
+
+The drain mask in the RTL. Release 1.1 made ``DRAIN_MASK`` as an ECO on the routed top and kept its RTL change as
+a patch. Release 1.2 lays both levels out again, so the patch is folded into ``rtl/top`` and the bench patch
+into ``tb/``. This is an RTL change after freeze, and its only reason is release 1.1's signed-off function. The
+partition's RTL does not change. The top's new netlist is proved equal to release 1.1's patched RTL, which make
+rebuilds from that release's commit (``make equiv-release``).
+
+Unused adder outputs. Release 1.1's ECO top had sixteen adder outputs that drove nothing. They were full adders
+(``FAx1``), twelve with an open sum and four with an open carry, and synthesis did not leave them: the ECO's
+sweep removes a gate only when all its outputs are dead, so the twelve release 1.0 adders whose sums fed the old
+"unrequested" test kept their carries, and four copied cone adders had their carry loads outside the copied cone.
+Synthesis of the folded RTL leaves no open adder output at the top, so the respin removes the cause. The
+partition's synthesis leaves eight open carries on the last bits of the adders over ``u_front.s1_hit`` and
+``u_packer.p2_count``. A full adder is the cheapest cell for those bits even with its carry unused, and the
+partition's RTL stays as released, so they stay.
+
+Spare cells
+~~~~~~~~~~~
+
+What a late fix needs. Release 1.1's ECO cones (400 gates for 44 registers) were mostly inverters (114),
+OAI22 (55), NAND2 (47), AOI221 and OAI221 (35), OAI21 and AOI21 (27) and small ANDs and ORs, plus 16 full
+adders of a counter. A metal-only fix is much smaller than that: it inverts a status bit, adds a term to an
+enable, or delays a signal by a cycle. So each spare group holds the cells for one or two such fixes, all in
+one row, with the tie cell that holds their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - serves
+   * - ``INVx2`` (LVT)
+     - 2
+     - an inverted bit or select
+   * - ``NAND2xp5``, ``NOR2xp67`` (LVT)
+     - 2 each
+     - one more term in an enable or a clear
+   * - ``AOI21xp5``, ``OAI21xp5`` (LVT)
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``AOI22xp5``, ``OAI22xp5`` (LVT)
+     - 1 each
+     - a two-way select
+   * - ``BUFx2`` (LVT)
+     - 1
+     - a long wire or a new load
+   * - ``SDFHx1`` (RVT)
+     - 1
+     - a one-cycle delay, the scan flop that the chains use
+   * - ``TIELOx1`` (RVT)
+     - 1
+     - holds every input of the group low
+
+A group is 13 cells with 4.48 um of row (1.21 um2). The gates are LVT because a fix lands on control paths,
+and the arbiter's worst path has only 41 ps at SS. The flop is RVT like 9,004 of the partition's 11,672 flops.
+A group leaks 85 nW at SS by the Liberty's default leakage (the LVT gates 81 nW of it), so the spares of the
+subsystem leak about 30 uW at SS, against a design of 244 mW on the workload at TT. The power check reads the
+spares with the rest of the netlist.
+
+How many, and where. About 1% of a level's cells is the usual allowance. A regular grid over the logic rows gives
+every point a group within reach, and three more groups stand by the registers of least setup slack in each
+control unit that a late fix is likeliest to touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid over the logic rows
+     - control units with three more groups each
+     - groups
+     - cells
+     - reach in the grid
+   * - ``trc_capture``
+     - 4 x 10 over x 48.06 to 115.94 um, y 2.16 to 201.69 um (regions 17.0 x 20.0 um)
+     - detector (``u_front.u_detect``), run-length coder (``u_front.u_marks``), merge control (the phase
+       totals, kept, total, slot, drop and time registers of ``u_front``), packer (``u_packer``), bank
+       control (``u_bank_ctrl``)
+     - 55
+     - 715 (1.2% of 62,041)
+     - 18.5 um
+   * - ``laterite_trc``
+     - 3 x 9 over the spine's rows, x 124.15 to 244.40 um, y 51.84 to 419.85 um (regions 40.1 x 40.9 um)
+     - drain arbiter (``u_drain_arbiter``), register block (``u_axi_regs``)
+     - 33
+     - 429 (1.8% of 24,340)
+     - 40.5 um
+
+The reach is the Manhattan distance from the farthest point of a region to its group in the middle. Distance
+costs more than the wire's own delay, because the old driver of the net that a fix taps must charge the new
+wire at SS. On the partition's release 1.2 database, with placement estimates, a NAND2 term in front of
+``u_front.s3_total[7]`` cost 17 ps at 1 um, 39 ps at 5 um, 70 ps at 10 um and 121 ps at 18.5 um, and an
+inverter in front of ``u_front.u_marks.threshold[15]`` cost 7 ps at 5 um and 37 ps at 18.5 um. The tightest
+control paths have about 40 ps (merge control, packer) at SS. So the grid serves fixes on paths with some
+100 ps to spare, and each control unit's three extra groups stand at its registers of least slack after
+placement, at least 10 um apart, where a fix has the least time to spend on wire. The spare stage picks those
+registers from the placed database's own timing.
+
+The spares serve fixes to logic that exists once: the control units and the top. A fix to logic that is
+repeated for each of the 64 channels (the detector's or the run-length coder's per-channel state) needs 64
+copies, and the partition's 55 flops and 110 NAND2 cannot serve it within reach. Such a fix needs a base-layer
+change.
+
+How they are left. Every input of a group, the flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied low
+through the group's own ``TIELOx1``, and every output is left open. The cells and the tie nets are
+``dont_touch``, so repair neither sizes nor buffers them, and once legalized they are fixed in place. A spare
+flop adds no sink to the clock tree and sits on no scan chain. In shift mode its ``SE`` stays low, so it holds
+whatever it powered up with, and nothing reads its ``QN``. Every spare is named ``spare_*``: groups are
+``spare_grid_C_R`` and ``spare_UNIT_K``, cells ``GROUP_KIND_N`` and ``GROUP_tie``. Reports, the scan checks
+and a later ``[frozen]`` except find them by that name.
+
+The stage. ``spares.tcl`` of each level runs on the placed database, after the scan chains are stitched and before
+the clock tree. It creates the groups at the regions' centres and by each control unit's least-slack registers,
+legalizes, and fixes them. Legalizing spreads a group over three to five rows within about 4 um. ``make spare-report`` lists the spares of each final database by kind,
+by region of the grid and by control unit, and fails where a region or a unit's 10 um zone lacks its kits, or
+where a spare is not tied, not open or not fixed.
+
+Using a spare. A fix cuts and rejoins metal only. The ECO first clears ``dont_touch`` on the cells it takes and
+on their tie net, and sets it again on what stays spare. A gate's inputs are lifted off the tie net and joined
+to the fix's nets, and its output drives the new load. A spare flop's ``CLK`` joins the clock leaf net of the
+register that launches its ``D``, or the nearest leaf that no clock gate stops. Ten of the partition's spare
+flops stand nearer a leaf behind a clock gate (the read-ahead entries, the glitch counters, the packer's
+record gate), and a flop joined there would pass timing but sample only while that gate is open. Its ``D`` takes
+the new logic, and, so that it can be scanned, its ``SI`` the ``QN`` of a
+neighbouring chain flop and its ``QN`` the ``SI`` that followed, with ``SE`` on that neighbour's scan enable net.
+The chain then has one more flop and one more inversion, and the scan-shift check is run again. ``SDFHx1`` has
+no reset, like every scan flop of the kit: a flop that needs one takes the synchronous reset through a spare
+NAND or NOR in front of ``D``.
+
+Clock tree of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's partition read 59.1 ps of clock slew at SS, 0.9 ps under the 60 ps limit, at the input of the
+buffer that hangs an SRAM on the register tree. That buffer stood halfway between the nearest leaf and the
+SRAM, so it stretched the leaf's feed by up to 35 um. Register pins read 45.3 ps at worst and clock gates
+47.1 ps.
+
+A fix that hangs a spare flop on a leaf adds its pin and a wire of up to the reach. On release 1.1's database,
+one ``SDFHx1`` clock pin placed 10, 19 and 30 um from the driver of a 55-pin leaf raised that leaf's worst slew
+by 1.9, 3.7 and 6.6 ps at SS (placement estimates), and the same trial on release 1.2's fullest leaf gave 1.8,
+3.6 and 6.8 ps. Two spare flops at the partition's reach of 18.5 um thus add about 7 ps. The tree is therefore
+built to 50 ps at SS, which leaves 10 ps under the limit. That budget is for the leaves that spare flops join.
+Pins inside the tree (buffer inputs) take no spare and are held only to the limit. The tree stage prints its
+worst clock pin against the target and flags a miss, and the clock-slew check measures every clock pin of the
+routed layout at every corner and mode.
+
+Each SRAM now hangs on two buffers: a ``BUFx8`` beside the driver of its nearest leaf, fed from that driver's
+input, and a ``BUFx12f`` beside the SRAM's pin. They stand at the depths of the leaf's driver and of the leaf,
+so the SRAM's clock still arrives with the registers around it, the leaf's feed gains one pin and no wire, and
+the SRAM's 25 fF pin is driven from close by. With a ``BUFx4`` first, its output read 55.6 ps at the second
+buffer over 60 um at the tree stage.
+
+The top keeps its tree, at 49.1 ps in release 1.1.
