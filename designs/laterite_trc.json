@@ -82,7 +82,8 @@
       "+test=axi",
       "+test=resets",
       "+test=lock",
-      "+test=workload"
+      "+test=workload",
+      "+test=mask"
     ],
     "timescale": "1ns/1ps"
   },

@@ -420,6 +420,22 @@ round-robin like any other instance's, and its banks drain in the order they wer
 no request is issued, and ``trace_valid`` falls once the output FIFO is empty and the requests in flight have left.
 With every bit at 1 the drain is as in release 1.0.
 
+Dropped lines (release 1.2). While no bank is empty the packer still packs lines, and it groups the dropped lines
+into runs as if each run were a bank of its own. A run begins with a line that has a time record in slot 0, placed
+as at any bank start. A line is started in the cycle of the word in its slot 0 and completed in the cycle of the
+word in its slot 7, or in the cycle of the flush that pads it. The drop of a run's first line reaches the packer
+three cycles after the cycle in which that line was completed (cycle n + 3 for a line completed in cycle n), and
+the first line started in that cycle or later begins the next run. Lines started before then belong to the run, get
+no time record of a bank start, and their drops start no run. If the open line still holds carried words when a run
+is due, it is completed with the records that follow, and the time record takes slot 0 of the line after it.
+
+On a masked instance whose banks are both handed over, every line is dropped in this way until capture stops,
+the line padded by the stop's flush included, and each one adds 1 to ``LINE_DROP_COUNT``. With one record in
+every cycle, a run starts with a time record and the records of cycles n to n + 6, which complete its first line
+in cycle n + 6. The line started in cycle n + 7 is still part of the run and holds the records of cycles n + 7
+to n + 14, so every run has two lines and 15 records. With five records in every cycle the runs have three lines
+and 23 records.
+
 Register map
 ------------
 

@@ -4,6 +4,7 @@ package trc_ref_model;
   localparam int MARK_WAIT = 64;
   localparam int BANK_LINES = 256;
   localparam int PACKER_WORDS = 15;
+  localparam int DROP_NOTICE = 3;
   localparam logic [31:0] EMPTY_SLOT = 32'hFFFF_FFFF;
 
   // record codes
@@ -41,6 +42,38 @@ package trc_ref_model;
     if (w[4:2] == 3'b001) return 1;
     if (w[4:2] == 3'b000 && !w[0]) return 1;
     return 0;
+  endfunction
+
+  // DRAIN_MASK (added in release 1.1): bits 3:0 only, byte 0 written when wstrb[0] is 1
+  localparam logic [3:0] DRAIN_MASK_RESET = 4'hF;
+
+  function automatic logic [3:0] drain_mask_write(logic [3:0] mask, logic [31:0] data, logic [3:0] strb);
+    return strb[0] ? data[3:0] : mask;
+  endfunction
+
+  function automatic logic [31:0] drain_mask_word(logic [3:0] mask);
+    return {28'd0, mask};
+  endfunction
+
+  // Grant runs of the trace stream: consecutive lines of one instance
+  typedef struct {
+    int instance_id;
+    int lines;
+  } trc_run;
+
+  function automatic void split_runs(int sent[$], int from, output trc_run runs[$]);
+    runs.delete();
+    for (int i = from; i < sent.size(); i++) begin
+      if (runs.size() > 0 && runs[runs.size() - 1].instance_id == sent[i]) begin
+        runs[runs.size() - 1].lines++;
+      end
+      else begin
+        trc_run run;
+        run.instance_id = sent[i];
+        run.lines = 1;
+        runs.push_back(run);
+      end
+    end
   endfunction
 
   function automatic string describe(logic [31:0] w);
@@ -122,6 +155,9 @@ package trc_ref_model;
     bit line_last[$];
     longint packer_drops;
     longint banks;
+    int store_limit;
+    longint line_drops;
+    int drop_known_at;
 
     // observed stream
     logic [31:0] seen_word[$];
@@ -333,7 +369,9 @@ package trc_ref_model;
 
     // Packer: time records, the 15-word limit, lines, flushes and bank hand-over.
     // A hand-over on idle timeout depends on the drain, so it is taken from the observed stream.
-    function void pack(longint stop_at);
+    // With stored_banks at 0 or more, no bank is emptied after that many have been written, so every
+    // later line is dropped and only counted (see complete_line).
+    function void pack(longint stop_at, int stored_banks = -1);
       logic [31:0] carry[$];
       longint carry_time[$];
       bit carry_tr[$];
@@ -341,6 +379,7 @@ package trc_ref_model;
       longint words_time[$];
       bit words_tr[$];
       bit bank_start;
+      bit open_first;
       bit enable_pending;
       bit sync_pending;
       int lines_in_bank;
@@ -354,17 +393,22 @@ package trc_ref_model;
       packer_drops = 0;
       banks = 0;
       bank_start = 1;
+      open_first = 0;
       enable_pending = 0;
       sync_pending = 0;
       lines_in_bank = 0;
       idle = 0;
       sync_index = 0;
+      store_limit = (stored_banks < 0) ? -1 : stored_banks * BANK_LINES;
+      line_drops = 0;
+      drop_known_at = -1;
 
       for (int offset = 0; offset < group_first.size(); offset++) begin
         longint sample;
         int count;
         int start;
-        bit need_time;
+        bit carry_empty;
+        bit lead_time;
         bit stopping;
         bit started_inside;
         sample = first + offset;
@@ -373,6 +417,10 @@ package trc_ref_model;
           if (syncs[sync_index] == sample) sync_pending = 1;
           sync_index++;
         end
+        if (drop_known_at >= 0 && offset >= drop_known_at) begin
+          bank_start = 1;
+          drop_known_at = -1;
+        end
         stopping = stop_at >= 0 && sample >= stop_at;
         start = group_first[offset];
         count = (offset + 1 < group_first.size()) ? group_first[offset + 1] - start : rec_word.size() - start;
@@ -380,53 +428,39 @@ package trc_ref_model;
 
         if (stopping) begin
           if (carry.size() > 0) begin
-            write_line(carry, carry_time, carry_tr, 1);
+            complete_line(carry, carry_time, carry_tr, 1, open_first, offset);
             lines_in_bank++;
           end
-          if (lines_in_bank > 0) begin
+          if (lines_in_bank > 0 && !dropping()) begin
             line_last[line_last.size() - 1] = 1;
             banks++;
           end
           break;
         end
 
-        // time record ahead of the carry at a bank start, else ahead of this cycle's records
-        need_time = (count > 0 && (enable_pending || sync_pending)) || (bank_start && (carry.size() > 0 || count > 0));
+        // A bank start with an empty carry puts its time record in slot 0. With words still carried,
+        // the open line is completed first and the time record opens the next line (below).
+        carry_empty = carry.size() == 0;
+        lead_time = count > 0 && (enable_pending || sync_pending || (carry_empty && bank_start));
+        if (carry_empty && count > 0) begin
+          open_first = bank_start;
+          if (bank_start) lines_in_bank = 0;
+          bank_start = 0;
+        end
         words.delete();
         words_time.delete();
         words_tr.delete();
-        if (need_time) begin
-          logic [31:0] tr;
-          bit flag_sync;
-          flag_sync = sync_pending && count > 0;
-          tr = time_word(sample - sync_base(sample), flag_sync, 0);
-          if (bank_start) begin
-            words.push_back(tr);
-            words_time.push_back(sample - sync_base(sample));
-            words_tr.push_back(1);
-          end
-          foreach (carry[i]) begin
-            words.push_back(carry[i]);
-            words_time.push_back(carry_time[i]);
-            words_tr.push_back(carry_tr[i]);
-          end
-          if (!bank_start) begin
-            words.push_back(tr);
-            words_time.push_back(sample - sync_base(sample));
-            words_tr.push_back(1);
-          end
-          bank_start = 0;
-          if (count > 0) begin
-            enable_pending = 0;
-            sync_pending = 0;
-          end
+        foreach (carry[i]) begin
+          words.push_back(carry[i]);
+          words_time.push_back(carry_time[i]);
+          words_tr.push_back(carry_tr[i]);
         end
-        else begin
-          foreach (carry[i]) begin
-            words.push_back(carry[i]);
-            words_time.push_back(carry_time[i]);
-            words_tr.push_back(carry_tr[i]);
-          end
+        if (lead_time) begin
+          words.push_back(time_word(sample - sync_base(sample), sync_pending, 0));
+          words_time.push_back(sample - sync_base(sample));
+          words_tr.push_back(1);
+          enable_pending = 0;
+          sync_pending = 0;
         end
         for (int i = 0; i < count; i++) begin
           if (words.size() < PACKER_WORDS) begin
@@ -439,9 +473,10 @@ package trc_ref_model;
           end
         end
 
-        // A line that fills the bank starts the next one in the same cycle, so the words left over
-        // follow a time record of their own, and the 15-word limit takes this cycle's latest records.
-        if (words.size() > 8 && lines_in_bank == BANK_LINES - 1) begin
+        // A line that fills the bank, or completes a carried line while a bank start waits, starts the
+        // next line in the same cycle, so the words left over follow a time record of their own, and
+        // the 15-word limit takes this cycle's latest records.
+        if (words.size() > 8 && (lines_in_bank == BANK_LINES - 1 || (!carry_empty && bank_start))) begin
           words.insert(8, time_word(sample - sync_base(sample), 0, 0));
           words_time.insert(8, sample - sync_base(sample));
           words_tr.insert(8, 1);
@@ -452,6 +487,7 @@ package trc_ref_model;
             packer_drops++;
           end
           started_inside = 1;
+          bank_start = 0;
         end
         else begin
           started_inside = 0;
@@ -469,13 +505,14 @@ package trc_ref_model;
             line_times.push_back(words_time[i]);
             line_trs.push_back(words_tr[i]);
           end
-          write_line(line, line_times, line_trs, 0);
+          complete_line(line, line_times, line_trs, 0, open_first, offset);
           lines_in_bank++;
           for (int i = 8; i < words.size(); i++) begin
             carry.push_back(words[i]);
             carry_time.push_back(words_time[i]);
             carry_tr.push_back(words_tr[i]);
           end
+          open_first = started_inside;
         end
         else begin
           carry = words;
@@ -488,19 +525,22 @@ package trc_ref_model;
           lines_in_bank = 0;
           bank_start = !started_inside;
         end
+        else if (started_inside) begin
+          lines_in_bank = 0;
+        end
 
         // idle timeout: flush, then hand over if the drain shows it did
         if (count > 0) idle = 0;
         else idle++;
         if (idle_timeout != 0 && idle >= idle_timeout && enabled(sample, stop_at)) begin
           if (carry.size() > 0) begin
-            write_line(carry, carry_time, carry_tr, 1);
+            complete_line(carry, carry_time, carry_tr, 1, open_first, offset);
             lines_in_bank++;
             carry.delete();
             carry_time.delete();
             carry_tr.delete();
           end
-          if (lines_in_bank > 0 && (lines_in_bank == BANK_LINES || seen_last_at(line_last.size() - 1))) begin
+          if (lines_in_bank > 0 && !dropping() && (lines_in_bank == BANK_LINES || seen_last_at(line_last.size() - 1))) begin
             line_last[line_last.size() - 1] = 1;
             banks++;
             lines_in_bank = 0;
@@ -508,6 +548,33 @@ package trc_ref_model;
           end
         end
       end
+    endfunction
+
+    // Lines past store_limit are dropped. The bank controller reports the drop of a line that opens a
+    // bank DROP_NOTICE cycles after the packer completed it, and the next line started from then on
+    // opens a bank again. Drops of the other lines of that bank come too late to start another.
+    function bit dropping();
+      return store_limit >= 0 && line_last.size() >= store_limit;
+    endfunction
+
+    function void complete_line(logic [31:0] words[$], longint times[$], bit trs[$], bit pad, bit opens, int offset);
+      if (!dropping()) begin
+        write_line(words, times, trs, pad);
+        return;
+      end
+      line_drops++;
+      if (opens) drop_known_at = offset + DROP_NOTICE;
+    endfunction
+
+    // Lines dropped up to a stop at stop_at when no bank is emptied after the first stored_banks.
+    // The stored lines must match the stream, or the count is -1.
+    function longint dropped_lines(int stored_banks, longint stop_at, output string mismatch);
+      pack(stop_at, stored_banks);
+      if (matching_lines(mismatch) != seen_last.size() || line_last.size() != seen_last.size()) begin
+        if (mismatch == "") mismatch = $sformatf("model stores %0d lines, stream has %0d", line_last.size(), seen_last.size());
+        return -1;
+      end
+      return line_drops;
     endfunction
 
     function void write_line(logic [31:0] words[$], longint times[$], bit trs[$], bit pad);

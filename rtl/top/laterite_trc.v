@@ -514,6 +514,7 @@ module laterite_trc (
   wire  [31:0] lines_se;
   wire  [31:0] lines_nw;
   wire  [31:0] lines_ne;
+  wire   [3:0] drain_mask;
   wire   [9:0] wait_sw;
   wire   [9:0] wait_se;
   wire   [9:0] wait_nw;
@@ -531,6 +532,7 @@ module laterite_trc (
     .avail_nw (avail[2]),
     .avail_ne (avail[3]),
     .fill     (fifo_fill),
+    .mask     (drain_mask),
     .drn_req  (drn_req),
     .wait_sw  (wait_sw),
     .wait_se  (wait_se),
@@ -641,6 +643,7 @@ module laterite_trc (
     .wait_se         (wait_se),
     .wait_nw         (wait_nw),
     .wait_ne         (wait_ne),
+    .drain_mask      (drain_mask),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_write   (cfg_req_write),
     .cfg_req_addr    (cfg_req_addr),

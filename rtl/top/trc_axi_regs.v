@@ -37,6 +37,7 @@ module trc_axi_regs (
   input       [9:0] wait_se,
   input       [9:0] wait_nw,
   input       [9:0] wait_ne,
+  output reg  [3:0] drain_mask,
 
   // Configuration requests, shared fields and one valid per instance
   output reg  [3:0] cfg_req_valid,
@@ -81,6 +82,7 @@ module trc_axi_regs (
   wire        decode_error = addr[15:12] >= 4'd5;
   wire        status_word = word == 10'h001;
   wire        ts_low_word = word == 10'h002;
+  wire        mask_word = word == 10'h00C;
 
   // Top register read data
   reg [31:0] top_rdata;
@@ -98,6 +100,7 @@ module trc_axi_regs (
       10'h009: top_rdata = {22'd0, wait_se};
       10'h00A: top_rdata = {22'd0, wait_nw};
       10'h00B: top_rdata = {22'd0, wait_ne};
+      10'h00C: top_rdata = {28'd0, drain_mask};
       default: top_rdata = 32'd0;
     endcase
   end
@@ -195,6 +198,14 @@ module trc_axi_regs (
       timestamp_high <= 32'd0;
     end else if (state == DECODE && !write && top_window && ts_low_word) begin
       timestamp_high <= timestamp[63:32];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      drain_mask <= 4'hF;
+    end else if (state == DECODE && write && top_window && mask_word && strb[0]) begin
+      drain_mask <= wdata[3:0];
     end
   end
 

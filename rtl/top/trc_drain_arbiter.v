@@ -4,7 +4,9 @@
 // end, is above its requests that drn_avail does not yet show. Grants go
 // round-robin (0, 1, 2, 3) to instances with lines waiting, for up to 32
 // lines each, and one request leaves per cycle while the output FIFO has
-// room for every line in flight plus the new one.
+// room for every line in flight plus the new one. An instance whose bit of
+// mask is 0 counts as having no lines waiting, and its grant ends at once,
+// even in a cycle that issues nothing.
 module trc_drain_arbiter #(
   parameter DEPTH = 12,
   parameter ROUND_TRIP = 9,
@@ -17,6 +19,7 @@ module trc_drain_arbiter #(
   input      [9:0] avail_nw,
   input      [9:0] avail_ne,
   input      [4:0] fill,
+  input      [3:0] mask,
   output reg [3:0] drn_req,
   output     [9:0] wait_sw,
   output     [9:0] wait_se,
@@ -57,7 +60,7 @@ module trc_drain_arbiter #(
 
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
-      waiting[k] = unrequested[k] != 10'd0;
+      waiting[k] = mask[k] && unrequested[k] != 10'd0;
     end
   end
 
@@ -109,6 +112,8 @@ module trc_drain_arbiter #(
     end else if (issue) begin
       grant <= pick;
       quantum <= keep ? quantum + 6'd1 : 6'd1;
+    end else if (!mask[grant]) begin
+      quantum <= 6'd32;
     end
   end
 
