@@ -173,6 +173,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
+# The builder aims below the limit so that the top keeps its margin with the spares in place.
+set clock_slew_target 48
 set retime_pattern scan_retime_*
 set retime_clock_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sampler_clock_pin clk

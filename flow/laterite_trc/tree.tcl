@@ -28,9 +28,22 @@ $sampler_clock disconnect
 # tree
 # The partitions' clock pins carry their internal insertion delay in their timing view, and the
 # builder balances each pin that much earlier than the registers.
+# The spares are only placed while the tree builder runs, as in the partition, which it otherwise
+# builds around as fixed cells.
+set spare_states {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_states [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
-set_max_transition $clock_max_slew -clock_path [all_clocks]
+set_max_transition $clock_slew_target -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tool_tree_options]
+foreach entry $spare_states {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
 
 # sampler behind an S0 leaf
 # The samples change 50 ps after the sampler's clock, and S0 spreads over many leaves, so at FF

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-set_max_transition 60 -clock_path [all_clocks]
+set_max_transition $clock_slew_target -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -distance_between_buffers $clock_buffer_distance {*}$tree_options
 
@@ -56,6 +56,28 @@ foreach entry $spare_states {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
+
+# root toward the clock pin
+# The builder puts the root buffer amid the sinks, up to 80 um from the clock pin on the east edge,
+# and that wire from the pin read 60.4 ps of slew at SS. A third of the way from the pin, the root
+# drives most of that wire itself.
+set clock_bterm [$block findBTerm clk]
+set root ""
+foreach iterm [[$clock_bterm getNet] getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $clock_buffers [[[$iterm getInst] getMaster] getName]] >= 0} {
+    set root [$iterm getInst]
+  }
+}
+if {$root eq ""} {
+  error "tree: no tree buffer on the clock pin's net"
+}
+set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [$root getLocation] root_x root_y
+$root setLocation [expr {round($pin_x + ($root_x - $pin_x) / 3.0)}] [expr {round($pin_y + ($root_y - $pin_y) / 3.0)}]
+puts [format "tree: root buffer %s moved to %.1f um from the clock pin" [$root getName] \
+  [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / 3.0 / $dbu}]]
 
 # SRAMs on the register tree
 # Each SRAM gets a copy of the nearest leaf buffer, fed from that buffer's input net, so that
