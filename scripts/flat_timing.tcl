@@ -1,5 +1,38 @@
 # Flat timing of laterite_trc with the four partitions in place of their timing views
 
+# Counts the drivers without parasitics, leaving out the open outputs of spare cells, which have no
+# wire by plan. Returns the count and the number of spare outputs left out, and keeps the timer's
+# list in ::annotation.
+proc bare_drivers {} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set ::annotation $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> total]} {
+    error "no annotation count from report_parasitic_annotation"
+  }
+  set section 0
+  set listed 0
+  set spares 0
+  foreach line [split $annotation \n] {
+    if {[regexp {Found \d+ (partially )?unannotated} $line -> partly]} {
+      set section [expr {$partly eq ""}]
+      continue
+    }
+    set name [string map {\\ {}} [string trim $line]]
+    if {!$section || $name eq ""} {
+      continue
+    }
+    incr listed
+    if {[regexp {(^|/)spare_[^/]+/[^/]+$} $name]} {
+      incr spares
+    }
+  }
+  if {$listed != $total} {
+    error "report_parasitic_annotation counts $total unannotated drivers but lists $listed"
+  }
+  return [list [expr {$total - $spares}] $spares]
+}
+
+
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -81,12 +114,9 @@ foreach name $partitions {
 }
 # Tie cells and a few constant nets carry no wire. A SPEF that missed a partition would leave
 # tens of thousands of drivers bare, so more than a thousand stops the run.
-with_output_to_variable annotation report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "no annotation count from report_parasitic_annotation"
-}
+lassign [bare_drivers] unannotated spare_outputs
 if {$unannotated > 1000} {
-  error "$unannotated drivers have no parasitics"
+  error "$unannotated drivers have no parasitics, besides $spare_outputs open spare outputs"
 }
 
 # constraints behind the tree
@@ -110,7 +140,7 @@ set hold_failing [sta::endpoint_violation_count min]
 lappend lines [format "%s %s setup: worst %.1f ps, %d failing endpoints" $mode $corner $setup $setup_failing]
 lappend lines [format "%s %s hold: worst %.1f ps, %d failing endpoints" $mode $corner $hold $hold_failing]
 set worst [expr {min($setup, $hold)}]
-lappend lines "$mode $corner parasitics: $unannotated drivers without"
+lappend lines "$mode $corner parasitics: $unannotated drivers without, and $spare_outputs open spare outputs"
 
 # sampler to station S0
 set s0_cells [get_cells -quiet u_station_s0*]

@@ -112,11 +112,11 @@ def read_netlists(paths, directions):
 
 
 def is_buffer(cell):
-    return cell == 'assign' or re.match(r'(BUF|HB\d|INV)\w*_ASAP7', cell) is not None
+    return cell == 'assign' or re.match(r'(BUF|HB\d|INV|CKINVDC)\w*_ASAP7', cell) is not None
 
 
 def is_inverter(cell):
-    return cell.startswith('INV')
+    return cell.startswith(('INV', 'CKINVDC'))
 
 
 def next_element(module, net, is_target):

@@ -54,17 +54,46 @@ foreach view $views {
   read_liberty $view
 }
 
+# Counts the drivers without parasitics, leaving out the open outputs of spare cells, which have no
+# wire by plan. Returns the count and the number of spare outputs left out, and keeps the timer's
+# list in ::annotation.
+proc bare_drivers {} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set ::annotation $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> total]} {
+    error "no annotation count from report_parasitic_annotation"
+  }
+  set section 0
+  set listed 0
+  set spares 0
+  foreach line [split $annotation \n] {
+    if {[regexp {Found \d+ (partially )?unannotated} $line -> partly]} {
+      set section [expr {$partly eq ""}]
+      continue
+    }
+    set name [string map {\\ {}} [string trim $line]]
+    if {!$section || $name eq ""} {
+      continue
+    }
+    incr listed
+    if {[regexp {(^|/)spare_[^/]+/[^/]+$} $name]} {
+      incr spares
+    }
+  }
+  if {$listed != $total} {
+    error "report_parasitic_annotation counts $total unannotated drivers but lists $listed"
+  }
+  return [list [expr {$total - $spares}] $spares]
+}
+
 # netlist and parasitics
 read_verilog $netlist
 link_design $level
 read_spef $spef
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "no annotation count from report_parasitic_annotation"
-}
+lassign [bare_drivers] unannotated spare_outputs
 # Tie cells carry no wire. A SPEF of another layout leaves thousands of drivers bare.
 if {$unannotated > 100} {
-  error "$unannotated drivers have no parasitics in $spef"
+  error "$unannotated drivers have no parasitics in $spef, besides $spare_outputs open spare outputs"
 }
 
 # constraints behind the tree
