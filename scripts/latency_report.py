@@ -15,7 +15,8 @@ RESULT = re.compile(r'latency: partition (\d) samples (-?\d+) to (-?\d+) cycles 
 
 def input_registers(module, port, any_gate):
     """Flops whose D the port reaches, with the inversions on the way. Through buffers and inverters
-    only, unless any_gate, when the polarity is left to the testbench."""
+    only, unless any_gate, when the polarity is left to the testbench. Hold repair can string three
+    delay cells behind the input buffer and the reset gate, so the walk goes eight cells deep."""
     found = []
     stack = [(port, 0, 0)]
     while stack:
@@ -24,7 +25,7 @@ def input_registers(module, port, any_gate):
             cell, connections = module.instances[name]
             if cell.startswith('SDFH') and pin == 'D':
                 found.append((name, inversions))
-            elif depth < 4 and 'Y' in connections and (is_buffer(cell) or any_gate):
+            elif depth < 8 and 'Y' in connections and (is_buffer(cell) or any_gate):
                 stack.append((connections['Y'][0], inversions + is_inverter(cell), depth + 1))
     return found
 
