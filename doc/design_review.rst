@@ -292,8 +292,9 @@ flops at the reach add about 7 ps of slew to a leaf, and the subsystem's spares 
        hang (54.5 ps routed), while register leaves read 38.5 ps.
      - low
      - The first buffer of each SRAM hang is a ``BUFx8``, the plan keeps the 50 ps budget for the leaves that
-       spares join, and the tree stage flags a miss.
-     - the tree stage's log; the clock-slew check (run 012)
+       spares join, and the tree stage flags a miss. Two causes found later were mended too: the root buffer
+       moves toward the clock pin, and the spares are only placed while the tree builder runs.
+     - the tree stage's log; the clock-slew check (run 012: 44.8 ps at SS)
    * - S8
      - The plan said each group lies in one row, but after legalizing a group covers three to five rows within
        about 4 um.

@@ -51,6 +51,21 @@ list are the same as release 1.0's. ``make eco-handoff HANDOFF_RUN=NNN`` writes 
 ``build/handoff_eco/`` with their manifest, loads them against the ECO's sign-off, and compares their LEF pins
 with release 1.0's, shape by shape. The partition views are release 1.0's.
 
+Release 1.2
+-----------
+
+Release 1.2 is the base-layer revision for tape-out. It has release 1.1's function, now built from the RTL,
+and both levels were laid out again with spare cells for metal-only fixes (Laterite-TRC plan, Release 1.2).
+The outlines, the pins and the port budgets are release 1.1's: sign-off's ``[frozen]`` check holds ports,
+pins, pin order and outline of each level against release 1.1's layout, and ``make handoff-pins`` compares
+the hand-off LEFs with release 1.1's, shape by shape. The per-instance budgets below therefore stand. ``make
+handoff HANDOFF_RUN=NNN`` writes the views into ``build/handoff/`` as before.
+
+The spare cells are named ``spare_*``. They sit on no clock tree and no scan chain, with every input tied low
+and every output open, so the views, the scan chain lengths and the functional models do not see them. A
+metal-only fix that uses one changes the netlist, the SPEF and the timing views of its level, and the chip
+takes those views again.
+
 Hand-off views
 --------------
 

@@ -524,4 +524,11 @@ so the SRAM's clock still arrives with the registers around it, the leaf's feed 
 the SRAM's 25 fF pin is driven from close by. With a ``BUFx4`` first, its output read 55.6 ps at the second
 buffer over 60 um at the tree stage.
 
-The top keeps its tree, at 49.1 ps in release 1.1.
+Two more things set the tree. The builder places its root buffer amid the sinks, about 77 um from the clock pin
+on the east edge, and that wire from the pin read 60.4 ps at SS in a trial. The root now moves a third of the way
+toward the pin, so that it drives most of the wire itself. And the spares, fixed in place, made the builder
+build around them: 11 levels and 250 ps of insertion against 7 levels and 200 ps without them. They are only
+placed while it runs, and fixed again before anything is legalized.
+
+The top keeps its margin. Its tree read 49.1 ps at SS in release 1.1; with the spares in place it is built to
+48 ps, under the same limit of 60 ps.

@@ -254,3 +254,17 @@ spare-report:
 
 test-spare-report:
 	bash tests/cases/spares/run.sh
+
+# pictures of the spares alone in each final layout, for the run records
+.PHONY: spare-pictures
+spare-pictures: $(CAP_DIR)/final.def $(TOP_DIR)/final.def flow/eco/picture.tcl
+	PICTURE_LEFS="$(CAP_GDS_LEFS)" PICTURE_DEF=$(CAP_DIR)/final.def PICTURE_KEEP="spare_*" \
+	  PICTURE_AREA="0 0 118.098 204.12" PICTURE_RESOLUTION=0.1 \
+	  PICTURE_FILE=$(CURDIR)/runs/pictures/trc_capture_spares.png \
+	  $(VIEW_RUN) flow/eco/picture.tcl > $(CHECKS)/spare_picture_capture.log 2>&1 \
+	  || { tail -n 30 $(CHECKS)/spare_picture_capture.log; false; }
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_KEEP="spare_*" \
+	  PICTURE_AREA="0 0 368.55 420.12" PICTURE_RESOLUTION=0.3 \
+	  PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_spares.png \
+	  $(VIEW_RUN) flow/eco/picture.tcl > $(CHECKS)/spare_picture_top.log 2>&1 \
+	  || { tail -n 30 $(CHECKS)/spare_picture_top.log; false; }

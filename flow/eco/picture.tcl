@@ -1,4 +1,4 @@
-# Picture of the ECO's cells alone in the placed top, from its DEF, drawn by the open viewer without a display
+# Picture of the named cells alone in a placed layout, from its DEF, drawn by the open viewer without a display
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
