@@ -178,3 +178,21 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 012
+     - trc_capture
+     - release 1.2, spares and new tree, ``make signoff`` with ``--release``, PASS
+     - +23.3
+     - 0
+     - +9.4
+     - 23 tracks on 31 edges at global route (release 1.1: 14 on 17)
+     - 0 DRC, 0 router
+     - 24,106 (118.1 x 204.1)
+   * - 012
+     - laterite_trc
+     - release 1.2, drain mask in the RTL, spares, ``make signoff`` with ``--release``, PASS
+     - 0.0 (+0.5 without borrowing latches)
+     - 0
+     - +8.7
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)

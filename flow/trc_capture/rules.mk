@@ -135,3 +135,9 @@ $(CAP_VIEW_FILES) &: $(CAP)/views.stamp
 	$(call layout,abstract,abstract_final_TT,STAGE=final CORNER=TT LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_TT.lib)
 	$(call layout,abstract,abstract_final_FF,STAGE=final CORNER=FF LIB_FILE=$(CURDIR)/$(CAP)/trc_capture_FF.lib)
 	@grep -h '^abstract:' $(foreach corner,SS TT FF,$(CAP)/abstract_final_$(corner).log)
+
+# small picture of the final layout for the run records
+.PHONY: capture-record-picture
+capture-record-picture: $(CAP)/final.def flow/common/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$(CURDIR)/runs/pictures/trc_capture_routed.png SHOW_WIRES=1 IMAGE_RESOLUTION=0.25 \
+	  $(VIEW_RUN) flow/common/picture.tcl > $(CAP)/record_picture.log 2>&1 || { tail -n 30 $(CAP)/record_picture.log; false; }
