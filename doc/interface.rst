@@ -462,9 +462,10 @@ Top registers
      - identity
    * - 0x004
      - ``STATUS``
-     - RO, bit 1 W1C
+     - RO, bits 1 and 2 W1C
      - 0
-     - bit 0 ``LOCK`` (synchronized ``pll_lock``), bit 1 ``LOCK_LOST`` (sticky)
+     - bit 0 ``LOCK`` (synchronized ``pll_lock``), bit 1 ``LOCK_LOST`` (sticky), bit 2 ``STREAM_STALL``
+       (sticky, added in release 1.3)
    * - 0x008
      - ``TS_LO``
      - RO
@@ -494,6 +495,16 @@ Top registers
 
 ``LOCK_LOST`` is set when the synchronized lock falls. It is cleared only by writing 1 to bit 1 of ``STATUS``
 or by ``rst_n``, never by the reset that lock loss causes.
+
+``STREAM_STALL`` (release 1.3) tells software that the trace stream held the drain back. It is set at the core
+edge that ends a cycle in which the output FIFO is full (it holds 12 lines, the depth the drain counts its room
+against), ``trace_valid`` is 1 and ``trace_ready`` is 0: in such a cycle the FIFO can neither hand a line on nor
+take one, and the drain issues no request. The fill counted is the FIFO's at the start of the cycle, the
+stream's handshake is the one at the ports in that cycle, and the line in the output registers is not counted.
+Like ``LOCK_LOST``, it is cleared only by writing 1 to bit 2 of ``STATUS`` (with ``wstrb[0]`` at 1) or by
+``rst_n``, never by the reset that lock loss causes, and an AXI reset keeps it. The clear takes effect at the
+core edge at which the register block decodes the write, so no later than the cycle in which the write's
+response leaves; a set in that same cycle wins and leaves the bit at 1. Bits 0 and 1 behave as before.
 
 ``DRAIN_MASK`` is set to 0xF by every core-side reset (``rst_n`` low, lock loss and the 16 core cycles after
 either) and keeps its value through an AXI reset. A written value takes effect no later than the cycle in which
@@ -527,9 +538,10 @@ Instance registers (window of instance k)
      - bits 15:0, cycles without any record before the open line is flushed; 0 never flushes
    * - 0x00C
      - ``STATUS``
-     - RO
+     - RO, bit 5 W1C
      - 0
-     - bit 0 ``ENABLE``; bits 2:1 and 4:3 the state of bank 0 and bank 1 (0 empty, 1 writing, 2 handed over)
+     - bit 0 ``ENABLE``; bits 2:1 and 4:3 the state of bank 0 and bank 1 (0 empty, 1 writing, 2 handed over);
+       bit 5 ``LINE_LOST`` (sticky, added in release 1.3)
    * - 0x010
      - ``DROP_COUNT``
      - RO, write clears
@@ -555,6 +567,15 @@ Instance registers (window of instance k)
      - RW, byte strobes
      - 0
      - byte b holds the glitch width of channel 4w+b, w = 0 to 15
+
+``LINE_LOST`` (release 1.3) tells software that the instance dropped a line, without reading and clearing
+``LINE_DROP_COUNT``. It is set at the core edge that ends any cycle in which a line is dropped, which is the edge
+at which that drop adds 1 to ``LINE_DROP_COUNT`` (it is set as well while the counter is saturated). It is cleared
+by a write to ``STATUS`` with bit 5 of the data at 1 and ``wstrb[0]`` at 1, or by the instance's reset, that is
+every core-side reset (``rst_n`` low, lock loss and the 16 core cycles after either). The clear takes effect at
+the edge at which the instance decodes the write, so no later than the cycle in which its response leaves the
+instance; a drop in that same cycle wins and leaves the bit at 1, the rule that the counters follow. The other
+bits of ``STATUS`` still ignore writes, and a write to ``STATUS`` changes nothing else.
 
 Requests that meet
 ------------------
@@ -598,6 +619,25 @@ Requests that meet
      - keeps its OKAY response, which can leave while the reset is on; the write took effect and the reset
        then set the register to 0xF, so software that sees the reset (``LOCK_LOST`` or its own ``rst_n``) writes
        the mask again
+   * - ``STATUS`` write with bit 5 at 1 to an instance in a cycle in which it drops a line (release 1.3)
+     - ``LINE_LOST`` stays 1: the drop of that cycle sets it again, as it adds 1 to ``LINE_DROP_COUNT``
+   * - top ``STATUS`` write with bit 2 at 1 decoded in a cycle in which the output FIFO is full and the stream
+       holds it back (release 1.3)
+     - ``STREAM_STALL`` stays 1
+   * - ``STATUS`` write with bit 5 (instance) or bit 2 (top) at 1 accepted before a core-side reset and decoded
+       during it (release 1.3)
+     - answered with SLVERR like every such transfer; the reset has already cleared ``LINE_LOST``, and
+       ``STREAM_STALL`` is cleared only if the reset is ``rst_n``, never by the write
+   * - ``STATUS`` write offered during a core-side reset (release 1.3)
+     - not accepted while READY is 0; once the reset ends it is accepted, decoded and clears as usual
+   * - ``STATUS`` write offered during an AXI reset (release 1.3)
+     - not accepted while every AXI READY is 0; neither bit changes, and the write has no effect unless the
+       register block had decoded it before the AXI reset (see Resets)
+   * - first access after a core-side reset ends (release 1.3)
+     - ``LINE_LOST`` reads 0 in every instance; ``STREAM_STALL`` reads 0 after ``rst_n`` and keeps its value after
+       lock loss; either is set again only by a drop or a stall after the reset
+   * - first access after an AXI reset ends (release 1.3)
+     - both bits read as before the AXI reset, with any set during it: capture and drain ran on
 
 Resets
 ------
@@ -612,18 +652,18 @@ Resets
    * - ``rst_n`` low
      - 16 core cycles
      - the stations, every capture instance (configuration to reset values, counters, banks empty,
-       pipelines), the timestamp base, the drain arbiter, the output FIFO, ``DRAIN_LINES``, ``LOCK_LOST``,
-       ``DRAIN_MASK`` (to 0xF, release 1.1)
+       pipelines, ``LINE_LOST``), the timestamp base, the drain arbiter, the output FIFO, ``DRAIN_LINES``,
+       ``LOCK_LOST``, ``STREAM_STALL`` (release 1.3), ``DRAIN_MASK`` (to 0xF, release 1.1)
      - the AXI handshake state
    * - ``axi_aresetn`` low
      - 16 AXI cycles
      - the AXI handshake state, outstanding transfers and their tags
-     - capture, drain and every register, ``DRAIN_MASK`` included
+     - capture, drain and every register, ``DRAIN_MASK``, ``LINE_LOST`` and ``STREAM_STALL`` included
    * - ``pll_lock`` low
      - 3 core cycles to be seen
      - as ``rst_n``, held while lock is low and for 16 core cycles after it returns, except ``LOCK_LOST``,
-       which is set
-     - ``LOCK_LOST``, the AXI handshake state
+       which is set, and ``STREAM_STALL`` (release 1.3), which is kept; ``LINE_LOST`` is cleared
+     - ``LOCK_LOST``, ``STREAM_STALL``, the AXI handshake state
 
 The core side is in reset while ``rst_n`` or the synchronized lock is low, and for the stations' lag after
 (16 core cycles in all). The AXI block sees that state at its own edges. While it is set every AXI READY output

@@ -1,0 +1,4 @@
+# Release 1.3: the STATUS sticky bits LINE_LOST (partition) and STREAM_STALL (top), made on release
+# 1.2's routed layouts from spare cells alone
+ECO_MODE := metal
+ECO_LEVELS := trc_capture laterite_trc
