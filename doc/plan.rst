@@ -532,3 +532,157 @@ placed while it runs, and fixed again before anything is legalized.
 
 The top keeps its margin. Its tree read 49.1 ps at SS in release 1.1; with the spares in place it is built to
 48 ps, under the same limit of 60 ps.
+
+Release 1.3: sticky status bits in metal
+----------------------------------------
+
+Release 1.3 adds ``LINE_LOST`` (instance ``STATUS`` bit 5) and ``STREAM_STALL`` (top ``STATUS`` bit 2), as the
+specification gives them, to release 1.2's routed layouts of both levels. It uses the spare cells alone, so
+every base layer, cell place, outline, pin and port budget stays release 1.2's. As in release 1.1, ``rtl/``
+stays release 1.2's, and ``eco/sticky_status/`` holds the RTL and bench patches, the fix of each level and the
+ECO's settings. The partition is one hardened block, so its four mirrored instances take the same fix.
+
+What each fix is. The fixes are written against nets that the routed netlists already have, found by function
+rather than by name. A register holds its RTL value on ``D`` and shows its complement on ``QN``, as every
+``SDFHx1`` of the design does, so most terms are at hand in one polarity only and the gates below are chosen
+for it. Names are the RTL's: ``write`` is ``req_valid & req_write`` of the instance's register block, ``read``
+is ``req_valid & ~req_write & ~rst``, ``hit_status`` is the decode of word 3.
+
+.. list-table:: Partition, group ``spare_bank_2`` (x 102.9 um, y 156.0 um)
+   :header-rows: 1
+
+   * - spare
+     - output
+     - function
+   * - ``NOR2xp67``
+     - ``status_write``
+     - ``~(~write | ~hit_status)``, both taps at hand inverted
+   * - ``NAND2xp5``
+     - ``status_write_n``
+     - ``~(status_write & req_strb[0])``
+   * - ``NOR2xp67``
+     - ``lost_clear``
+     - ``~(status_write_n | ~req_wdata[5])``
+   * - ``OAI21xp5``
+     - ``lost_hold``
+     - ``~((~line_lost | lost_clear) & ~line_drop_inc)``, the drop or the kept bit
+   * - ``NAND2xp5``, ``INVx2``
+     - ``D`` of the flop
+     - ``~rst & lost_hold``
+   * - ``SDFHx1``
+     - ``QN`` = ``~line_lost``
+     - the sticky bit
+   * - ``AOI21xp5`` (A1 and A2 joined)
+     - ``lost_read``
+     - ``~(~hit_status | ~line_lost)``
+   * - ``AOI22xp5`` (B1 and B2 joined), ``INVx2``
+     - ``D`` of ``u_cfg_regs.rsp_rdata[5]``
+     - the old ``D`` or ``read & lost_read``
+
+The flop, ten gates and their tie cell stay in one group; the group's ``OAI22xp5`` and ``BUFx2`` stay spare.
+``spare_bank_2`` is the group next to the register block's decode (the taps' centroid is 3.1 um away). Its
+farthest tap is ``u_cfg_regs``' copy of ``req_wdata[5]`` at 42 um, the others lie within 22 um.
+
+.. list-table:: Top, groups ``spare_registers_0`` (x 142.5, y 399.8), ``spare_grid_0_8`` (x 143.1, y 399.2) and
+   ``spare_arbiter_2`` (x 145.7, y 369.7)
+   :header-rows: 1
+
+   * - group
+     - spares
+     - function
+   * - ``spare_arbiter_2``
+     - ``OAI21xp5``, ``NAND2xp5``, ``NOR2xp67``
+     - ``stall_set = (fill[4] | fill[3] & fill[2]) & trace_valid & ~trace_ready``
+   * - ``spare_grid_0_8``
+     - ``NAND2xp5``, 2 ``NOR2xp67``, ``NAND2xp5``
+     - ``stall_clear_n``, the W1C decode of the register block's DECODE state (``state``, ``top_window``,
+       ``write``, ``~rst``) with ``status_word``, ``strb[0]`` and ``wdata[2]``
+   * - ``spare_registers_0``
+     - ``SDFHx1``, ``INVx2``, ``AOI21xp5``, ``NOR2xp67``
+     - the sticky bit: ``D = rst_n_q & (stall_set | stream_stall & ~stall_clear)``
+   * - ``spare_registers_0``
+     - 2 ``NAND2xp5``, ``NOR2xp67``, ``AOI22xp5`` (B1 and B2 joined), ``INVx2``
+     - ``status_word`` from its two decode halves, and the old ``D`` of ``u_axi_regs.answer_rdata[2]`` or the
+       read of word 1 in DECODE with ``stream_stall``
+
+Fifteen gates do not fit one group: a group has two NAND2 and two NOR2, and the top's fix needs five of each.
+The decode and the read lie by the register block, so the sticky flop sits in ``spare_registers_0`` beside
+``u_axi_regs.answer_rdata[2]`` and the clear's decode in ``spare_grid_0_8``, 0.7 um away. The set is taken in
+``spare_arbiter_2``, 3 to 5 um from the FIFO's fill registers, and one wire of about 30 um carries it north.
+
+Reach and slack. The plan's cost of distance (Spare cells) is about 120 ps at 18.5 um for a NAND2 term on a
+tightly loaded net, and a few ps within 5 um. Every tap here is within the reach of its group except
+``req_wdata[5]`` in the partition (42 um from ``spare_bank_2``, 175.6 ps of setup slack through it at SS on
+release 1.2's extraction), and ``stall_set``'s wire at the top. The setup slack at SS through the other taps is
+35.7 ps (``read``), 57.5 ps (``u_cfg_regs.rsp_rdata[5]``'s ``D``), 64.8 ps (``rst``) and 69 ps or more for the
+rest in the partition; at the top it is 86.5 ps or more (placement estimates). The read bit adds an AOI22 and an
+inverter ahead of ``rsp_rdata[5]`` and ``answer_rdata[2]``, about 35 ps at SS. The partition's worst path
+(+23.3 ps) and the top's path into the lockup latch (+0.5 ps without borrowing) do not pass through any tap.
+Where a new load breaks setup or hold, the stage adds a spare ``BUFx2`` from the same group or moves the gate to
+another group, never a new cell. ``line_drop_inc`` is taken from the buffered copy that feeds the line-drop counter (128 ps of slack
+through it), not from the drop flop's own ``QN`` 42 um away, which has 42 ps.
+
+The spare flop. ``SDFHx1`` has no reset, so each sticky bit resets through its ``D`` logic, as the RTL's
+synchronous reset does. Its ``CLK`` joins the nearest leaf net of the level's core clock that no clock gate
+stops: the leaf of ``u_cfg_regs.rsp_rdata[5]`` in the partition and of ``u_axi_regs.answer_rdata[2]`` at the top.
+A leaf is taken only if it is driven by a clock buffer whose path to the root passes no ICG, and the stage
+prints the leaf's worst slew before and after. It joins scan chain at its leaf: ``SI`` takes the net on the
+``SI`` of the chain flop next in the chain after a flop on the same leaf, the new ``QN`` drives that ``SI``, and
+``SE`` joins the scan enable net of the flop before it. The chain grows by one flop and one inversion, which
+the scan-shift check counts, and no lockup latch is needed, because the flop before it shares its leaf. Chain
+lengths are reported before and after.
+
+Layers and nets. Each changed net is routed anew, so the layers that the fix may change are those of the
+changed nets' old wiring and the new wires. In the partition these reach M6, because the copy of
+``req_wdata[5]`` and the buffered ``line_drop_inc`` run on M5 and M6, and they are the partition's own signal layers M1 to M6, with vias V1 to
+V5. M7 to M9 and V6 to V8 are held. At the top every changed net lies on M1 to M5, so the fix may change M1 to
+M5 and V1 to V4 and holds M6 to M9 with V5 to V8. The reserved M7 tracks over the partitions, the top's M6 and
+M7 crossings and its power straps are thus untouched. Every other net's wiring is kept exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - new nets
+     - tapped nets
+     - moved load
+     - tie nets
+     - clock, scan enable, chain
+     - nets rerouted
+     - ceiling
+   * - ``trc_capture``
+     - 10
+     - 7
+     - 1
+     - 1
+     - 3
+     - 22
+     - 24
+   * - ``laterite_trc``
+     - 16
+     - 14
+     - 1
+     - 3
+     - 3
+     - 37
+     - 40
+
+The ceilings leave two and three nets for a repair buffer. ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` are 0.
+
+The stage. ``flow/eco/metal.tcl`` runs on a level's final database with the fix's Tcl, which
+``flow/eco/spare_map.py`` writes from the fix file of the level (``eco/sticky_status/trc_capture.fix`` and
+``laterite_trc.fix``). The script resolves every tap by function, exhaustively over the named registers and
+with every other source random, and takes the tap nearest to the group where several nets qualify; a signal
+that no net carries stops it. The stage clears ``dont_touch`` on the spares and tie nets that it takes, lifts
+their inputs off the tie net and joins them to the fix's nets, sets ``dont_touch`` again on every spare left, and
+fails if a taken spare keeps it or a left one lacks it. Routing follows the closing notes for a metal-only
+change: a scratch copy of the layout makes every unchanged net special, with its wires as special wires, routes
+the changed nets on the allowed layers, and their wiring is spliced into the final DEF. The spare flops, the
+leaf and the chain are printed, and a timing report of the new paths at SS and FF follows.
+
+Sign-off. ``signoff/trc_capture_eco.toml`` and ``signoff/laterite_trc_eco.toml`` include each level's locked
+limits. Their ``[frozen]`` start is release 1.2's final layout of the level, with ``base_layers``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and the held layers, and no ``except``. The top ECO is timed with the ECO
+partition's abstract and parasitics, and flat timing covers both levels on the ECO layouts. Each ECO netlist is
+proved equal to its patched RTL.
