@@ -64,4 +64,4 @@ reason = "each chain's retiming latch is clocked about 50 ps after the top regis
 [frozen]
 start = "releases/laterite_trc_1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a respin on release 1.1's abstract; releases/laterite_trc_1.1.def holds the ECO layout's die, rows and pins"
+reason = "release 1.2 is a respin on release 1.1's abstract; releases/laterite_trc_1.1.def holds the ECO layout's die, rows, pins and the places of its macros (the four partitions and the sampler), since sign-off refuses a start without cells"

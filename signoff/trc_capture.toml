@@ -51,4 +51,4 @@ reason = "every partition carries the test-mode port of the plan; nothing inside
 [frozen]
 start = "releases/trc_capture_1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a respin on release 1.1's abstract; releases/trc_capture_1.1.def holds that layout's die, rows and pins"
+reason = "release 1.2 is a respin on release 1.1's abstract; releases/trc_capture_1.1.def holds that layout's die, rows, pins and the places of its eight SRAMs, since sign-off refuses a start without cells"
