@@ -309,3 +309,139 @@ flops at the reach add about 7 ps of slew to a leaf, and the subsystem's spares 
        again on what stays spare.
      - not covered yet: the first metal-only ECO's stage
 
+
+Release 1.3 review
+------------------
+
+The metal-only fix of release 1.3 was reviewed before its stage was written, from the requirements, the
+specification's release 1.3 text, the plan's release 1.3 section and the RTL patch. The gate tables were
+checked by hand against the patched RTL, and the taps, groups, leaves and chain neighbours were looked up in
+release 1.2's final DEF of each level. The cases worked were a set and a clear in one cycle for each bit, each
+reset alone in mid-traffic and an access in the first cycle after it, the spare flops' clock leaves, partly
+used groups and their tie nets, antennas on the new wires, the layers each level may change, scan shift with
+the new flops, the four mirrored instances, the write strobe, joined gate inputs, the equivalence check and the
+nets rerouted. These showed no fault beyond the rows below. In both levels a set in the cycle of a clear wins,
+in the patch and in the gates. ``rst_n`` clears both bits, lock loss clears ``LINE_LOST`` only and the AXI reset
+neither. Both clears need ``wstrb[0]``. The chosen leaves (``clkbuf_leaf_200_clk`` in the partition and
+``clkbuf_leaf_115`` at the top, fed from the clock mux) pass no clock gate. The partition's gate table is right
+in function and polarity, with ``~line_drop_inc`` on a buffered copy of the drop flop's ``QN`` that reaches
+within 2 um of ``spare_bank_2``. The held layers leave the reserved M7 tracks and the top's M6 and M7 alone,
+and one hardened fix serves all four instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The top's read term (``answer_rdata[2]``'s old ``D`` or a read of word 1 in DECODE with
+       ``stream_stall``) has no ``~rst``. With ``STREAM_STALL`` at 1, lock falls and a top ``STATUS`` read is
+       decoded while ``core_rst`` is 1, because lock loss keeps the bit. It is answered SLVERR with data
+       0x0000_0004, but the specification and the RTL give 0. The equivalence check fails on it.
+     - medium
+     - The read term is DECODE, ``~rst``, ``~write``, ``top_window``, ``status_word`` and ``stream_stall``.
+       It is taken from the net that already selects ``top_rdata`` into ``answer_rdata`` where one exists,
+       otherwise with one more gate from ``spare_grid_0_8``, which still has its AOI21 and OAI21. The top
+       then reroutes at most 39 nets against its ceiling of 40.
+     - equivalence of the top ECO netlist with its patched RTL. Bench ``resets`` with a top ``STATUS`` read
+       decoded in each cycle of a lock-loss reset while ``STREAM_STALL`` is 1. Both to be run
+   * - T2
+     - The reach paragraph says a tap costs "a few ps within 5 um", but the plan's own figures for a NAND2
+       term are 17 ps at 1 um and 39 ps at 5 um. ``read`` has 35.7 ps, so a tap 5 um away leaves about -3 ps.
+       The partition's taps lie up to 22 um out, over the 18.5 um reach. At the top the nearest copies of
+       ``trace_ready`` (after ``hold14028``) and the ``trace_valid`` flop are about 21 um from
+       ``spare_arbiter_2``, not 3 to 5 um. A ``BUFx2`` from the same group does not help, because the old
+       driver still charges the wire up to the group.
+     - medium
+     - Take the cost from the Spare cells figures. A tap with less slack than that cost at its distance gets
+       a ``BUFx2`` from a group beside the tapped driver, or a nearer copy of the net. The plan gives each
+       tap's distance and slack on release 1.2's extraction at both levels.
+     - the metal stage's timing report at SS and FF, with each tapped net's old worst path before and after
+       the fix (to be run)
+   * - T3
+     - Each changed net is routed anew, and the report covers only the new paths. The tapped ``trace_ready``
+       copy runs through hold buffers (``hold14017``, ``hold14023``, ``hold14024``, ``hold14028``). The leaf of
+       ``answer_rdata[2]`` has 49 pins, that of ``rsp_rdata[5]`` 28, and the scan enable nets 37 and 24. New
+       wiring on these moves hold and skew on paths that the fix does not touch.
+     - medium
+     - The old wires of every tapped, clock and scan enable net are kept, and only the new branch is routed.
+       Where that cannot be done, every path through a rerouted net is timed for setup and hold at SS and FF
+       in both modes.
+     - flat timing of the ECO layouts in all path groups, hold at FF in the func and shift modes (to be run)
+   * - T4
+     - On the ECO layouts ``scripts/check_scan_ports.tcl`` faults every ``spare_*`` SE that a TIELO does not
+       drive, which is the case for the used flop. ``scripts/spare_report.py`` fails on outputs that drive
+       nets and inputs off the tie net, and on ``spare_bank_2``, ``spare_registers_0``, ``spare_arbiter_2``
+       and region 0,8 lacking the kit. ``make signoff`` then fails on both ECO levels.
+     - medium
+     - Both scripts read the taken spares from the fix file. A taken spare is checked as an ordinary gate or
+       flop, the rest must stay tied, open and fixed, and a used group is reported as used rather than
+       missing.
+     - ``make spare-report`` and the scan-port check on the ECO layouts, with a used-spare case added to
+       ``make test-spare-report`` (to be run)
+   * - T5
+     - The partition's flop joins chain i of all four instances, so top chain i gains four flops and four
+       inversions, and five with an odd count if the top's flop is on the same chain. The integration notes
+       still say that spares are on no chain and give 7,139 or 7,140 flops a chain. The new ``QN`` drives the
+       next flop's ``SI`` directly. If that flop is on another leaf or its old ``SI`` wire held hold buffers,
+       shift hold at FF can fail (at the top the ``SI`` of ``answer_rdata[2]`` comes from
+       ``u_station_s1_ne.cfg_rsp_rdata_out[26]``).
+     - medium
+     - The flop goes between two chain flops of its own leaf, with any hold buffer left on the ``SI`` it
+       feeds. The integration notes give the new chain lengths and the inversion count of each chain.
+     - ``make scan-shift`` on the ECO netlists with the new lengths and inversions. Shift-mode hold at FF of
+       the ECO layouts. Both to be run
+   * - T6
+     - The new wires run up to 42 um (``~req_wdata[5]``'s driver) and about 30 um (``stall_set``) into single
+       gate inputs. The ASAP7 technology LEF has no antenna rules and sign-off reports antenna as not
+       applicable, and the kit has no diode, so neither a violation nor a repair can be shown.
+     - low
+     - The plan says that antennas stay unchecked, as in every release. The stage routes new wires with a
+       layer change near each gate input and prints the longest single-layer run of each new net.
+     - the metal stage's list of new wire lengths by layer, and the run record noting the antenna check as not
+       applicable (to be run)
+   * - T7
+     - The used flops keep the names ``spare_bank_2_sdfhx1_0`` and ``spare_registers_0_sdfhx1_0``, which the
+       equivalence check cannot match by name to ``u_cfg_regs.line_lost`` and ``u_reset_ctrl.stream_stall``.
+       Taps resolved on random values can also pick a net that differs from the RTL signal in rare states or
+       in the shift mode.
+     - low
+     - The fix file gives both register pairs to the equivalence check as matches. A resolved tap is accepted
+       only when the proof passes.
+     - equivalence of each ECO netlist with its patched RTL (to be run)
+   * - T8
+     - ``lost_read`` uses an AOI21 with A1 and A2 joined, and the read terms use an AOI22 with B1 and B2
+       joined. Liberty times one input switching at a time. With both inputs of the series stack rising
+       together the output falls later than the arc, so timing is optimistic on ``rsp_rdata[5]`` (57.5 ps
+       less about 35 ps for the AOI22 and inverter) and on ``answer_rdata[2]``.
+     - low
+     - Keep 10 ps of setup margin on paths through a joined pair, or take a NOR2 from a neighbouring group
+       for ``lost_read``.
+     - the metal stage's timing report at SS (to be run)
+   * - T9
+     - The partition's table takes nine gates and the flop, but the plan says "the flop, ten gates and their
+       tie cell" with two spares left, which makes 14 cells of a 13-cell group.
+     - low
+     - The plan says nine gates.
+     - the plan (text)
+   * - T10
+     - Review row S4 has no covering run. A spare flop on a gated leaf would sample only while the gate is
+       open.
+     - medium
+     - This ECO is the first use. The stage prints each used flop's leaf buffer and checks that its path to
+       the root passes no ICG.
+     - the metal stage's leaf report for ``spare_bank_2_sdfhx1_0`` and ``spare_registers_0_sdfhx1_0``. The
+       equivalence of each ECO netlist with its patched RTL, which fails on a gated clock. Both to be run
+   * - T11
+     - Review row S9 has no covering run. The stage also leaves the tie nets of four partly used groups
+       (``spare_bank_2``, ``spare_registers_0``, ``spare_grid_0_8``, ``spare_arbiter_2``) feeding the spares
+       left, so ``dont_touch`` must come back on those nets as well as on the cells.
+     - low
+     - The stage's check covers tie nets as well as cells. It fails if a taken spare or a taken input keeps
+       ``dont_touch``, or a spare left or its tie net lacks it.
+     - the metal stage's ``dont_touch`` check on both levels. ``make spare-report`` on the ECO layouts (T4).
+       Both to be run

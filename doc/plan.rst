@@ -572,14 +572,16 @@ is ``req_valid & ~req_write & ~rst``, ``hit_status`` is the decode of word 3.
    * - ``SDFHx1``
      - ``QN`` = ``~line_lost``
      - the sticky bit
-   * - ``AOI21xp5`` (A1 and A2 joined)
+   * - ``AOI22xp5`` (A1 with A2, B1 with B2 joined)
      - ``lost_read``
      - ``~(~hit_status | ~line_lost)``
-   * - ``AOI22xp5`` (B1 and B2 joined), ``INVx2``
+   * - ``AOI21xp5``, ``INVx2``
      - ``D`` of ``u_cfg_regs.rsp_rdata[5]``
-     - the old ``D`` or ``read & lost_read``
+     - the old ``D`` or ``read & lost_read``, the old ``D`` on the single input B
 
-The flop, ten gates and their tie cell stay in one group; the group's ``OAI22xp5`` and ``BUFx2`` stay spare.
+The flop and nine gates come from one group with its tie cell; the group's ``OAI22xp5`` and ``BUFx2`` stay
+spare. Joined inputs stand only where there is slack to spare, because Liberty times one input switching at a
+time.
 ``spare_bank_2`` is the group next to the register block's decode (the taps' centroid is 3.1 um away). Its
 farthest tap is ``u_cfg_regs``' copy of ``req_wdata[5]`` at 42 um, the others lie within 22 um.
 
@@ -598,22 +600,25 @@ farthest tap is ``u_cfg_regs``' copy of ``req_wdata[5]`` at 42 um, the others li
      - ``stall_clear_n``, the W1C decode of the register block's DECODE state (``state``, ``top_window``,
        ``write``, ``~rst``) with ``status_word``, ``strb[0]`` and ``wdata[2]``
    * - ``spare_registers_0``
-     - ``SDFHx1``, ``INVx2``, ``AOI21xp5``, ``NOR2xp67``
+     - ``SDFHx1``, ``INVx2``, ``AOI22xp5`` (B1 and B2 joined), ``NOR2xp67``
      - the sticky bit: ``D = rst_n_q & (stall_set | stream_stall & ~stall_clear)``
    * - ``spare_registers_0``
-     - 2 ``NAND2xp5``, ``NOR2xp67``, ``AOI22xp5`` (B1 and B2 joined), ``INVx2``
-     - ``status_word`` from its two decode halves, and the old ``D`` of ``u_axi_regs.answer_rdata[2]`` or the
-       read of word 1 in DECODE with ``stream_stall``
+     - 2 ``NAND2xp5``, ``NOR2xp67``, ``AOI21xp5``, ``INVx2``
+     - ``status_word`` from its two decode halves, ``~(DECODE & top_window & ~write & ~rst)`` from the
+       register block's top-read select and ``~rst``, and the old ``D`` of ``u_axi_regs.answer_rdata[2]`` (on
+       B) or that read of word 1 with ``stream_stall``
 
 Fifteen gates do not fit one group: a group has two NAND2 and two NOR2, and the top's fix needs five of each.
 The decode and the read lie by the register block, so the sticky flop sits in ``spare_registers_0`` beside
 ``u_axi_regs.answer_rdata[2]`` and the clear's decode in ``spare_grid_0_8``, 0.7 um away. The set is taken in
 ``spare_arbiter_2``, 3 to 5 um from the FIFO's fill registers, and one wire of about 30 um carries it north.
 
-Reach and slack. The plan's cost of distance (Spare cells) is about 120 ps at 18.5 um for a NAND2 term on a
-tightly loaded net, and a few ps within 5 um. Every tap here is within the reach of its group except
-``req_wdata[5]`` in the partition (42 um from ``spare_bank_2``, 175.6 ps of setup slack through it at SS on
-release 1.2's extraction), and ``stall_set``'s wire at the top. The setup slack at SS through the other taps is
+Reach and slack. The plan's cost of distance (Spare cells) for a NAND2 term on a loaded net is 17 ps at 1 um,
+39 ps at 5 um and about 120 ps at 18.5 um. The taps lie within 3 um of their groups except ``req_wdata[5]`` in
+the partition (42 um from ``spare_bank_2``, 175.6 ps of setup slack through it at SS on release 1.2's
+extraction), ``line_drop_inc``'s copy (about 2 um from its loads by the group, 128 ps), and at the top
+``trace_valid`` and ``trace_ready`` (about 21 um from ``spare_arbiter_2``, 300 ps or more) and
+``stall_set``'s wire of about 30 um. The setup slack at SS through the other taps is
 35.7 ps (``read``), 57.5 ps (``u_cfg_regs.rsp_rdata[5]``'s ``D``), 64.8 ps (``rst``) and 69 ps or more for the
 rest in the partition; at the top it is 86.5 ps or more (placement estimates). The read bit adds an AOI22 and an
 inverter ahead of ``rsp_rdata[5]`` and ``answer_rdata[2]``, about 35 ps at SS. The partition's worst path
@@ -626,11 +631,13 @@ The spare flop. ``SDFHx1`` has no reset, so each sticky bit resets through its `
 synchronous reset does. Its ``CLK`` joins the nearest leaf net of the level's core clock that no clock gate
 stops: the leaf of ``u_cfg_regs.rsp_rdata[5]`` in the partition and of ``u_axi_regs.answer_rdata[2]`` at the top.
 A leaf is taken only if it is driven by a clock buffer whose path to the root passes no ICG, and the stage
-prints the leaf's worst slew before and after. It joins scan chain at its leaf: ``SI`` takes the net on the
-``SI`` of the chain flop next in the chain after a flop on the same leaf, the new ``QN`` drives that ``SI``, and
-``SE`` joins the scan enable net of the flop before it. The chain grows by one flop and one inversion, which
-the scan-shift check counts, and no lockup latch is needed, because the flop before it shares its leaf. Chain
-lengths are reported before and after.
+prints the leaf's worst slew before and after. It joins a scan chain between two chain flops that both sit on its leaf: its ``SI`` takes the net that fed the
+second flop's ``SI`` (with any hold buffer on it), its ``QN`` drives that ``SI``, and ``SE`` joins the scan
+enable net of the first. No lockup latch is needed and shift hold is that of two flops on one leaf. The chain
+grows by one flop and one inversion. The partition's flop joins chain i of all four instances, so top chain i
+grows by four flops, and by five if the top's flop is on it too; the scan-shift check counts the inversions.
+Chain lengths are reported before and after. The scan-port check and the spare report read the taken spares
+from the fix files and check them as ordinary cells.
 
 Layers and nets. Each changed net is routed anew, so the layers that the fix may change are those of the
 changed nets' old wiring and the new wires. In the partition these reach M6, because the copy of
