@@ -12,7 +12,8 @@
 test-eco-checks:
 	bash tests/cases/eco/run.sh
 
-ECO_NAME ?=
+ECO_NAME ?= sticky_status
+ECO_MODE ?= functional
 ifneq ($(ECO_NAME),)
 ECO_DIR := eco/$(ECO_NAME)
 include $(ECO_DIR)/eco.mk
@@ -23,11 +24,8 @@ ECO_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*.f tb/models/*))
 ECO_ENV = BUILD_DIR=$(CURDIR)/$(ECO) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(CAP) \
   SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)))
 
-.PHONY: eco-src eco-synth eco eco-gds
+.PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
-eco-synth: $(ECO)/synth.v
-eco: $(ECO)/final.odb $(ECO)/final.png
-eco-gds: $(ECO)/final.gds
 
 # patched copy of the RTL and the bench
 $(ECO)/src.stamp: FORCE
@@ -41,6 +39,15 @@ $(ECO_SRC)/applied: $(ECO)/src.stamp
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
 	touch $@
+
+ifeq ($(ECO_MODE),metal)
+include flow/eco/metal.mk
+else
+
+.PHONY: eco-synth eco eco-gds
+eco-synth: $(ECO)/synth.v
+eco: $(ECO)/final.odb $(ECO)/final.png
+eco-gds: $(ECO)/final.gds
 
 # synthesis of the patched top, with the release's settings
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/capture/trc_capture.v) \
@@ -166,4 +173,5 @@ eco-record-picture: $(ECO)/final.def $(TOP_FLOW)/picture.tcl flow/eco/picture.tc
 	  $(VIEW_RUN) flow/eco/picture.tcl > $(ECO)/record_picture_arbiter.log 2>&1 \
 	  || { tail -n 30 $(ECO)/record_picture_arbiter.log; false; }
 
+endif
 endif
