@@ -116,6 +116,8 @@ puts "check_scan_ports: [$block getName] from $source"
 set targets {}
 set spare_targets {}
 set counts [dict create]
+# CHECK_TAKEN names the spare cells that a metal-only fix has put to use; they are checked as any flop.
+set taken [expr {[info exists ::env(CHECK_TAKEN)] ? $::env(CHECK_TAKEN) : {}}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set kind [cell_kind $master]
@@ -129,7 +131,7 @@ foreach inst [$block getInsts] {
         lappend targets [list $iterm $pin]
         dict incr counts "partition $pin pins"
       }
-    } elseif {$pin eq "SE" && [string match spare_* [$inst getName]]} {
+    } elseif {$pin eq "SE" && [string match spare_* [$inst getName]] && [$inst getName] ni $taken} {
       lappend spare_targets $iterm
     } elseif {$pin in {SE TE}} {
       lappend targets [list $iterm scan_en]

@@ -2,6 +2,7 @@
 """Spare cells of a level's layout against the plan in its settings."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -250,7 +251,7 @@ def count_kits(counts, kit):
     return min(counts.get(kind_of(master), 0) // count for master, count in kit)
 
 
-def check(layout, macros, sites, plan):
+def check(layout, macros, sites, plan, taken=()):
     dbu = layout['dbu']
     components = layout['components']
     kit_kinds = [kind_of(master) for master, _ in plan['kit']]
@@ -275,8 +276,9 @@ def check(layout, macros, sites, plan):
         standard[1] += width * height
         if name.startswith('spare_'):
             spares[name] = component
-            spare_total[0] += 1
-            spare_total[1] += width * height
+            if name not in taken:
+                spare_total[0] += 1
+                spare_total[1] += width * height
 
     by_kind = {}
     for name, component in spares.items():
@@ -289,9 +291,12 @@ def check(layout, macros, sites, plan):
             faults.append(f'{name} is a {master}, which is neither in the kit nor the tie cell')
             continue
         width, height = macros[master]['size']
-        entry = by_kind.setdefault(kind, [master, 0, 0.0])
-        entry[1] += 1
-        entry[2] += width * height
+        entry = by_kind.setdefault(kind, [master, 0, 0.0, 0])
+        if name in taken:
+            entry[3] += 1
+        else:
+            entry[1] += 1
+            entry[2] += width * height
         if component['status'] != 'FIXED':
             faults.append(f'{name} is {component["status"] or "without a place"}, not FIXED')
 
@@ -305,18 +310,39 @@ def check(layout, macros, sites, plan):
         for column in range(columns):
             box = (x0 + column * width, y0 + row * height, x0 + (column + 1) * width, y0 + (row + 1) * height)
             regions.append(((column, row), box, {}))
-    placed = [(name, component, center(component, macros, dbu)) for name, component in spares.items()
-              if component['place'] and component['master'] in kit_masters]
+    # A spare that a metal-only fix has taken no longer counts toward its region's or unit's kit, and
+    # a kit short only by taken spares is reported as used.
+    missing = [name for name in taken if name not in spares]
+    if missing:
+        faults.append(f'taken spares missing from the layout: {", ".join(sorted(missing)[:5])}')
+    every = [(name, component, center(component, macros, dbu)) for name, component in spares.items()
+             if component['place'] and component['master'] in kit_masters]
+    placed = [item for item in every if item[0] not in taken]
+    used = [item for item in every if item[0] in taken]
+    used_notes = []
     for name, component, (x, y) in placed:
         column = min(int((x - x0) // width), columns - 1)
         row = min(int((y - y0) // height), rows - 1)
         if x0 <= x <= x1 and y0 <= y <= y1:
             counts = regions[row * columns + column][2]
             counts[kind_of(component['master'])] = counts.get(kind_of(component['master']), 0) + 1
+    region_used = {}
+    for name, component, (x, y) in used:
+        column = min(int((x - x0) // width), columns - 1)
+        row = min(int((y - y0) // height), rows - 1)
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            kind = kind_of(component['master'])
+            region_used.setdefault((column, row), {}).setdefault(kind, 0)
+            region_used[(column, row)][kind] += 1
     for (column, row), box, counts in regions:
         short = [f'{kind_of(master)} {counts.get(kind_of(master), 0)} of {count}'
                  for master, count in plan['kit'] if counts.get(kind_of(master), 0) < count]
-        if short:
+        spent = region_used.get((column, row), {})
+        if short and all(counts.get(kind_of(master), 0) + spent.get(kind_of(master), 0) >= count
+                         for master, count in plan['kit']):
+            used_notes.append(f'region {column},{row} is used by a fix: ' +
+                              ', '.join(f'{kind} {number}' for kind, number in sorted(spent.items())))
+        elif short:
             faults.append(f'region {column},{row} ({box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}) lacks '
                           f'the kit: {", ".join(short)}')
 
@@ -344,15 +370,27 @@ def check(layout, macros, sites, plan):
             for component, _ in members:
                 counts[kind_of(component['master'])] = counts.get(kind_of(component['master']), 0) + 1
             kits = count_kits(counts, plan['kit'])
-            if not members:
+            spent = {}
+            for name, component, _ in used:
+                if group_of(name, kit_kinds) == group:
+                    spent[kind_of(component['master'])] = spent.get(kind_of(component['master']), 0) + 1
+            both = dict(counts)
+            for kind, number in spent.items():
+                both[kind] = both.get(kind, 0) + number
+            if not members and not spent:
                 faults.append(f'unit {unit}: no group {group}')
                 units.append((unit, group, len(registers), None, None, '', None, counts, 0))
                 continue
-            x = sum(place[0] for _, place in members) / len(members)
-            y = sum(place[1] for _, place in members) / len(members)
+            places = [place for _, place in members] + [place for name, _, place in used
+                                                         if group_of(name, kit_kinds) == group]
+            x = sum(place[0] for place in places) / len(places)
+            y = sum(place[1] for place in places) / len(places)
             nearest, distance = min(((name, abs(rx - x) + abs(ry - y)) for name, rx, ry in registers),
                                     key=lambda item: item[1])
-            if kits < 1:
+            if kits < 1 and spent and count_kits(both, plan['kit']) >= 1:
+                used_notes.append(f'unit {unit}: group {group} is used by a fix: ' +
+                                  ', '.join(f'{kind} {number}' for kind, number in sorted(spent.items())))
+            elif kits < 1:
                 faults.append(f'unit {unit}: group {group} lacks the kit')
             if distance > reach:
                 faults.append(f'unit {unit}: group {group} at ({x:.2f}, {y:.2f}) is {distance:.1f} um from the '
@@ -362,6 +400,8 @@ def check(layout, macros, sites, plan):
     # connections
     for name, component in sorted(spares.items()):
         master = component['master']
+        if name in taken:
+            continue
         if master not in kit_masters:
             if master == plan['tie_master'] and (name, plan['tie_pin']) not in layout['pin_of']:
                 faults.append(f'{name}/{plan["tie_pin"]} drives no net')
@@ -396,7 +436,7 @@ def check(layout, macros, sites, plan):
     if site:
         row_area = sum(count_x * count_y * site[0] * site[1] for _, _, _, count_x, count_y, _, _ in layout['rows'])
     return {'faults': faults, 'by_kind': by_kind, 'regions': regions, 'units': units, 'standard': standard,
-            'spare_total': spare_total, 'row_area': row_area}
+            'spare_total': spare_total, 'row_area': row_area, 'taken': len(taken), 'used': used_notes}
 
 
 def translate(pattern):
@@ -420,10 +460,10 @@ def write_report(path, def_path, layout, plan, result):
     lines = [f'Spare cells of {layout["design"]} ({def_path})', '']
 
     lines.append('Spares by kind')
-    lines.append(f'  {"kind":10s} {"master":22s} {"count":>6s} {"area um2":>9s}')
+    lines.append(f'  {"kind":10s} {"master":22s} {"left":>6s} {"area um2":>9s} {"taken":>6s}')
     for kind in ['tie'] + kinds:
-        master, count, area = result['by_kind'].get(kind, ['-', 0, 0.0])
-        lines.append(f'  {kind:10s} {master:22s} {count:6d} {area:9.2f}')
+        master, count, area, spent = result['by_kind'].get(kind, ['-', 0, 0.0, 0])
+        lines.append(f'  {kind:10s} {master:22s} {count:6d} {area:9.2f} {spent:6d}')
     count, area = result['spare_total']
     lines.append(f'  {"total":10s} {"":22s} {count:6d} {area:9.2f}')
     standard_count, standard_area = result['standard']
@@ -454,6 +494,11 @@ def write_report(path, def_path, layout, plan, result):
         lines.append(f'  {unit:10s} {group:18s} {registers:9d} {centre:>16s} {gap} {kits:4d} '
                      + ' '.join(f'{counts.get(kind, 0):8d}' for kind in kinds) + f'  {nearest}')
 
+    if result['used']:
+        lines.append('')
+        lines.append(f'Taken by a metal-only fix: {result["taken"]} spares')
+        lines.extend(f'  {note}' for note in result['used'])
+
     lines.append('')
     for fault in result['faults']:
         lines.append(f'FAIL {fault}')
@@ -473,13 +518,18 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--report')
+    parser.add_argument('--taken', action='append', default=[],
+                        help="a metal-only fix's spare map report (JSON), whose spares are taken")
     args = parser.parse_args()
 
     try:
         plan = read_settings(args.settings)
         macros, sites = read_lefs(args.lef)
         layout = read_def(args.def_file)
-        result = check(layout, macros, sites, plan)
+        taken = set()
+        for path in args.taken:
+            taken |= {cell['instance'] for cell in json.load(open(path))['cells'].values()}
+        result = check(layout, macros, sites, plan, taken)
         text = write_report(args.report, args.def_file, layout, plan, result)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f'spare_report: FAIL cannot check the spares ({error})')
