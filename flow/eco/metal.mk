@@ -109,17 +109,22 @@ $(ECO_CAP_VIEWS) &: $(ECO_CAP)/views.stamp
 	  > $(ECO_CAP)/abstract_$(corner).log 2>&1 || { tail -n 30 $(ECO_CAP)/abstract_$(corner).log; exit 1; };)
 	@grep -h '^abstract:' $(foreach corner,SS TT FF,$(ECO_CAP)/abstract_$(corner).log)
 
-# timing of both levels at SS and FF, the top with the fixed partition's views
-ECO_REPORTS := $(foreach level,$(ECO_LEVELS),$(foreach corner,SS FF,$(ECO)/$(level)/eco_timing_$(corner).rpt))
+# timing of both levels at SS and FF in the functional mode, on the fixed layouts and on the
+# releases they started from, the top with the partition's views of the same release
+ECO_REPORTS := $(foreach level,$(ECO_LEVELS),$(foreach corner,SS FF,$(foreach when,before after,\
+  $(ECO)/$(level)/timing_$(when)_$(corner).rpt)))
+ECO_REPORT_RUN = FLOW_DIR=$(CURDIR)/flow $(PNR_RUN) flow/eco/metal_report.tcl
 
-$(ECO_CAP)/eco_timing_%.rpt: $(ECO_CAP)/final.odb flow/eco/metal_report.tcl
-	$(ECO_CAP_ENV) ECO_LEVEL=trc_capture CORNER=$* $(PNR_RUN) flow/eco/metal_report.tcl \
-	  > $(ECO_CAP)/report_$*.log 2>&1 || { tail -n 30 $(ECO_CAP)/report_$*.log; false; }
+$(ECO_CAP)/timing_%.rpt: $(ECO_CAP)/final.odb flow/eco/metal_report.tcl
+	BUILD_DIR=$(CURDIR)/$(if $(findstring after,$*),$(ECO_CAP),$(CAP)) SDC_FILE=$(CURDIR)/constraints/trc_capture/func.sdc \
+	  ECO_LEVEL=trc_capture CORNER=$(lastword $(subst _, ,$*)) ECO_NETS=$(ECO_CAP)/eco_nets.txt ECO_REPORT=$@ \
+	  $(ECO_REPORT_RUN) > $(ECO_CAP)/timing_$*.log 2>&1 || { tail -n 30 $(ECO_CAP)/timing_$*.log; false; }
 
-$(ECO_TOP)/eco_timing_%.rpt: $(ECO_TOP)/final.odb $(ECO_CAP_VIEWS) flow/eco/metal_report.tcl
-	BUILD_DIR=$(CURDIR)/$(ECO_TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) CAPTURE_DIR=$(CURDIR)/$(ECO_CAP) \
-	  SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) FLOW_DIR=$(CURDIR)/flow ECO_LEVEL=laterite_trc CORNER=$* \
-	  $(PNR_RUN) flow/eco/metal_report.tcl > $(ECO_TOP)/report_$*.log 2>&1 || { tail -n 30 $(ECO_TOP)/report_$*.log; false; }
+$(ECO_TOP)/timing_%.rpt: $(ECO_TOP)/final.odb $(ECO_CAP_VIEWS) flow/eco/metal_report.tcl
+	BUILD_DIR=$(CURDIR)/$(if $(findstring after,$*),$(ECO_TOP),$(TOP)) SDC_FILE=$(CURDIR)/constraints/laterite_trc/func.sdc \
+	  CAPTURE_DIR=$(CURDIR)/$(if $(findstring after,$*),$(ECO_CAP),$(CAP)) SAMPLER_DIR=$(CURDIR)/$(SAMPLER_VIEWS) \
+	  ECO_LEVEL=laterite_trc CORNER=$(lastword $(subst _, ,$*)) ECO_NETS=$(ECO_TOP)/eco_nets.txt ECO_REPORT=$@ \
+	  $(ECO_REPORT_RUN) > $(ECO_TOP)/timing_$*.log 2>&1 || { tail -n 30 $(ECO_TOP)/timing_$*.log; false; }
 
 .PHONY: eco eco-gds eco-views eco-reports
 eco: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/final.odb)
@@ -127,3 +132,31 @@ eco-gds: $(ECO_CAP)/final.gds $(ECO_TOP)/final.gds
 eco-views: $(ECO_CAP_VIEWS)
 eco-reports: $(ECO_REPORTS)
 	@cat $^
+
+# own checks on the fixed layouts: flat timing of both levels with the fix's paths, clock slew,
+# timing without the borrowing latches, sample latency and scan shift, the scan ports and the spares
+ECO_CHECKS := $(BUILD)/checks_eco
+ECO_OWN = OWN_TOP_ODB=$(ECO_TOP)/final.odb OWN_CAP_ODB=$(ECO_CAP)/final.odb OWN_CAP_DIR=$(ECO_CAP) \
+  CHECKS=$(ECO_CHECKS) OWN_WORK=$(BUILD)/work_own_eco FLAT_PATH_GROUPS=$(ECO_DIR)/paths.txt
+eco_taken = $(shell python3 -c "import json, sys; print(' '.join(c['instance'] for f in sys.argv[1:] for c in json.load(open(f))['cells'].values()))" $(1))
+
+.PHONY: signoff-own-eco eco-checks
+signoff-own-eco: $(ECO_CAP)/final.odb $(ECO_TOP)/final.odb $(ECO_CAP_VIEWS)
+	@$(MAKE) --no-print-directory signoff-own $(ECO_OWN) \
+	  OWN_TARGETS="flat-timing clock-slew timing-detail latency-report scan-shift"
+
+eco-checks: $(ECO_CAP)/final.def $(ECO_TOP)/final.def $(ECO_CAP_VIEWS)
+	@mkdir -p $(ECO_CHECKS)
+	$(call netlist_check,check_scan_ports,scan_ports_capture_eco,CHECK_LEFS="$(CHECK_CELL_LEFS)" \
+	  CHECK_DEF=$(ECO_CAP)/final.def CHECK_TAKEN="$(call eco_taken,$(ECO_CAP)/fix.json)")
+	$(call netlist_check,check_scan_ports,scan_ports_top_eco,CHECK_LEFS="$(CHECK_CELL_LEFS) $(ECO_CAP)/trc_capture.lef macros/trc_sampler/trc_sampler.lef" \
+	  CHECK_DEF=$(ECO_TOP)/final.def CHECK_TAKEN="$(call eco_taken,$(ECO_TOP)/fix.json)")
+	@status=0; \
+	$(call spare_report_taken,trc_capture,$(ECO_CAP)/final.def,$(CAP_GDS_LEFS),$(ECO_CAP)/fix.json); \
+	$(call spare_report_taken,laterite_trc,$(ECO_TOP)/final.def,$(TOP_LEFS),$(ECO_TOP)/fix.json); \
+	exit $$status
+
+define spare_report_taken
+	python3 scripts/spare_report.py --def $(2) --settings flow/$(1)/settings.tcl $(addprefix --lef ,$(3)) \
+	  --taken $(4) --report $(ECO_CHECKS)/spares_$(1).txt || status=1
+endef

@@ -1,5 +1,6 @@
-# Timing of a level after its metal-only fix at one corner: the level's worst paths, the worst path
-# through each changed net and the slew on the spare flops' leaves
+# Timing of a level at one corner in the functional mode: the level's worst paths, the worst path
+# through each net that a metal-only fix changed and the slew on the spare flops' leaves. It runs on
+# the fixed layout and, for comparison, on the release it started from.
 
 set level $::env(ECO_LEVEL)
 set corner $::env(CORNER)
@@ -17,17 +18,17 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-set output [open $build_dir/eco_timing_$corner.rpt w]
+set output [open $::env(ECO_REPORT) w]
 puts $output [format "level %s corner %s setup %.1f ps hold %.1f ps" $level $corner \
   [worst_slack -max] [worst_slack -min]]
-set listing [open $build_dir/eco_nets.txt]
+set listing [open $::env(ECO_NETS)]
 foreach name [split [string trim [read $listing]] "\n"] {
   set net [get_nets -quiet $name]
   if {$net eq "" || [string match clknet* $name] || [string match spare_*_tie_lo $name]} {
     continue
   }
-  set setup [find_timing_paths -through $net -path_delay max]
-  set hold [find_timing_paths -through $net -path_delay min]
+  set setup [lindex [find_timing_paths -through $net -path_delay max] 0]
+  set hold [lindex [find_timing_paths -through $net -path_delay min] 0]
   if {$setup eq "" || $hold eq ""} {
     puts $output [format "net %-22s untimed" $name]
     continue
@@ -54,4 +55,4 @@ foreach inst [$block getInsts] {
   puts $output [format "leaf %s of %s worst slew %.1f ps" [$leaf getName] [$inst getName] $worst]
 }
 close $output
-puts "metal_report: $build_dir/eco_timing_$corner.rpt"
+puts "metal_report: $::env(ECO_REPORT)"
