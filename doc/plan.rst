@@ -595,13 +595,13 @@ farthest tap is ``u_cfg_regs``' copy of ``req_wdata[5]`` at 42 um, the others li
    * - ``spare_arbiter_2``
      - ``OAI21xp5``, ``NAND2xp5``, ``NOR2xp67``
      - ``stall_set = (fill[4] | fill[3] & fill[2]) & trace_valid & ~trace_ready``
+   * - ``spare_arbiter_2``
+     - ``SDFHx1``, ``INVx2``, ``AOI22xp5`` (B1 and B2 joined), ``NOR2xp67``
+     - the sticky bit: ``D = rst_n_q & (stall_set | stream_stall & ~stall_clear)``
    * - ``spare_grid_0_8``
      - ``NAND2xp5``, 2 ``NOR2xp67``, ``NAND2xp5``
      - ``stall_clear_n``, the W1C decode of the register block's DECODE state (``state``, ``top_window``,
        ``write``, ``~rst``) with ``status_word``, ``strb[0]`` and ``wdata[2]``
-   * - ``spare_registers_0``
-     - ``SDFHx1``, ``INVx2``, ``AOI22xp5`` (B1 and B2 joined), ``NOR2xp67``
-     - the sticky bit: ``D = rst_n_q & (stall_set | stream_stall & ~stall_clear)``
    * - ``spare_registers_0``
      - 2 ``NAND2xp5``, ``NOR2xp67``, ``AOI21xp5``, ``INVx2``
      - ``status_word`` from its two decode halves, ``~(DECODE & top_window & ~write & ~rst)`` from the
@@ -609,9 +609,17 @@ farthest tap is ``u_cfg_regs``' copy of ``req_wdata[5]`` at 42 um, the others li
        B) or that read of word 1 with ``stream_stall``
 
 Fifteen gates do not fit one group: a group has two NAND2 and two NOR2, and the top's fix needs five of each.
-The decode and the read lie by the register block, so the sticky flop sits in ``spare_registers_0`` beside
-``u_axi_regs.answer_rdata[2]`` and the clear's decode in ``spare_grid_0_8``, 0.7 um away. The set is taken in
-``spare_arbiter_2``, 3 to 5 um from the FIFO's fill registers, and one wire of about 30 um carries it north.
+The decode and the read lie by the register block, in ``spare_registers_0`` beside
+``u_axi_regs.answer_rdata[2]``, and the clear's decode in ``spare_grid_0_8``, 0.7 um away. The set and the
+sticky flop are taken in ``spare_arbiter_2``, 3 to 5 um from the FIFO's fill registers, because
+``trace_ready`` is the late input. It enters the chip with an input budget of 280 ps and passes four hold
+buffers (about 210 ps at SS) before the FIFO reads it, and the FIFO's own path from it to ``trace_valid`` has
+8.6 ps of setup slack at SS. In the first layout of the fix the flop stood in ``spare_registers_0``, the set
+travelled 30 um north through two more gates, and flat timing read -102.3 ps at SS from ``trace_ready`` to the
+flop. With the flop beside the set, ``trace_ready`` passes three gates in one group. It is tapped after the
+second of its hold buffers (``hold14024``): the copy after the last one would leave the new path no setup
+margin and load the FIFO's tight path, and the copies before would leave it no hold margin at FF. The flop's
+``QN`` (with 500 ps to spare) and ``stall_clear_n`` (340 ps) make the 30 um between the groups.
 
 Reach and slack. The plan's cost of distance (Spare cells) for a NAND2 term on a loaded net is 17 ps at 1 um,
 39 ps at 5 um and about 120 ps at 18.5 um. The taps lie within 3 um of their groups except ``req_wdata[5]`` in
@@ -629,9 +637,10 @@ through it), not from the drop flop's own ``QN`` 42 um away, which has 42 ps.
 
 The spare flop. ``SDFHx1`` has no reset, so each sticky bit resets through its ``D`` logic, as the RTL's
 synchronous reset does. Its ``CLK`` joins the nearest leaf net of the level's core clock that no clock gate
-stops: the leaf of ``u_cfg_regs.rsp_rdata[5]`` in the partition and of ``u_axi_regs.answer_rdata[2]`` at the top.
+stops: the leaf of ``u_cfg_regs.rsp_rdata[5]`` in the partition and of ``u_trace_fifo.fill[3]``, which
+launches the set, at the top.
 A leaf is taken only if it is driven by a clock buffer whose path to the root passes no ICG, and the stage
-prints the leaf's worst slew before and after. It joins a scan chain between two chain flops that both sit on its leaf: its ``SI`` takes the net that fed the
+prints the leaf and its buffers up to the root; the clock-slew check measures the leaf in the routed layout. It joins a scan chain between two chain flops that both sit on its leaf: its ``SI`` takes the net that fed the
 second flop's ``SI`` (with any hold buffer on it), its ``QN`` drives that ``SI``, and ``SE`` joins the scan
 enable net of the first. No lockup latch is needed and shift hold is that of two flops on one leaf. The chain
 grows by one flop and one inversion. The partition's flop joins chain i of all four instances, so top chain i
@@ -692,4 +701,9 @@ Sign-off. ``signoff/trc_capture_eco.toml`` and ``signoff/laterite_trc_eco.toml``
 limits. Their ``[frozen]`` start is release 1.2's final layout of the level, with ``base_layers``, ``ports``,
 ``pins``, ``pin_order``, ``outline`` and the held layers, and no ``except``. The top ECO is timed with the ECO
 partition's abstract and parasitics, and flat timing covers both levels on the ECO layouts. Each ECO netlist is
-proved equal to its patched RTL.
+proved equal to its patched RTL. Both checks pair registers by name, and the fix's flops keep their spare names
+(``spare_bank_2_sdfhx1_0`` for ``u_cfg_regs.line_lost``, ``spare_arbiter_2_sdfhx1_0`` for
+``u_reset_ctrl.stream_stall``), so each check is given the map that the fix file states: sign-off reads the
+patched synthesis with the two registers renamed to the spare flops (``synth_matched.v``), and our own check
+reads the fixed netlist with the spare flops renamed to the registers. The names change nothing else, and a
+wrong map fails both checks.

@@ -6,9 +6,9 @@ patience = 4
 [vars]
 eco = "build/eco_sticky_status"
 
-# synth is the patched RTL's synthesis, which equiv compares the ECO netlist with
+# synth is the patched RTL's synthesis with the fix's flops named as the spare flops that hold them
 [files]
-synth = "$eco/laterite_trc/synth.v"
+synth = "$eco/laterite_trc/synth_matched.v"
 def = "$eco/laterite_trc/final.def"
 gds = "$eco/laterite_trc/final.gds"
 

@@ -6,9 +6,9 @@ patience = 3
 [vars]
 eco = "build/eco_sticky_status"
 
-# synth is the patched RTL's synthesis, which equiv compares the ECO netlist with
+# synth is the patched RTL's synthesis with the fix's flops named as the spare flops that hold them
 [files]
-synth = "$eco/trc_capture/synth.v"
+synth = "$eco/trc_capture/synth_matched.v"
 def = "$eco/trc_capture/final.def"
 gds = "$eco/trc_capture/final.gds"
 

@@ -27,14 +27,20 @@ tap fill4_n = (fill & 16) == 0
 tap fill3_n = (fill & 8) == 0
 tap fill2_n = (fill & 4) == 0
 tap valid = valid
-tap ready = ready
+# The copy of trace_ready after the first two of its hold buffers: later ones leave the new path no
+# setup margin at SS, earlier ones no hold margin at FF.
+tap ready = ready at hold14024
 pin rdata2_old = u_axi_regs.answer_rdata[2]$_DFFE_PP_/D
 
-# set, from the FIFO's fill and the stream's handshake
+# set and sticky bit, by the FIFO's fill registers, so that trace_ready passes three gates to the flop
 group spare_arbiter_2
 gate fifo_full OAI21xp5 A1=fill3_n A2=fill2_n B=fill4_n
 gate stall_valid_n NAND2xp5 A=fifo_full B=valid
 gate stall_set NOR2xp67 A=stall_valid_n B=ready
+gate stall INVx2 A=stream_stall_n
+gate stall_next_n AOI22xp5 A1=stall A2=stall_clear_n B1=stall_set B2=stall_set
+gate stall_next NOR2xp67 A=reset_hold B=stall_next_n
+flop stream_stall_n SDFHx1 D=stall_next leaf=u_trace_fifo.fill[3]$_DFF_P_ register=u_reset_ctrl.stream_stall$_DFF_P_
 
 # status word decode
 group spare_registers_0
@@ -47,12 +53,8 @@ gate clear_word NOR2xp67 A=clear_decode_n B=status_word_n
 gate clear_data NOR2xp67 A=strobe0_n B=wdata2_n
 gate stall_clear_n NAND2xp5 A=clear_word B=clear_data
 
-# sticky bit and read
+# read
 group spare_registers_0
-gate stall INVx2 A=stream_stall_n
-gate stall_next_n AOI22xp5 A1=stall A2=stall_clear_n B1=stall_set B2=stall_set
-gate stall_next NOR2xp67 A=reset_hold B=stall_next_n
-flop stream_stall_n SDFHx1 D=stall_next leaf=u_axi_regs.answer_rdata[2]$_DFFE_PP_
 gate read_select_n NAND2xp5 A=top_read B=run
 gate status_read NOR2xp67 A=read_select_n B=status_word_n
 gate rdata2_read AOI21xp5 A1=stall A2=status_read B=rdata2_old

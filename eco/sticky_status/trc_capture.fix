@@ -27,7 +27,7 @@ gate lost_clear NOR2xp67 A=status_write_n B=wdata5_n
 gate lost_hold OAI21xp5 A1=line_lost_n A2=lost_clear B=drop_n
 gate lost_next_n NAND2xp5 A=run B=lost_hold
 gate lost_next INVx2 A=lost_next_n
-flop line_lost_n SDFHx1 D=lost_next leaf=u_cfg_regs.rsp_rdata[5]$_SDFF_PP0_
+flop line_lost_n SDFHx1 D=lost_next leaf=u_cfg_regs.rsp_rdata[5]$_SDFF_PP0_ register=u_cfg_regs.line_lost$_SDFF_PP0_
 gate lost_read AOI22xp5 A1=status_n A2=status_n B1=line_lost_n B2=line_lost_n
 gate rdata5_read AOI21xp5 A1=read A2=lost_read B=rdata5_old
 gate rdata5_next INVx2 A=rdata5_read

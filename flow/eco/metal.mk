@@ -160,3 +160,57 @@ define spare_report_taken
 	python3 scripts/spare_report.py --def $(2) --settings flow/$(1)/settings.tcl $(addprefix --lef ,$(3)) \
 	  --taken $(4) --report $(ECO_CHECKS)/spares_$(1).txt || status=1
 endef
+
+# equivalence of each fixed netlist with its patched RTL, as the release checks run, and the same
+# check seen to fail on a netlist with one of the fix's connections moved to another tap
+# The checks pair registers by name, so each side gets the other's names for the fix's flops from the
+# spare map: sign-off reads the patched synthesis with the spare flops' names, and our own check reads
+# the fixed netlist with the registers' names.
+$(ECO)/%/synth_matched.v: $(ECO)/%/synth.v $(ECO)/%/fix.json flow/eco/rename_registers.py
+	python3 flow/eco/rename_registers.py --map $(ECO)/$*/fix.json --to-spare --netlist $< --out $@
+
+.PHONY: eco-equiv eco-equiv-capture eco-equiv-top test-eco-equiv eco-matched
+eco-matched: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/synth_matched.v)
+eco-equiv: eco-equiv-capture eco-equiv-top
+
+eco-equiv-capture eco-equiv-top test-eco-equiv: EQUIV_DIR := $(ECO_CHECKS)/equiv
+ECO_EQUIV_NETLIST ?=
+
+# $(call eco_netlist,LEVEL,FOLDER) writes the fixed netlist of a level with the registers' names.
+define eco_netlist
+	@mkdir -p $(2)
+	@NETLIST_ODB=$(CURDIR)/$(ECO)/$(1)/final.odb NETLIST_FILE=$(CURDIR)/$(2)/fixed.v $(EQUIV_NETLIST_RUN) \
+	  > $(2)/fixed.log 2>&1 || { tail -n 20 $(2)/fixed.log; false; }
+	@python3 flow/eco/rename_registers.py --map $(ECO)/$(1)/fix.json --to-register --netlist $(2)/fixed.v \
+	  --out $(2)/matched.v
+endef
+
+eco-equiv-capture: $(ECO_CAP)/final.odb $(ECO_CAP)/synth.v $(ECO_CAP)/fix.json
+	$(if $(ECO_EQUIV_NETLIST),,$(call eco_netlist,trc_capture,$(ECO_CHECKS)/equiv_netlists/trc_capture))
+	$(call equiv_level,trc_capture,$(patsubst $(ECO_CAP),$(EQUIV_DIR)/trc_capture,$(ECO_CAP_SYNTH_ARGS)),$<,$(or $(ECO_EQUIV_NETLIST),$(ECO_CHECKS)/equiv_netlists/trc_capture/matched.v),$(ECO_CAP)/synth.v)
+	@$(EQUIV_CHECK_RUN) --top trc_capture --run-dir $(EQUIV_DIR)/trc_capture/run \
+	  --netlist $(EQUIV_DIR)/trc_capture/netlist.v --stages $(EQUIV_DIR)/trc_capture/stages \
+	  $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(CHECK_LIB_DIR)/fakeram_256x64.lib) \
+	  --clock clk $(EQUIV_SCAN_OPTIONS) $(ECO_CAP_RTL)
+
+eco-equiv-top: $(ECO_TOP)/final.odb $(ECO_TOP)/synth.v $(ECO_TOP)/fix.json
+	$(call eco_netlist,laterite_trc,$(ECO_CHECKS)/equiv_netlists/laterite_trc)
+	$(call equiv_level,laterite_trc,$(patsubst $(ECO_TOP),$(EQUIV_DIR)/laterite_trc,$(ECO_TOP_SYNTH_ARGS)),$<,$(ECO_CHECKS)/equiv_netlists/laterite_trc/matched.v,$(ECO_TOP)/synth.v)
+	@$(EQUIV_CHECK_RUN) --top laterite_trc --run-dir $(EQUIV_DIR)/laterite_trc/run \
+	  --netlist $(EQUIV_DIR)/laterite_trc/netlist.v --stages $(EQUIV_DIR)/laterite_trc/stages \
+	  $(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
+	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off \
+	  $(EQUIV_TOP_SCAN_OPTIONS) $(ECO_TOP_RTL)
+
+# The sticky bit's reset input moved from ~rst to the clear: the check must fail.
+test-eco-equiv: $(ECO_CAP)/final.odb $(ECO_CAP)/fix.json
+	$(call eco_netlist,trc_capture,$(ECO_CHECKS)/equiv_wrong)
+	@inst=$$(python3 -c "import json; print(json.load(open('$(ECO_CAP)/fix.json'))['cells']['lost_next_n']['instance'])"); \
+	perl -0pe "s/(\Q$$inst\E\s*\(.*?\.A\()[^)]*\)/\$${1}lost_clear)/s" $(ECO_CHECKS)/equiv_wrong/matched.v \
+	  > $(ECO_CHECKS)/equiv_wrong/wrong.v; \
+	if cmp -s $(ECO_CHECKS)/equiv_wrong/matched.v $(ECO_CHECKS)/equiv_wrong/wrong.v; then \
+	  echo "test-eco-equiv: FAIL (the wrong connection could not be made in the netlist)"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco-equiv-capture ECO_EQUIV_NETLIST=$(CURDIR)/$(ECO_CHECKS)/equiv_wrong/wrong.v \
+	    -o $(ECO_CAP)/final.odb -o $(ECO_CAP)/synth.v -o $(ECO_CAP)/fix.json > $(ECO_CHECKS)/equiv_wrong/equiv.log 2>&1; then \
+	  echo "test-eco-equiv: FAIL (a netlist with the reset term on the clear passed)"; exit 1; \
+	else echo "test-eco-equiv: PASS (the moved connection fails the check)"; tail -n 3 $(ECO_CHECKS)/equiv_wrong/equiv.log; fi

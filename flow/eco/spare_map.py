@@ -12,11 +12,13 @@ Fix file lines (# starts a comment):
   register NAME[LSB:MSB] PATTERN [near V,...]   a field of registers, PATTERN has %d for the bit; half of
                                     the patterns take a value near the listed ones
   port NAME PORT                    an input port's value
-  tap NAME = EXPRESSION             a net with this function (Python, names as above)
+  tap NAME = EXPRESSION [at INSTANCE]   a net with this function (Python, names as above), or the output
+                                    net of INSTANCE, which must carry it
   pin NAME = INSTANCE/PIN           the net on a pin
   group GROUP                       the spare group of the lines that follow
   gate NAME CELL PIN=SIGNAL ...     a spare gate whose output becomes the new net NAME
-  flop NAME CELL D=SIGNAL leaf=INSTANCE   a spare flop on the leaf of INSTANCE, its QN the new net NAME
+  flop NAME CELL D=SIGNAL leaf=INSTANCE register=NAME   a spare flop on the leaf of INSTANCE, its QN the
+                                    new net NAME, holding the patched synthesis's register NAME
   move INSTANCE/PIN SIGNAL          moves a pin onto a signal of the fix
 """
 import argparse
@@ -126,8 +128,8 @@ class Layout:
 
 
 def parse_fix(path):
-    fix = {'registers': {}, 'near': {}, 'ports': {}, 'taps': {}, 'pins': {}, 'gates': [], 'flops': [],
-           'moves': []}
+    fix = {'registers': {}, 'near': {}, 'ports': {}, 'taps': {}, 'drivers': {}, 'pins': {}, 'gates': [],
+           'flops': [], 'moves': []}
     group = None
     for number, raw in enumerate(open(path), 1):
         line = raw.split('#', 1)[0].strip()
@@ -150,7 +152,10 @@ def parse_fix(path):
             fix['ports'][words[1]] = words[2]
         elif words[0] == 'tap':
             name, expression = line[len('tap'):].split('=', 1)
+            expression, _, driver = expression.partition(' at ')
             fix['taps'][name.strip()] = expression.strip()
+            if driver:
+                fix['drivers'][name.strip()] = driver.strip()
         elif words[0] == 'pin':
             name, reference = line[len('pin'):].split('=', 1)
             fix['pins'][name.strip()] = reference.strip()
@@ -284,7 +289,12 @@ def main():
         if not places:
             raise SystemExit(f'spare_map: tap {name} is used by no spare')
         found = []
+        driver = fix['drivers'].get(name)
+        if driver and driver not in cells:
+            raise SystemExit(f'spare_map: tap {name} names no instance {driver}')
         for net in candidates:
+            if driver and layout.driver[net][0] != driver:
+                continue
             points = layout.position(net)
             if not points:
                 continue
@@ -330,8 +340,12 @@ def main():
         taken.add(inst)
         report['cells'][item['name']] = {'instance': inst, 'master': spares[0][1], 'group': item['group']}
         lines.append(f'eco_take {inst}')
+        if 'leaf' in item['pins']:
+            if 'register' not in item['pins']:
+                raise SystemExit(f'{item["where"]}: a flop names the register that it holds')
+            report['cells'][item['name']]['register'] = item['pins']['register']
         for pin, signal in item['pins'].items():
-            if pin == 'leaf':
+            if pin in ('leaf', 'register'):
                 continue
             if signal not in signal_net and signal not in new_nets:
                 raise SystemExit(f'{item["where"]}: unknown signal {signal}')
