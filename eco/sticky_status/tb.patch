@@ -254,7 +254,7 @@ diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
      for (int k = 0; k < INSTANCES; k++) begin
        lines_since_reset[k] = 0;
        bank_lines_seen[k] = 0;
-@@ -2320,6 +2453,505 @@
+@@ -2320,6 +2453,509 @@
      if (part == "mask_meet" || part == "mask") test_mask_meet();
    endtask
  
@@ -431,6 +431,9 @@ diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
 +    write(instance_address(1, TOP_STATUS), 32'h4);
 +    write(16'h5004, 32'h4, 4'hF, DECERR);
 +    status_expect(TOP_STATUS, 1, "bit 2 written elsewhere", 32'h1, 32'h3);
++
++    // the write data of an earlier transfer must not clear the bit on a read
++    status_expect(TOP_STATUS, 1, "second read after a write of bit 2 elsewhere", 32'h1, 32'h3);
 +    check_mask("writes of bit 2 elsewhere");
 +    write(TOP_STATUS | 16'h3, 32'h4);
 +    status_expect(TOP_STATUS, 0, "written 1 through byte address 0x007", 32'h1, 32'h3);
@@ -564,6 +567,7 @@ diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
 +    write(instance_address(1, 16'h0FFC), 32'hFFFF_FFFF);
 +    write(instance_address(1, INST_STATUS + 16'h400), 32'h20);
 +    status_expect(instance_address(1, INST_STATUS), 1, "bit 5 written elsewhere", 32'h15, 32'h1F);
++    status_expect(instance_address(1, INST_STATUS), 1, "second read after a write of bit 5 elsewhere", 32'h15, 32'h1F);
 +    read_expect(instance_address(1, GLITCH_WIDTH + 16'h3C), 32'h20);
 +    read_expect(instance_address(1, CTRL), 1);
 +    write(instance_address(1, INST_STATUS) | 16'h2, 32'hFFFF_FFFF);
@@ -760,7 +764,7 @@ diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
    // One process per run, so the simulator compiles twelve coroutines of moderate size in parallel
    // rather than one that holds every inlined call of the whole bench.
    bit run_started = 0;
-@@ -2337,6 +2969,7 @@
+@@ -2337,6 +2973,7 @@
    initial begin wait (run_started); if (test_name == "lock") begin test_lock(); run_finished = 1; end end
    initial begin wait (run_started); if (test_name == "workload") begin test_workload(); run_finished = 1; end end
    initial begin wait (run_started); if (test_name inside {"mask", "mask_register", "mask_one", "mask_all", "mask_quantum", "mask_resets", "mask_meet"}) begin test_mask(test_name); run_finished = 1; end end
@@ -768,7 +772,7 @@ diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
  
    // watchdog
    initial begin
-@@ -2368,8 +3001,10 @@
+@@ -2368,8 +3005,10 @@
        for (int c = 0; c < CHANNELS; c++) level[k][c] = 0;
      end
      foreach (trc_sampler_feed::word[n]) trc_sampler_feed::word[n] = 8'h00;
