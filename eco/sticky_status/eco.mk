@@ -6,3 +6,10 @@ ECO_LEVELS := trc_capture laterite_trc
 # routing layers of each level's changed nets (doc/plan.rst, Release 1.3)
 ECO_LAYERS_trc_capture := M2 M6
 ECO_LAYERS_laterite_trc := M2 M5
+
+# sticky-bit mutants of the patched RTL, each against the bench's sticky parts
+STICKY_MUTANTS_BUILD ?= $(BUILD)/sticky_mutants
+
+.PHONY: sticky-mutants
+sticky-mutants:
+	MUTANTS_BUILD=$(STICKY_MUTANTS_BUILD) JOBS=4 bash tests/sticky_mutants/run.sh
