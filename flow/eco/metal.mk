@@ -214,3 +214,23 @@ test-eco-equiv: $(ECO_CAP)/final.odb $(ECO_CAP)/fix.json
 	    -o $(ECO_CAP)/final.odb -o $(ECO_CAP)/synth.v -o $(ECO_CAP)/fix.json > $(ECO_CHECKS)/equiv_wrong/equiv.log 2>&1; then \
 	  echo "test-eco-equiv: FAIL (a netlist with the reset term on the clear passed)"; exit 1; \
 	else echo "test-eco-equiv: PASS (the moved connection fails the check)"; tail -n 3 $(ECO_CHECKS)/equiv_wrong/equiv.log; fi
+
+# power and drop of the fixed levels from their sign-off runs, the Vt mix, and the measured report
+.PHONY: eco-check-power eco-check-targets eco-measured-report
+eco-check-power:
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; \
+	python3 scripts/check_power.py --level trc_capture_eco --report $(SIGNOFF_REPORTS)/trc_capture_eco \
+	  --volts $(SUPPLY_VOLTS) $(POWER_ARGS_trc_capture) || status=1; \
+	python3 scripts/check_power.py --level laterite_trc_eco --report $(SIGNOFF_REPORTS)/laterite_trc_eco \
+	  --volts $(SUPPLY_VOLTS) $(subst $(SIGNOFF_REPORTS)/trc_capture,$(SIGNOFF_REPORTS)/trc_capture_eco,$(POWER_ARGS_laterite_trc)) \
+	  | tee $(ECO_CHECKS)/measured_power.txt || status=1; \
+	exit $$status
+
+eco-check-targets:
+	python3 scripts/check_targets.py --level trc_capture=$(ECO_CAP)/final.def --level laterite_trc=$(ECO_TOP)/final.def \
+	  --macro fakeram_256x64 --macro trc_capture --macro trc_sampler --max-slvt-pct $(MAX_SLVT_PCT)
+
+eco-measured-report: eco-check-power
+	@$(MAKE) --no-print-directory measured-report $(ECO_OWN) MEASURED_POWER=$(ECO_CHECKS)/measured_power.txt \
+	  MEASURED_LATENCY=$(ECO_CHECKS)/latency.txt

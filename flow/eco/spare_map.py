@@ -30,6 +30,7 @@ import sys
 from collections import defaultdict
 
 SEQUENTIAL = ('SDF', 'DFF', 'DLL', 'DHL', 'ICG')
+TARGETS = {}
 
 
 def read_lef_pins(paths):
@@ -236,6 +237,92 @@ def simulate(layout, fix, count, seed):
     return values, evaluate, mask
 
 
+def source_bits(fix, layout):
+    """Each named register bit's output nets, with the polarity in which they show its value."""
+    bits = {}
+    for name, registers in fix['registers'].items():
+        for bit, instance in registers.items():
+            for pin, inverted in (('Q', False), ('QN', True)):
+                net = layout.pins.get((instance, pin))
+                if net:
+                    bits[net] = (name, bit, inverted)
+    for name, port in fix['ports'].items():
+        bits[port] = (name, 0, False)
+    return bits
+
+
+def cone_sources(layout, net, limit=5000):
+    """The nets that start the combinational cone of a net, or None where it is too large."""
+    sources = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if len(seen) > limit:
+            return None
+        driver = layout.driver.get(current)
+        if driver is None or driver[0] == 'PIN':
+            sources.add(current)
+            continue
+        inst, pin = driver
+        master = layout.cells[inst][0]
+        expression = layout.functions.get(master, {}).get(pin)
+        if expression is None or master.startswith(SEQUENTIAL):
+            sources.add(current)
+            continue
+        for name in set(re.findall(r'[A-Za-z_]\w*', expression)):
+            source = layout.inputs[inst].get(name)
+            if source is None:
+                return None
+            stack.append(source)
+    return sources
+
+
+def exact(layout, bits, net, expression, names, widths, limit=22):
+    """True where a net equals the expression over every value of the register bits that either reads."""
+    sources = cone_sources(layout, net)
+    if sources is None or any(source not in bits for source in sources):
+        return False
+    used = sorted({(bits[source][0], bits[source][1]) for source in sources} |
+                  {(name, bit) for name in names if re.search(rf'\b{name}\b', expression)
+                   for bit in widths[name]})
+    if len(used) > limit:
+        return False
+    count = 1 << len(used)
+    mask = (1 << count) - 1
+    columns = [sum(1 << k for k in range(count) if (k >> index) & 1) for index in range(len(used))]
+    vectors = {}
+    for source in sources:
+        name, bit, inverted = bits[source]
+        column = columns[used.index((name, bit))]
+        vectors[source] = column ^ mask if inverted else column
+    key = (expression, tuple(used))
+    if key not in TARGETS:
+        target = 0
+        for k in range(count):
+            scope = {name: 0 for name in names}
+            for index, (name, bit) in enumerate(used):
+                scope[name] |= ((k >> index) & 1) << bit
+            if eval(expression, {}, scope):
+                target |= 1 << k
+        TARGETS[key] = target
+    target = TARGETS[key]
+
+    def evaluate(current):
+        if current in vectors:
+            return vectors[current]
+        inst, pin = layout.driver[current]
+        function = layout.functions[layout.cells[inst][0]][pin]
+        inputs = {name: evaluate(layout.inputs[inst][name]) for name in set(re.findall(r'[A-Za-z_]\w*', function))}
+        vectors[current] = eval(function, {}, inputs) & mask
+        return vectors[current]
+
+    return evaluate(net) == target
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
@@ -274,6 +361,9 @@ def main():
     # taps by function
     values, evaluate, mask = simulate(layout, fix, args.patterns, args.seed)
     report = {'taps': {}, 'pins': {}, 'cells': {}, 'patterns': args.patterns}
+    bits = source_bits(fix, layout)
+    widths = {name: sorted(registers) for name, registers in fix['registers'].items()}
+    widths.update({name: [0] for name in fix['ports']})
     signal_net = {}
     excluded = re.compile(r'^(spare_|clknet_|clk$|VDD|VSS)')
     candidates = [net for net in nets if not excluded.match(net) and net in layout.driver]
@@ -303,16 +393,22 @@ def main():
                 continue
             if evaluate(net) == target:
                 found.append((distance + len(nets[net]), distance, len(nets[net]), net))
+        # The patterns only sift. A tap is taken where its cone reads named registers alone and it
+        # equals the function on every value of them.
+        sifted = len(found)
+        found = [item for item in found if exact(layout, bits, item[3], expression, list(widths), widths)]
         if not found:
-            raise SystemExit(f'spare_map: no net within {args.radius} um carries tap {name} = {expression}')
+            raise SystemExit(f'spare_map: no net within {args.radius} um carries tap {name} = {expression} '
+                             f'on every value of the registers it reads ({sifted} agreed on the patterns)')
         # Each changed net is routed anew, so a net of many pins costs as much as a long tap.
         found.sort()
         _, distance, pins, net = found[0]
         signal_net[name] = net
         report['taps'][name] = {'function': expression, 'net': net, 'distance_um': round(distance, 2),
-                                'pins': pins, 'driver': '/'.join(layout.driver[net]),
+                                'pins': pins, 'driver': '/'.join(layout.driver[net]), 'sifted': sifted,
                                 'others': [n for _, _, _, n in found[1:6]]}
-        print(f'spare_map: tap {name:16s} {net:14s} {distance:5.1f} um, {pins} pins')
+        print(f'spare_map: tap {name:16s} {net:14s} {distance:5.1f} um, {pins} pins, exact '
+              f'({len(found)} of {sifted} nets that agreed on the patterns)')
 
     for name, reference in fix['pins'].items():
         inst, pin = reference.rsplit('/', 1)
