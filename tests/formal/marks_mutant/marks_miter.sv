@@ -1,4 +1,4 @@
-// Original against mutant idle marks on shared inputs, each copy from its own free state
+// Original against mutant idle marks on shared inputs, both copies from the zero state
 `ifndef MUTANT
 `define MUTANT trc_idle_marks_mutant
 `endif
@@ -33,39 +33,45 @@ module marks_miter (
     );
 
     // reset in the first cycle
-    reg [1:0] cycles = 2'd0;
+    // Both copies start from the zero state, which the script sets. The reset tasks
+    // show that each module forgets its start state by the third cycle, so the proof
+    // also holds for copies from two different states. We do not compare from two
+    // free states here, because the guard on the first cycles keeps the solver from
+    // merging the copies and the induction then took up to 10 minutes.
+    reg [2:0] cycles = 3'd0;
 
     always @(posedge clk)
-        if (cycles != 2'd3)
-            cycles <= cycles + 2'd1;
+        if (cycles != 3'd4)
+            cycles <= cycles + 3'd1;
 
     always @(*)
-        if (cycles == 2'd0)
+        if (cycles == 3'd0)
             assume (rst);
 
 `ifdef STEADY_INPUTS
     // Full merges on channel 0 with an interval of 1 keep channels 1 to 63 waiting
     // for a forced mark. The deep tasks use these inputs to avoid a search over
     // 70 cycles, and any trace they find is still a trace of the free miter.
+    // The first mutant's wait_time can only differ after a reset with requests
+    // pending, so its reach task adds a second reset in the fourth cycle.
     always @(*) begin
-        assume (rst == (cycles == 2'd0));
+`ifdef LATE_RESET
+        assume (rst == (cycles == 3'd0 || cycles == 3'd3));
+`else
+        assume (rst == (cycles == 3'd0));
+`endif
         assume (enable_next && interval == 16'd1 && kept == 4'd5 && slot_channel == 30'd0);
     end
 `endif
 
-    // The channel state is cleared in the cycle after group_enable falls, so the
-    // outputs of two copies from different states agree from the third cycle on.
-    wire settled = cycles >= 2'd2;
     integer channel;
 
     // outputs
     always @(*) begin
-        if (settled) begin
-            assert (orig_written == mut_written);
-            assert (orig_mark_valid == mut_mark_valid);
-            assert (orig_mark_channel == mut_mark_channel);
-            assert (orig_marked == mut_marked);
-        end
+        assert (orig_written == mut_written);
+        assert (orig_mark_valid == mut_mark_valid);
+        assert (orig_mark_channel == mut_mark_channel);
+        assert (orig_marked == mut_marked);
     end
 
 `ifndef OUTPUTS_ONLY
@@ -74,23 +80,15 @@ module marks_miter (
     // disabled and for one cycle after, or once the request is due, but never
     // while a request waits to become due.
     always @(*) begin
-        if (cycles == 2'd1) begin
-            assert (orig.group_enable == 8'd0);
-            assert (mut.group_enable == 8'd0);
-        end
-        if (cycles != 2'd0) begin
-            assert (orig.group_enable == mut.group_enable);
-            assert (orig.interval_off == mut.interval_off);
-            assert (orig.interval_one == mut.interval_one);
-            assert (orig.threshold == mut.threshold);
-        end
-        if (settled) begin
-            assert (orig.request == mut.request);
-            assert (orig.due == mut.due);
-            for (channel = 0; channel < 64; channel = channel + 1) begin
-                assert (orig.count[channel] == mut.count[channel]);
-                assert (!orig.request[channel] || orig.due[channel] || orig.wait_time[channel] == mut.wait_time[channel]);
-            end
+        assert (orig.group_enable == mut.group_enable);
+        assert (orig.interval_off == mut.interval_off);
+        assert (orig.interval_one == mut.interval_one);
+        assert (orig.threshold == mut.threshold);
+        assert (orig.request == mut.request);
+        assert (orig.due == mut.due);
+        for (channel = 0; channel < 64; channel = channel + 1) begin
+            assert (orig.count[channel] == mut.count[channel]);
+            assert (!orig.request[channel] || orig.due[channel] || orig.wait_time[channel] == mut.wait_time[channel]);
         end
     end
 `endif
@@ -106,10 +104,8 @@ module marks_miter (
     end
 
     always @(*) begin
-        if (settled) begin
-            cover (wait_differs && orig.group_enable != 8'd0);
-            cover (orig.forced && orig_mark_valid);
-        end
+        cover (wait_differs && orig.group_enable != 8'd0);
+        cover (orig.forced && orig_mark_valid);
     end
 
 endmodule

@@ -32,6 +32,14 @@ make_mutant trc_idle_marks_due 3 \
 make_mutant trc_idle_marks_broken 2 -e \
   "s/wait_time\[channel\] <= wait_time\[channel\] + 6'd1;/wait_time[channel] <= 6'd1;/"
 
+# The reset tasks compare the registers below by name, so a new register needs a line
+# there first. transition_written is combinational.
+registers=$(sed -nE 's/^ *reg *(\[[^]]*\])? *([a-z_]+).*/\2/p' $rtl | sort | tr '\n' ' ')
+if [ "$registers" != "count due group_enable interval_off interval_one request threshold transition_written wait_time " ]; then
+  echo "marks_mutant: FAIL (the registers of $rtl are not those that reset_miter.sv compares)"
+  exit 1
+fi
+
 failed=0
 run() {
   local task=$1 wanted=$2
@@ -55,6 +63,9 @@ run prove PASS
 run prove_due PASS
 run reach PASS
 run reach_due PASS
+run reset PASS
+run reset_mutant PASS
+run reset_due PASS
 run broken FAIL
 
 if [ $failed -ne 0 ]; then
