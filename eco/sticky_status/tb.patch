@@ -1,4 +1,4 @@
-diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
+diff -ru tb.orig/laterite_trc_tb.sv tb/laterite_trc_tb.sv
 --- a/tb/laterite_trc_tb.sv
 +++ b/tb/laterite_trc_tb.sv
 @@ -112,6 +112,20 @@
@@ -764,27 +764,29 @@ diff -ruN a/tb/laterite_trc_tb.sv b/tb/laterite_trc_tb.sv
    // One process per run, so the simulator compiles twelve coroutines of moderate size in parallel
    // rather than one that holds every inlined call of the whole bench.
    bit run_started = 0;
-@@ -2337,6 +2973,7 @@
+@@ -2337,6 +2973,9 @@
    initial begin wait (run_started); if (test_name == "lock") begin test_lock(); run_finished = 1; end end
    initial begin wait (run_started); if (test_name == "workload") begin test_workload(); run_finished = 1; end end
    initial begin wait (run_started); if (test_name inside {"mask", "mask_register", "mask_one", "mask_all", "mask_quantum", "mask_resets", "mask_meet"}) begin test_mask(test_name); run_finished = 1; end end
 +  initial begin wait (run_started); if (test_name inside {"sticky", "sticky_stall", "sticky_lost", "sticky_resets"}) begin test_sticky(test_name); run_finished = 1; end end
++  // The release 1.3 top keeps to twelve runs, so the mask and sticky tests share one.
++  initial begin wait (run_started); if (test_name == "mask_sticky") begin test_mask("mask"); restart(); test_sticky("sticky"); run_finished = 1; end end
  
    // watchdog
    initial begin
-@@ -2368,8 +3005,10 @@
+@@ -2368,8 +3007,10 @@
        for (int c = 0; c < CHANNELS; c++) level[k][c] = 0;
      end
      foreach (trc_sampler_feed::word[n]) trc_sampler_feed::word[n] = 8'h00;
 +    foreach (line_lost[k]) line_lost[k] = new($sformatf("LINE_LOST of instance %0d", k));
      $display("test %s, seed %0d, MERGE_WIDTH %0d, core period %0.3f ns", test_name, seed, MERGE_WIDTH, period_ns);
 -    if (!(test_name inside {"traffic", "merge", "marks", "burst", "share", "pulse", "stall", "axi", "resets", "lock", "workload", "mask", "mask_register", "mask_one", "mask_all", "mask_quantum", "mask_resets", "mask_meet"})) begin
-+    if (!(test_name inside {"traffic", "merge", "marks", "burst", "share", "pulse", "stall", "axi", "resets", "lock", "workload", "mask", "mask_register", "mask_one", "mask_all", "mask_quantum", "mask_resets", "mask_meet",
++    if (!(test_name inside {"traffic", "merge", "marks", "burst", "share", "pulse", "stall", "axi", "resets", "lock", "workload", "mask", "mask_register", "mask_one", "mask_all", "mask_quantum", "mask_resets", "mask_meet", "mask_sticky",
 +                        "sticky", "sticky_stall", "sticky_lost", "sticky_resets"})) begin
        error($sformatf("no test named %s", test_name));
      end
      else begin
-diff -ruN a/tb/trc_ref_model.sv b/tb/trc_ref_model.sv
+diff -ru tb.orig/trc_ref_model.sv tb/trc_ref_model.sv
 --- a/tb/trc_ref_model.sv
 +++ b/tb/trc_ref_model.sv
 @@ -55,6 +55,118 @@

@@ -15,9 +15,9 @@ parts="sticky_stall sticky_lost sticky_resets"
 seed=1
 if [ "$jobs" -gt 4 ]; then jobs=4; fi
 
-# The parts split the +test=sticky run, so the design file must hold that run.
-python3 -c "import json, sys; sys.exit('+test=sticky' not in json.load(open('$design'))['bench']['plusargs'])" \
-  || { echo "sticky mutants: FAIL ($design has no +test=sticky run)"; exit 1; }
+# The parts split the sticky test, which the top's design file runs with the mask test as +test=mask_sticky.
+python3 -c "import json, sys; sys.exit('+test=mask_sticky' not in json.load(open('$design'))['bench']['plusargs'])" \
+  || { echo "sticky mutants: FAIL ($design has no +test=mask_sticky run)"; exit 1; }
 
 # The patched copy is made here if it is missing or stale, and copied once, so that later edits
 # reach no mutant.
