@@ -27,16 +27,25 @@ tap fill4_n = (fill & 16) == 0
 tap fill3_n = (fill & 8) == 0
 tap fill2_n = (fill & 4) == 0
 tap valid = valid
-# The copy of trace_ready after the first two of its hold buffers: later ones leave the new path no
-# setup margin at SS, earlier ones no hold margin at FF.
-tap ready = ready at hold14024
+# trace_ready is taken from its input buffer, ahead of the hold buffers that the FIFO's paths need, and
+# passes three spare buffers on the way to the set instead: a tap on the hold chain slowed the FIFO's own
+# path from trace_ready to trace_valid from +46.8 to -0.5 ps at SS.
+tap ready = ready at input76
 pin rdata2_old = u_axi_regs.answer_rdata[2]$_DFFE_PP_/D
+
+# hold delay of trace_ready on its way south
+group spare_grid_0_8
+gate ready_early BUFx2 A=ready
+group spare_registers_0
+gate ready_middle BUFx2 A=ready_early
+group spare_arbiter_2
+gate ready_late BUFx2 A=ready_middle
 
 # set and sticky bit, by the FIFO's fill registers, so that trace_ready passes three gates to the flop
 group spare_arbiter_2
 gate fifo_full OAI21xp5 A1=fill3_n A2=fill2_n B=fill4_n
 gate stall_valid_n NAND2xp5 A=fifo_full B=valid
-gate stall_set NOR2xp67 A=stall_valid_n B=ready
+gate stall_set NOR2xp67 A=stall_valid_n B=ready_late
 gate stall INVx2 A=stream_stall_n
 gate stall_next_n AOI22xp5 A1=stall A2=stall_clear_n B1=stall_set B2=stall_set
 gate stall_next NOR2xp67 A=reset_hold B=stall_next_n
