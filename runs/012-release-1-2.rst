@@ -226,3 +226,8 @@ Not checked, or left
   ``wait_time`` clear of ``trc_idle_marks``. It is the mutant that ``make prove-marks-mutant`` proves equivalent.
 - As in release 1.1: DRC on sampled windows, the sampler a black box, typical-only SRAM timing, the scan_in false
   path argued structurally, and an assumed bump array for the drop.
+- Added later: the step ``prove-marks-mutant`` of this release's ``make signoff`` can fail on time. A later clean
+  run of commit 564400f passed 11 of 12 steps, because that proof's induction hit its 600 s time-out, and the
+  same task passed in 10 min 23 s when run alone on that build. Its time sat at the time-out on this machine,
+  so a clean run of release 1.2 is not repeatable in that step. The proof was reformulated after release 1.2 and
+  now decides in under 25 s (tests/formal/marks_mutant/README.rst).
