@@ -54,11 +54,13 @@ step signoff-trc_capture_eco signoff run signoff/trc_capture_eco.toml -j "$cores
 step signoff-laterite_trc_eco signoff run signoff/laterite_trc_eco.toml -j "$cores" ${SIGNOFF_FLAGS:-}
 step eco-checks make eco-checks
 step signoff-own-eco make signoff-own-eco
+step eco-gatesim make eco-gatesim
 step eco-power make eco-check-power
 step eco-measured-report make eco-measured-report
 step eco-targets make eco-check-targets
 step eco-equiv make eco-equiv
 step test-eco-equiv make test-eco-equiv
+step test-eco-gatesim make test-eco-gatesim
 step sticky-mutants make sticky-mutants
 
 echo

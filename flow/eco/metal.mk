@@ -234,3 +234,45 @@ eco-check-targets:
 eco-measured-report: eco-check-power
 	@$(MAKE) --no-print-directory measured-report $(ECO_OWN) MEASURED_POWER=$(ECO_CHECKS)/measured_power.txt \
 	  MEASURED_LATENCY=$(ECO_CHECKS)/latency.txt
+
+# hand-off views of the fixed levels, loaded against their sign-off, with both LEFs' pins against
+# release 1.2's
+ECO_HANDOFF := $(BUILD)/handoff_eco
+ECO_HANDOFF_VARS = HANDOFF=$(ECO_HANDOFF) HANDOFF_CAP_DIR=$(ECO_CAP) HANDOFF_TOP_DIR=$(ECO_TOP) \
+  HANDOFF_SIGNOFF=$(SIGNOFF_REPORTS)/laterite_trc_eco/report.json
+
+.PHONY: eco-handoff
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-load $(ECO_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory $(BUILD)/handoff/lef/laterite_trc.lef $(BUILD)/handoff/lef/trc_capture.lef
+	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=$(BUILD)/handoff/lef/laterite_trc.lef \
+	  LEF_PINS_NEW=$(ECO_HANDOFF)/lef/laterite_trc.lef
+	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=$(BUILD)/handoff/lef/trc_capture.lef \
+	  LEF_PINS_NEW=$(ECO_HANDOFF)/lef/trc_capture.lef
+
+# gate-level run of both fixed netlists on the bench's sticky test, which sets and clears each bit
+ECO_GATESIM_WORK := $(BUILD)/work_own_eco/gatesim
+ECO_GATESIM_TB = $(addprefix $(ECO_SRC)/tb/,trc_sampler_feed.sv models/trc_sampler.v models/fakeram_256x64.v \
+  trc_ref_model.sv laterite_trc_tb.sv)
+ECO_GATESIM_NETLISTS = $(BUILD)/work_own_eco/netlists/laterite_trc_sim.v $(BUILD)/work_own_eco/netlists/trc_capture.v
+
+.PHONY: eco-gatesim
+eco-gatesim: $(ECO_SRC)/applied
+	$(call own_need,eco_gatesim,$(ECO_GATESIM_NETLISTS))
+	@$(MAKE) -s --no-print-directory own-cells
+	@mkdir -p $(ECO_GATESIM_WORK)
+	@$(call netlist_sim,laterite_trc_tb,$(ECO_GATESIM_TB) $(ECO_GATESIM_NETLISTS) $(OWN_SIM_CELLS),$(ECO_GATESIM_WORK),+test=sticky +seed=1) \
+	  > $(ECO_GATESIM_WORK)/sim.log 2>&1; status=$$?; tail -n 2 $(ECO_GATESIM_WORK)/sim.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_GATESIM_WORK)/sim.log \
+	  && echo "eco_gatesim: PASS, +test=sticky on both fixed netlists" || { echo "eco_gatesim: FAIL"; false; }
+
+# The same run on the partition netlist with the moved connection of test-eco-equiv must fail.
+.PHONY: test-eco-gatesim
+test-eco-gatesim:
+	$(call own_need,test_eco_gatesim,$(ECO_CHECKS)/equiv_wrong/wrong.v)
+	@if $(MAKE) --no-print-directory eco-gatesim -o $(ECO_SRC)/applied ECO_GATESIM_WORK=$(ECO_GATESIM_WORK)_wrong \
+	    ECO_GATESIM_NETLISTS="$(BUILD)/work_own_eco/netlists/laterite_trc_sim.v $(ECO_CHECKS)/equiv_wrong/wrong.v" \
+	    > $(ECO_CHECKS)/gatesim_wrong.log 2>&1; then \
+	  echo "test_eco_gatesim: FAIL (the netlist with the moved connection passed)"; false; \
+	else echo "test_eco_gatesim: PASS (the moved connection fails the run)"; grep -m 3 'BENCH\|rror' $(ECO_CHECKS)/gatesim_wrong.log; fi
