@@ -271,8 +271,8 @@ flops at the reach add about 7 ps of slew to a leaf, and the subsystem's spares 
      - medium
      - The plan says that a spare flop joins the leaf of the register that launches its ``D``, or the nearest
        ungated leaf.
-     - not covered yet: the equivalence check of the first metal-only ECO against its fixed RTL is where a
-       gated clock would show
+     - covered by release 1.3's metal stage, which checks each spare flop's leaf for clock gates up to the root,
+       and by the equivalence of its netlists with the fixed RTL (rows T10 and T7, run 013)
    * - S5
      - The plan named ``make spare-report``, which did not exist, so no run checked the zones, ties and fixed
        state.
@@ -307,7 +307,7 @@ flops at the reach add about 7 ps of slew to a leaf, and the subsystem's spares 
      - low
      - The plan says that the ECO clears ``dont_touch`` on the cells it takes and their tie net, and sets it
        again on what stays spare.
-     - not covered yet: the first metal-only ECO's stage
+     - covered by release 1.3's metal stage (rows T10 and T11, run 013)
 
 
 Release 1.3 review
@@ -347,8 +347,10 @@ and one hardened fix serves all four instances.
        It is taken from the net that already selects ``top_rdata`` into ``answer_rdata`` where one exists,
        otherwise with one more gate from ``spare_grid_0_8``, which still has its AOI21 and OAI21. The top
        then reroutes at most 39 nets against its ceiling of 40.
-     - equivalence of the top ECO netlist with its patched RTL. Bench ``resets`` with a top ``STATUS`` read
-       decoded in each cycle of a lock-loss reset while ``STREAM_STALL`` is 1. Both to be run
+     - the plan names ``~rst`` in the read term: ``read_select_n`` is a NAND2 of the top-read select and ``~rst``, so
+       no gate was added. Equivalence of the top ECO netlist with its patched RTL passed (sign-off ``equiv`` and
+       ``make eco-equiv``), and the bench's ``sticky_resets`` part reads STATUS during and after a lock-loss reset
+       with ``STREAM_STALL`` at 1 (run 013)
    * - T2
      - The reach paragraph says a tap costs "a few ps within 5 um", but the plan's own figures for a NAND2
        term are 17 ps at 1 um and 39 ps at 5 um. ``read`` has 35.7 ps, so a tap 5 um away leaves about -3 ps.
@@ -360,8 +362,10 @@ and one hardened fix serves all four instances.
      - Take the cost from the Spare cells figures. A tap with less slack than that cost at its distance gets
        a ``BUFx2`` from a group beside the tapped driver, or a nearer copy of the net. The plan gives each
        tap's distance and slack on release 1.2's extraction at both levels.
-     - the metal stage's timing report at SS and FF, with each tapped net's old worst path before and after
-       the fix (to be run)
+     - the plan's reach paragraph now gives the cost figures and each long tap. The taps that the first layout
+       timed short were mended: ``trace_ready`` (-102.3 ps, then -3.1 ps at SS) now comes from its input buffer
+       through three spare ``BUFx2`` and reads +122.2 ps setup at SS and +20.6 ps hold at FF in flat timing; the
+       partition's read path reads +24.4 ps at SS (``make signoff-own-eco``, run 013)
    * - T3
      - Each changed net is routed anew, and the report covers only the new paths. The tapped ``trace_ready``
        copy runs through hold buffers (``hold14017``, ``hold14023``, ``hold14024``, ``hold14028``). The leaf of
@@ -371,7 +375,10 @@ and one hardened fix serves all four instances.
      - The old wires of every tapped, clock and scan enable net are kept, and only the new branch is routed.
        Where that cannot be done, every path through a rerouted net is timed for setup and hold at SS and FF
        in both modes.
-     - flat timing of the ECO layouts in all path groups, hold at FF in the func and shift modes (to be run)
+     - not mended as proposed: the changed nets are rerouted whole, and every path is timed instead. Flat timing of
+       both ECO layouts passes in both modes at SS, TT and FF, and sign-off's slack check passes at both levels.
+       A tap on ``trace_ready``'s hold chain slowed the FIFO's own path to -0.5 ps, which is why the tap moved
+       (run 013)
    * - T4
      - On the ECO layouts ``scripts/check_scan_ports.tcl`` faults every ``spare_*`` SE that a TIELO does not
        drive, which is the case for the used flop. ``scripts/spare_report.py`` fails on outputs that drive
@@ -381,8 +388,9 @@ and one hardened fix serves all four instances.
      - Both scripts read the taken spares from the fix file. A taken spare is checked as an ordinary gate or
        flop, the rest must stay tied, open and fixed, and a used group is reported as used rather than
        missing.
-     - ``make spare-report`` and the scan-port check on the ECO layouts, with a used-spare case added to
-       ``make test-spare-report`` (to be run)
+     - ``make eco-checks``: the scan-port check takes the taken flops as ordinary flops (CHECK_TAKEN) and the spare
+       report takes the spare maps (``--taken``), and both pass on the ECO layouts. No used-spare case has been
+       added to ``make test-spare-report`` yet (run 013 lists it)
    * - T5
      - The partition's flop joins chain i of all four instances, so top chain i gains four flops and four
        inversions, and five with an odd count if the top's flop is on the same chain. The integration notes
@@ -393,8 +401,9 @@ and one hardened fix serves all four instances.
      - medium
      - The flop goes between two chain flops of its own leaf, with any hold buffer left on the ``SI`` it
        feeds. The integration notes give the new chain lengths and the inversion count of each chain.
-     - ``make scan-shift`` on the ECO netlists with the new lengths and inversions. Shift-mode hold at FF of
-       the ECO layouts. Both to be run
+     - each spare flop goes between two chain flops of its own leaf, so no hold buffer moved. ``make scan-shift`` on
+       the ECO netlists passes through all eight chains, and the ECO stage reports the lengths (chain 4: 1,304 to
+       1,305 at the top, 1,459 to 1,460 in the partition). The integration notes give the new lengths (run 013)
    * - T6
      - The new wires run up to 42 um (``~req_wdata[5]``'s driver) and about 30 um (``stall_set``) into single
        gate inputs. The ASAP7 technology LEF has no antenna rules and sign-off reports antenna as not
@@ -402,8 +411,8 @@ and one hardened fix serves all four instances.
      - low
      - The plan says that antennas stay unchecked, as in every release. The stage routes new wires with a
        layer change near each gate input and prints the longest single-layer run of each new net.
-     - the metal stage's list of new wire lengths by layer, and the run record noting the antenna check as not
-       applicable (to be run)
+     - not run: the kit has no antenna rules, so sign-off reports antenna as not applicable on both ECO
+       configurations, as in every release. The longest new nets are listed in run 013
    * - T7
      - The used flops keep the names ``spare_bank_2_sdfhx1_0`` and ``spare_registers_0_sdfhx1_0``, which the
        equivalence check cannot match by name to ``u_cfg_regs.line_lost`` and ``u_reset_ctrl.stream_stall``.
@@ -412,7 +421,12 @@ and one hardened fix serves all four instances.
      - low
      - The fix file gives both register pairs to the equivalence check as matches. A resolved tap is accepted
        only when the proof passes.
-     - equivalence of each ECO netlist with its patched RTL (to be run)
+     - the fix files name the register each spare flop holds. Sign-off reads the patched synthesis with the two
+       registers renamed to the spare flops (``synth_matched.v``), and ``make eco-equiv`` reads the ECO netlist
+       with the flops renamed to the registers; both pass. The exact tap check of the spare map came from this
+       row: the first partition fix took a net that equalled ``~rst`` on the sampled patterns but was also a
+       counter clear, and both equivalence checks failed on it until each tap was proved over every value of
+       the registers it reads (run 013)
    * - T8
      - ``lost_read`` uses an AOI21 with A1 and A2 joined, and the read terms use an AOI22 with B1 and B2
        joined. Liberty times one input switching at a time. With both inputs of the series stack rising
@@ -421,21 +435,23 @@ and one hardened fix serves all four instances.
      - low
      - Keep 10 ps of setup margin on paths through a joined pair, or take a NOR2 from a neighbouring group
        for ``lost_read``.
-     - the metal stage's timing report at SS (to be run)
+     - the read paths use no joined input (the old ``D`` enters the single B input of an AOI21). Joined inputs remain
+       on ``lost_read`` and ``stall_next_n``, which have over 300 ps of setup slack at SS in flat timing
    * - T9
      - The partition's table takes nine gates and the flop, but the plan says "the flop, ten gates and their
        tie cell" with two spares left, which makes 14 cells of a 13-cell group.
      - low
      - The plan says nine gates.
-     - the plan (text)
+     - the plan (text), corrected before the stage was written
    * - T10
      - Review row S4 has no covering run. A spare flop on a gated leaf would sample only while the gate is
        open.
      - medium
      - This ECO is the first use. The stage prints each used flop's leaf buffer and checks that its path to
        the root passes no ICG.
-     - the metal stage's leaf report for ``spare_bank_2_sdfhx1_0`` and ``spare_registers_0_sdfhx1_0``. The
-       equivalence of each ECO netlist with its patched RTL, which fails on a gated clock. Both to be run
+     - the stage's leaf report (``eco_leaf`` in each level's ``metal.log``): ``spare_bank_2_sdfhx1_0`` on
+       ``clknet_leaf_200_clk`` and ``spare_arbiter_2_sdfhx1_0`` on ``clknet_leaf_105__13735_``, each with its
+       buffers to the root and no clock gate; equivalence of both netlists passes (run 013)
    * - T11
      - Review row S9 has no covering run. The stage also leaves the tie nets of four partly used groups
        (``spare_bank_2``, ``spare_registers_0``, ``spare_grid_0_8``, ``spare_arbiter_2``) feeding the spares
@@ -443,5 +459,5 @@ and one hardened fix serves all four instances.
      - low
      - The stage's check covers tie nets as well as cells. It fails if a taken spare or a taken input keeps
        ``dont_touch``, or a spare left or its tie net lacks it.
-     - the metal stage's ``dont_touch`` check on both levels. ``make spare-report`` on the ECO layouts (T4).
-       Both to be run
+     - the stage's ``dont_touch`` check (``eco_spares`` in ``metal.log``: 10 taken and 705 left in the partition,
+       19 taken and 410 left at the top, every tie net ``dont_touch``), and ``make eco-checks`` (run 013)

@@ -66,6 +66,25 @@ and every output open, so the views, the scan chain lengths and the functional m
 metal-only fix that uses one changes the netlist, the SPEF and the timing views of its level, and the chip
 takes those views again.
 
+Release 1.3
+-----------
+
+Release 1.3 adds two sticky status bits, ``LINE_LOST`` (instance ``STATUS`` bit 5) and ``STREAM_STALL`` (top
+``STATUS`` bit 2), both write-1-to-clear (Laterite-TRC interface, Register map). It is a metal-only change of
+release 1.2 in both levels: the base layers, every cell's place, the outlines, the pins and the port budgets are
+release 1.2's, and the fix uses spare cells (Laterite-TRC plan, Release 1.3). The partition is one hardened
+block, so all four instances have the bit. ``make eco-handoff HANDOFF_RUN=NNN`` writes the views of both levels
+into ``build/handoff_eco/``, loads them against the ECO's sign-off, and compares both LEFs' pins with release
+1.2's, shape by shape. The chip takes the netlists, SPEF, Liberty views and GDS of both levels again. The LEFs
+do not change.
+
+Two spare flops join scan chain 4, one in each partition and one at the top, so chain 4 grows by five flops and
+five inversions to 7,145, and the other seven chains stay at 7,140 (1,304 in the top segment and 1,459 in each
+partition, 1,305 and 1,460 on chain 4). The partition's flop was taken from ``spare_bank_2`` and the top's from
+``spare_arbiter_2``; their names stay ``spare_bank_2_sdfhx1_0`` and ``spare_arbiter_2_sdfhx1_0``, and they hold
+``u_cfg_regs.line_lost`` and ``u_reset_ctrl.stream_stall`` of the patched RTL. The spares left are tied and
+open as before.
+
 Hand-off views
 --------------
 
@@ -692,7 +711,8 @@ Scan
 ----
 
 The subsystem has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with 57,116 flops on them in all
-(7,139 or 7,140 a chain: 1,303 or 1,304 in the top and 1,459 in each partition, run 008).
+(7,139 or 7,140 a chain: 1,303 or 1,304 in the top and 1,459 in each partition, run 008). In release 1.3 the
+chains hold 57,125 flops, 7,140 a chain and 7,145 on chain 4 (see Release 1.3).
 Chain i runs through these elements in order:
 
 #. a port buffer under the ``scan_in[i]`` pin, and a retiming latch (``scan_retime_i``) that is open while the
