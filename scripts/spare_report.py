@@ -494,7 +494,7 @@ def write_report(path, def_path, layout, plan, result):
         lines.append(f'  {unit:10s} {group:18s} {registers:9d} {centre:>16s} {gap} {kits:4d} '
                      + ' '.join(f'{counts.get(kind, 0):8d}' for kind in kinds) + f'  {nearest}')
 
-    if result['used']:
+    if result['taken']:
         lines.append('')
         lines.append(f'Taken by a metal-only fix: {result["taken"]} spares')
         lines.extend(f'  {note}' for note in result['used'])

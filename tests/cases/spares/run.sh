@@ -58,6 +58,23 @@ echo "$output" | grep -E 'PASS|FAIL'
 verdict region_lost $status "$output" 1 "FAIL region 1,3 (65.03 62.02 82.00 81.97) lacks the kit: invx2 0 of 2"
 [ -s $work/region_lost/spares_laterite_trc.txt ] || { echo "FAILED region_lost: no report of laterite_trc"; failed=$((failed + 1)); }
 
+# a spare that a metal-only fix has taken: with the fix's map the report passes and counts it as taken,
+# and a map that names a cell the layout lacks fails
+edit taken_used trc_capture $cap_def --connect spare_grid_2_5_invx2_0 Y -
+echo '{"cells": {"fixed": {"instance": "spare_grid_2_5_invx2_0"}}}' > $work/taken_used.json
+echo '{"cells": {"fixed": {"instance": "spare_grid_2_5_invx2_9"}}}' > $work/taken_missing.json
+for case in taken_used taken_missing; do
+  output=$(python3 scripts/spare_report.py --def $work/taken_used.def --settings flow/trc_capture/settings.tcl \
+    $(for lef in $cell_lefs; do echo --lef $lef; done) --taken $work/$case.json --report $work/$case.txt 2>&1)
+  status=$?
+  echo "$output" | grep -E 'PASS|FAIL|Taken' | head -n 3
+  if [ $case == taken_used ]; then
+    verdict $case $status "$output" 0 "Taken by a metal-only fix: 1 spares"
+  else
+    verdict $case $status "$output" 1 "FAIL taken spares missing from the layout: spare_grid_2_5_invx2_9"
+  fi
+done
+
 # one of the bank's own groups lost
 edit unit_short trc_capture $cap_def --drop-group spare_bank_1
 expect unit_short trc_capture $work/unit_short.def 1 "FAIL unit bank: no group spare_bank_1"
