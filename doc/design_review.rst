@@ -389,8 +389,8 @@ and one hardened fix serves all four instances.
        flop, the rest must stay tied, open and fixed, and a used group is reported as used rather than
        missing.
      - ``make eco-checks``: the scan-port check takes the taken flops as ordinary flops (CHECK_TAKEN) and the spare
-       report takes the spare maps (``--taken``), and both pass on the ECO layouts. No used-spare case has been
-       added to ``make test-spare-report`` yet (run 013 lists it)
+       report takes the spare maps (``--taken``), and both pass on the ECO layouts. ``make test-spare-report``
+       has a taken spare that passes with the map and a map naming a missing cell that fails (run 013)
    * - T5
      - The partition's flop joins chain i of all four instances, so top chain i gains four flops and four
        inversions, and five with an odd count if the top's flop is on the same chain. The integration notes
