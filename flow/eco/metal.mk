@@ -276,3 +276,16 @@ test-eco-gatesim:
 	    > $(ECO_CHECKS)/gatesim_wrong.log 2>&1; then \
 	  echo "test_eco_gatesim: FAIL (the netlist with the moved connection passed)"; false; \
 	else echo "test_eco_gatesim: PASS (the moved connection fails the run)"; grep -m 3 'BENCH\|rror' $(ECO_CHECKS)/gatesim_wrong.log; fi
+
+# pictures for the run records: each fixed level's changed wires and the cells they join, in the
+# fix's window
+.PHONY: eco-pictures
+eco-pictures: $(ECO_CAP)/final.def $(ECO_TOP)/final.def flow/eco/metal_picture.tcl
+	PICTURE_LEFS="$(CAP_GDS_LEFS)" PICTURE_DEF=$(ECO_CAP)/final.def PICTURE_NETS=$(ECO_CAP)/eco_nets.txt \
+	  PICTURE_AREA="62 140 118 185" PICTURE_RESOLUTION=0.04 \
+	  PICTURE_FILE=$(CURDIR)/runs/pictures/trc_capture_eco_fix.png $(VIEW_RUN) flow/eco/metal_picture.tcl \
+	  > $(ECO_CAP)/picture.log 2>&1 || { tail -n 30 $(ECO_CAP)/picture.log; false; }
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_NETS=$(ECO_TOP)/eco_nets.txt \
+	  PICTURE_AREA="120 350 175 420" PICTURE_RESOLUTION=0.06 \
+	  PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_eco_fix.png $(VIEW_RUN) flow/eco/metal_picture.tcl \
+	  > $(ECO_TOP)/picture.log 2>&1 || { tail -n 30 $(ECO_TOP)/picture.log; false; }
