@@ -602,6 +602,9 @@ farthest tap is ``u_cfg_regs``' copy of ``req_wdata[5]`` at 42 um, the others li
      - ``NAND2xp5``, 2 ``NOR2xp67``, ``NAND2xp5``
      - ``stall_clear_n``, the W1C decode of the register block's DECODE state (``state``, ``top_window``,
        ``write``, ``~rst``) with ``status_word``, ``strb[0]`` and ``wdata[2]``
+   * - ``spare_grid_0_8``, ``spare_registers_0``, ``spare_arbiter_2``
+     - one ``BUFx2`` each
+     - ``trace_ready`` from its input buffer, delayed for hold on its way to the set
    * - ``spare_registers_0``
      - 2 ``NAND2xp5``, ``NOR2xp67``, ``AOI21xp5``, ``INVx2``
      - ``status_word`` from its two decode halves, ``~(DECODE & top_window & ~write & ~rst)`` from the
@@ -616,19 +619,21 @@ sticky flop are taken in ``spare_arbiter_2``, 3 to 5 um from the FIFO's fill reg
 buffers (about 210 ps at SS) before the FIFO reads it, and the FIFO's own path from it to ``trace_valid`` has
 8.6 ps of setup slack at SS. In the first layout of the fix the flop stood in ``spare_registers_0``, the set
 travelled 30 um north through two more gates, and flat timing read -102.3 ps at SS from ``trace_ready`` to the
-flop. With the flop beside the set, ``trace_ready`` passes three gates in one group. It is tapped after the
-second of its hold buffers (``hold14024``): the copy after the last one would leave the new path no setup
-margin and load the FIFO's tight path, and the copies before would leave it no hold margin at FF. The flop's
+flop. With the flop beside the set, ``trace_ready`` passes three gates in one group. A tap on that hold chain loads the FIFO's own paths: tapped after the second hold buffer, the new path read
+-3.1 ps at SS and the FIFO's path to ``trace_valid`` fell from +46.8 to -0.5 ps. So ``trace_ready`` is taken
+from its strong input buffer, ahead of the hold chain, and passes three spare ``BUFx2`` (one in each group) for
+the hold that the chain gave: flat timing then reads +122.2 ps of setup at SS and +20.6 ps of hold at FF, and
+the FIFO's paths from ``trace_ready`` keep +38.6 ps. The flop's
 ``QN`` (with 500 ps to spare) and ``stall_clear_n`` (340 ps) make the 30 um between the groups.
 
 Reach and slack. The plan's cost of distance (Spare cells) for a NAND2 term on a loaded net is 17 ps at 1 um,
 39 ps at 5 um and about 120 ps at 18.5 um. The taps lie within 3 um of their groups except ``req_wdata[5]`` in
 the partition (42 um from ``spare_bank_2``, 175.6 ps of setup slack through it at SS on release 1.2's
 extraction), ``line_drop_inc``'s copy (about 2 um from its loads by the group, 128 ps), and at the top
-``trace_valid`` and ``trace_ready`` (about 21 um from ``spare_arbiter_2``, 300 ps or more) and
-``stall_set``'s wire of about 30 um. The setup slack at SS through the other taps is
+``trace_valid`` (22 um from ``spare_arbiter_2``, 190 ps or more) and ``trace_ready``, which comes 30 um from
+its input buffer on purpose (below). The setup slack at SS through the other taps is
 35.7 ps (``read``), 57.5 ps (``u_cfg_regs.rsp_rdata[5]``'s ``D``), 64.8 ps (``rst``) and 69 ps or more for the
-rest in the partition; at the top it is 86.5 ps or more (placement estimates). The read bit adds an AOI22 and an
+rest in the partition; at the top it is 86.5 ps or more (placement estimates). The read bit adds an AOI21 and an
 inverter ahead of ``rsp_rdata[5]`` and ``answer_rdata[2]``, about 35 ps at SS. The partition's worst path
 (+23.3 ps) and the top's path into the lockup latch (+0.5 ps without borrowing) do not pass through any tap.
 Where a new load breaks setup or hold, the stage adds a spare ``BUFx2`` from the same group or moves the gate to
@@ -683,7 +688,8 @@ M7 crossings and its power straps are thus untouched. Every other net's wiring i
      - 37
      - 40
 
-The ceilings leave two and three nets for a repair buffer. ``cells_added``, ``cells_removed``, ``cells_moved``
+The ceilings leave two and three nets for a repair buffer. At the top all three went to the hold buffers of
+``trace_ready`` (below), so the top reroutes 40 nets, at its ceiling; the partition reroutes 22. ``cells_added``, ``cells_removed``, ``cells_moved``
 and ``cells_resized`` are 0.
 
 The stage. ``flow/eco/metal.tcl`` runs on a level's final database with the fix's Tcl, which

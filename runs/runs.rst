@@ -196,3 +196,21 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 013
+     - trc_capture
+     - release 1.3, metal-only fix on release 1.2 (22 nets), ``make signoff`` with ``--record``, PASS
+     - +23.1
+     - 0
+     - +9.4
+     - none (only the changed nets were routed)
+     - 0 DRC, 0 router
+     - 24,106 (118.1 x 204.1)
+   * - 013
+     - laterite_trc
+     - release 1.3, metal-only fix on release 1.2 (40 nets), ``make signoff`` with ``--record``, PASS
+     - 0.0 (+0.5 without borrowing latches)
+     - 0
+     - +7.9
+     - none (only the changed nets were routed)
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
