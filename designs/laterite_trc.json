@@ -83,7 +83,7 @@
       "+test=resets",
       "+test=lock",
       "+test=workload",
-      "+test=mask"
+      "+test=mask_sticky"
     ],
     "timescale": "1ns/1ps"
   },

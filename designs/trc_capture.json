@@ -70,7 +70,8 @@
       "+test=axi",
       "+test=resets",
       "+test=lock",
-      "+test=workload"
+      "+test=workload",
+      "+test=sticky"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_capture_sw"

@@ -55,6 +55,118 @@ package trc_ref_model;
     return {28'd0, mask};
   endfunction
 
+  // Sticky STATUS bits (added in release 1.3)
+  localparam int STREAM_STALL_BIT = 2;
+  localparam int LINE_LOST_BIT = 5;
+  localparam int STREAM_FIFO_LINES = 12;
+
+  // A change of one sticky bit at some core edge between lo and hi. A span changes it at every edge
+  // from lo to hi. An event that is not sure may not happen at all.
+  typedef struct {
+    bit set;
+    bit span;
+    bit sure;
+    longint lo;
+    longint hi;
+  } trc_sticky_event;
+
+  // One sticky bit as a list of sets and clears whose edges are known within windows. The bit is 1
+  // after edge t when the latest change at or before t is a set, and a set beats a clear at the same
+  // edge. A read is answered with the values that some placement of the events allows.
+  class trc_sticky;
+    string name;
+    trc_sticky_event events[$];
+
+    function new(string name);
+      this.name = name;
+    endfunction
+
+    function void add(bit set, bit span, bit sure, longint lo, longint hi);
+      trc_sticky_event e;
+      int last;
+      last = events.size() - 1;
+
+      // adjacent single-edge changes of one kind merge into one event with the same outcome
+      if (last >= 0 && events[last].set == set && events[last].sure == sure && events[last].hi + 1 == lo &&
+          (events[last].span == span || lo == hi) && (span || !sure)) begin
+        events[last].hi = hi;
+        return;
+      end
+      e.set = set;
+      e.span = span;
+      e.sure = sure;
+      e.lo = lo;
+      e.hi = hi;
+      events.push_back(e);
+    endfunction
+
+    function void set_at(longint at);
+      add(1, 1, 1, at, at);
+    endfunction
+
+    function void maybe_set(longint at);
+      add(1, 0, 0, at, at);
+    endfunction
+
+    function void set_within(longint lo, longint hi, bit sure = 1);
+      add(1, 0, sure, lo, hi);
+    endfunction
+
+    function void clear_within(longint lo, longint hi, bit sure = 1);
+      add(0, 0, sure, lo, hi);
+    endfunction
+
+    function void clear_span(longint lo, longint hi);
+      add(0, 1, 1, lo, hi);
+    endfunction
+
+    // the latest edge at or before t of one kind, -1 if none; late places each event as late as it
+    // can go, else as early, and taken says whether events that need not happen are counted
+    function longint latest(bit set, longint t, bit late, bit taken);
+      longint best;
+      best = -1;
+      foreach (events[i]) begin
+        trc_sticky_event e;
+        longint at;
+        e = events[i];
+        if (e.set != set || e.lo > t) continue;
+        if (e.span) at = (e.hi < t) ? e.hi : t;
+        else if (!taken && (!e.sure || e.hi > t)) continue;
+        else if (late) at = (e.hi < t) ? e.hi : t;
+        else at = e.lo;
+        if (at > best) best = at;
+      end
+      return best;
+    endfunction
+
+    function bit value_after(longint t, bit high);
+      longint set_edge;
+      longint clear_edge;
+      set_edge = latest(1, t, high, high);
+      clear_edge = latest(0, t, !high, !high);
+      return set_edge >= 0 && set_edge >= clear_edge;
+    endfunction
+
+    // values a read can return when it samples the bit after some edge from lo to hi
+    function void predict(longint lo, longint hi, output bit can_zero, output bit can_one);
+      can_zero = 0;
+      can_one = 0;
+      for (longint t = lo; t <= hi; t++) begin
+        if (value_after(t, 1)) can_one = 1;
+        if (!value_after(t, 0)) can_zero = 1;
+      end
+    endfunction
+
+    // the last edge at which the bit is sure to have been set, -1 if none
+    function longint last_sure_set();
+      for (int i = events.size() - 1; i >= 0; i--) begin
+        if (events[i].set && events[i].sure && events[i].lo == events[i].hi) return events[i].hi;
+        if (events[i].set && events[i].span) return events[i].hi;
+      end
+      return -1;
+    endfunction
+  endclass
+
   // Grant runs of the trace stream: consecutive lines of one instance
   typedef struct {
     int instance_id;
@@ -158,6 +270,7 @@ package trc_ref_model;
     int store_limit;
     longint line_drops;
     int drop_known_at;
+    longint drop_sample[$];
 
     // observed stream
     logic [31:0] seen_word[$];
@@ -402,6 +515,7 @@ package trc_ref_model;
       store_limit = (stored_banks < 0) ? -1 : stored_banks * BANK_LINES;
       line_drops = 0;
       drop_known_at = -1;
+      drop_sample.delete();
 
       for (int offset = 0; offset < group_first.size(); offset++) begin
         longint sample;
@@ -563,6 +677,7 @@ package trc_ref_model;
         return;
       end
       line_drops++;
+      drop_sample.push_back(first + offset);
       if (opens) drop_known_at = offset + DROP_NOTICE;
     endfunction
 

@@ -108,6 +108,19 @@ module trc_cfg_regs (
         .count(line_drop_count)
     );
 
+    // LINE_LOST (STATUS bit 5, release 1.3): sticky, set in every cycle that drops a line (the cycle
+    // whose drop LINE_DROP_COUNT counts), cleared by a STATUS write with bit 5 and byte strobe 0 at 1;
+    // a drop in the cycle of the clear wins
+    reg line_lost;
+    wire line_lost_clear = write & hit_status & req_strb[0] & req_wdata[5];
+
+    always @(posedge clk) begin
+        if (rst)
+            line_lost <= 1'b0;
+        else
+            line_lost <= line_drop_inc | (line_lost & ~line_lost_clear);
+    end
+
     // glitch widths, one clock gate per word; reset runs through the gates
     genvar w;
     generate
@@ -149,7 +162,7 @@ module trc_cfg_regs (
         if (hit_timeout)
             read_word = {16'd0, cfg_idle_timeout};
         if (hit_status)
-            read_word = {27'd0, bank_state, cfg_enable};
+            read_word = {26'd0, line_lost, bank_state, cfg_enable};
         if (hit_drop)
             read_word = drop_count;
         if (hit_mark)

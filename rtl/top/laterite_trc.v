@@ -102,6 +102,9 @@ module laterite_trc (
   wire core_rst;
   wire lock_lost;
   wire lock_lost_clear;
+  wire stream_stall;
+  wire stream_stall_set;
+  wire stream_stall_clear;
 
   trc_sync2 u_lock_sync (
     .clk (core_clk),
@@ -114,9 +117,12 @@ module laterite_trc (
     .rst_n           (rst_n),
     .lock            (lock),
     .lock_lost_clear (lock_lost_clear),
+    .stream_stall_set   (stream_stall_set),
+    .stream_stall_clear (stream_stall_clear),
     .rst_n_q         (rst_n_q),
     .core_rst        (core_rst),
-    .lock_lost       (lock_lost)
+    .lock_lost       (lock_lost),
+    .stream_stall    (stream_stall)
   );
 
   trc_axi_clock_ctrl u_axi_clock_ctrl (
@@ -562,6 +568,7 @@ module laterite_trc (
     .line_instance  (line_instance),
     .line_data      (line_data),
     .fill           (fifo_fill),
+    .stream_stall   (stream_stall_set),
     .trace_ready    (trace_ready),
     .trace_valid    (trace_valid),
     .trace_data     (trace_data),
@@ -634,6 +641,8 @@ module laterite_trc (
     .lock            (lock),
     .lock_lost       (lock_lost),
     .lock_lost_clear (lock_lost_clear),
+    .stream_stall       (stream_stall),
+    .stream_stall_clear (stream_stall_clear),
     .timestamp       (timestamp),
     .lines_sw        (lines_sw),
     .lines_se        (lines_se),

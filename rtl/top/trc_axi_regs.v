@@ -28,6 +28,8 @@ module trc_axi_regs (
   input             lock,
   input             lock_lost,
   output reg        lock_lost_clear,
+  input             stream_stall,
+  output            stream_stall_clear,
   input      [63:0] timestamp,
   input      [31:0] lines_sw,
   input      [31:0] lines_se,
@@ -89,7 +91,7 @@ module trc_axi_regs (
   always @(*) begin
     case (word)
       10'h000: top_rdata = ID_VALUE;
-      10'h001: top_rdata = {30'd0, lock_lost, lock};
+      10'h001: top_rdata = {29'd0, stream_stall, lock_lost, lock};
       10'h002: top_rdata = timestamp[31:0];
       10'h003: top_rdata = timestamp_high;
       10'h004: top_rdata = lines_sw;
@@ -192,6 +194,9 @@ module trc_axi_regs (
   always @(posedge clk) begin
     lock_lost_clear <= state == DECODE && !rst && write && status_word && top_window && strb[0] && wdata[1];
   end
+
+  // STREAM_STALL's clear (release 1.3) acts at the edge that decodes the write
+  assign stream_stall_clear = state == DECODE && !rst && write && status_word && top_window && strb[0] && wdata[2];
 
   always @(posedge clk) begin
     if (rst) begin

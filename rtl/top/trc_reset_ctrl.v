@@ -4,9 +4,12 @@ module trc_reset_ctrl (
   input      rst_n,
   input      lock,
   input      lock_lost_clear,
+  input      stream_stall_set,
+  input      stream_stall_clear,
   output reg rst_n_q,
   output reg core_rst,
-  output reg lock_lost
+  output reg lock_lost,
+  output reg stream_stall
 );
 
   reg       lock_prev;
@@ -44,6 +47,16 @@ module trc_reset_ctrl (
       lock_lost <= 1'b1;
     end else if (lock_lost_clear) begin
       lock_lost <= 1'b0;
+    end
+  end
+
+  // STREAM_STALL sticky bit (release 1.3), cleared like LOCK_LOST by rst_n and the W1C write only,
+  // so the lock-loss reset keeps it; a set in the cycle of the clear wins
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      stream_stall <= 1'b0;
+    end else begin
+      stream_stall <= stream_stall_set | (stream_stall & ~stream_stall_clear);
     end
   end
 

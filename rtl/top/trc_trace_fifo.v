@@ -18,6 +18,7 @@ module trc_trace_fifo #(
   input        [1:0] line_instance,
   input      [255:0] line_data,
   output reg   [4:0] fill,
+  output             stream_stall,
 
   // Trace stream
   input              trace_ready,
@@ -40,6 +41,10 @@ module trc_trace_fifo #(
   reg   [1:0] sent_instance;
 
   wire         load = (!trace_valid || trace_ready) && (fill != 5'd0);
+
+  // STREAM_STALL's set (release 1.3): the array is full and the stream holds the output registers, so
+  // no line can move on and the arbiter has no room to request
+  assign stream_stall = (fill >= DEPTH) && trace_valid && !trace_ready;
   wire [258:0] head = entries[read_index];
 
   // Storage
