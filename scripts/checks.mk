@@ -161,60 +161,99 @@ equiv-top:
 	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off \
 	  $(EQUIV_TOP_SCAN_OPTIONS) $(EQUIV_TOP_RTL)
 
-# equivalence with release 1.1
-# The golden side is release 1.1 rebuilt from git history, as the RTL of its commit with that
-# commit's drain-mask patch applied. Synthesis of that RTL only supplies hints, which the checker
-# verifies rather than trusts. The netlist under test may therefore come from RTL edited since the
-# release, and it is not compared byte for byte with a fresh synthesis as in equiv-top.
-RELEASE_COMMIT ?= 1473ce9
-RELEASE_PATCH ?= eco/drain_mask/rtl.patch
-RELEASE_NETLIST ?= $(TOP_DIR)/synth.v
+# equivalence with release 1.3
+# The reference of each level is release 1.3 rebuilt from git history, the RTL of its commit with
+# that commit's sticky-status patch applied. Its synthesis only supplies hints, which the checker
+# verifies rather than trusts, so the netlist under test may come from RTL edited since the release.
+RELEASE_COMMIT ?= e7f77a9
+RELEASE_PATCH ?= eco/sticky_status/rtl.patch
+RELEASE_LEVELS ?= trc_capture laterite_trc
 RELEASE_DIR ?= $(EQUIV_DIR)/release
-RELEASE_RUN_DIR ?= $(RELEASE_DIR)/run
-RELEASE_SRC = $(RELEASE_DIR)/src
-RELEASE_SDC = $(or $(TOP_SDC),constraints/laterite_trc/flow.sdc)
+RELEASE_NETLIST_trc_capture ?= $(CAP_DIR)/synth.v
+RELEASE_NETLIST_laterite_trc ?= $(TOP_DIR)/synth.v
 
-# A synthesized netlist has no chains and ties scan_out to 0 as the RTL does, so it is compared
-# with its scan pins as they are. A layout netlist needs $(EQUIV_TOP_SCAN_OPTIONS) here.
-RELEASE_SCAN_OPTIONS ?=
+# Known differences from the release are stated to the reference, never to the netlist. Each patch
+# of RELEASE_CHANGES is applied after the release's own, then each file of RELEASE_MODULES takes the
+# place of the reference's file that defines the same module. With neither, the proof is against
+# the release as it was.
+RELEASE_CHANGES ?=
+RELEASE_MODULES ?=
+RELEASE_REFERENCE = $(RELEASE_COMMIT) with its patch$(if $(strip $(RELEASE_CHANGES) $(RELEASE_MODULES)), and \
+  $(notdir $(RELEASE_CHANGES) $(RELEASE_MODULES)))
 
-.PHONY: equiv-release test-equiv-release
-equiv-release:
-	@rm -rf $(RELEASE_DIR) $(RELEASE_RUN_DIR) && mkdir -p $(RELEASE_SRC) $(RELEASE_RUN_DIR)
-	@test -r $(RELEASE_NETLIST) || { echo "equiv-release: FAIL (cannot read the netlist $(RELEASE_NETLIST))"; false; }
+RELEASE_RTL_trc_capture := rtl/capture/*.v rtl/common/*.v
+RELEASE_RTL_laterite_trc := rtl/common/*.v rtl/top/*.v rtl/capture/trc_capture.v macros/trc_sampler/trc_sampler.v
+RELEASE_SYNTH_trc_capture = -sdc $(CAP_SDC) -param MERGE_WIDTH=$(MERGE_WIDTH) -macro_lib $(CHECK_LIB_DIR)/fakeram_256x64.lib
+RELEASE_SYNTH_laterite_trc = -sdc $(TOP_SDC) -blackbox trc_capture -macro_lib macros/trc_sampler/trc_sampler_SS.lib
+RELEASE_CHECK_trc_capture = $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(CHECK_LIB_DIR)/fakeram_256x64.lib) --clock clk
+RELEASE_CHECK_laterite_trc = $(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
+  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off
 
+# $(call release_source,LEVEL) writes the reference's sources of a level to its folder.
+define release_source
+	@rm -rf $(RELEASE_DIR)/$(1) && mkdir -p $(RELEASE_DIR)/$(1)/src $(RELEASE_DIR)/$(1)/run
+	@test -r $(RELEASE_NETLIST_$(1)) || { echo "equiv-release $(1): FAIL (cannot read the netlist $(RELEASE_NETLIST_$(1)))"; false; }
 	@git rev-parse -q --verify '$(RELEASE_COMMIT)^{commit}' > /dev/null 2>&1 || { \
-	  echo "equiv-release: FAIL (commit $(RELEASE_COMMIT) is not in this checkout's git history)"; false; }
-	@git archive -o $(RELEASE_DIR)/release.tar $(RELEASE_COMMIT) rtl macros/trc_sampler/trc_sampler.v \
-	  $(RELEASE_PATCH) > $(RELEASE_DIR)/archive.log 2>&1 && tar -xf $(RELEASE_DIR)/release.tar -C $(RELEASE_SRC) \
-	  || { cat $(RELEASE_DIR)/archive.log; \
-	  echo "equiv-release: FAIL (no rtl/ or $(RELEASE_PATCH) in commit $(RELEASE_COMMIT))"; false; }
-	@patch -d $(RELEASE_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- \
-	  < $(RELEASE_SRC)/$(RELEASE_PATCH) > $(RELEASE_DIR)/patch.log 2>&1 \
-	  || { cat $(RELEASE_DIR)/patch.log; \
-	  echo "equiv-release: FAIL ($(RELEASE_PATCH) does not apply to the RTL of $(RELEASE_COMMIT))"; false; }
+	  echo "equiv-release $(1): FAIL (commit $(RELEASE_COMMIT) is not in this checkout's git history)"; false; }
+	@git archive -o $(RELEASE_DIR)/$(1)/release.tar $(RELEASE_COMMIT) rtl macros/trc_sampler/trc_sampler.v \
+	  $(RELEASE_PATCH) > $(RELEASE_DIR)/$(1)/archive.log 2>&1 \
+	  && tar -xf $(RELEASE_DIR)/$(1)/release.tar -C $(RELEASE_DIR)/$(1)/src \
+	  || { cat $(RELEASE_DIR)/$(1)/archive.log; \
+	  echo "equiv-release $(1): FAIL (no rtl/ or $(RELEASE_PATCH) in commit $(RELEASE_COMMIT))"; false; }
+	@for patch in $(RELEASE_DIR)/$(1)/src/$(RELEASE_PATCH) $(abspath $(RELEASE_CHANGES)); do \
+	  patch -d $(RELEASE_DIR)/$(1)/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+	    >> $(RELEASE_DIR)/$(1)/patch.log 2>&1 \
+	  || { cat $(RELEASE_DIR)/$(1)/patch.log; \
+	  echo "equiv-release $(1): FAIL ($$patch does not apply to the RTL of $(RELEASE_COMMIT))"; exit 1; }; \
+	done
+	@for file in $(RELEASE_MODULES); do \
+	  module=$$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z_][A-Za-z0-9_$$]*\).*/\1/p' $$file); \
+	  [ "$$(echo $$module | wc -w)" -eq 1 ] \
+	    || { echo "equiv-release $(1): FAIL ($$file must define one module, not '$$module')"; exit 1; }; \
+	  targets=$$(grep -lE "^[[:space:]]*module[[:space:]]+$$module\b" -r $(RELEASE_DIR)/$(1)/src/rtl); \
+	  [ "$$(echo $$targets | wc -w)" -eq 1 ] \
+	    || { echo "equiv-release $(1): FAIL (module $$module is defined in $$(echo $$targets | wc -w) files of the release, not one)"; exit 1; }; \
+	  cp $$file $$targets && echo "$$targets replaced by $$file" >> $(RELEASE_DIR)/$(1)/patch.log; \
+	done
+endef
 
-	@rtl="$$(ls $(RELEASE_SRC)/rtl/common/*.v $(RELEASE_SRC)/rtl/top/*.v) $(RELEASE_SRC)/rtl/capture/trc_capture.v \
-	  $(RELEASE_SRC)/macros/trc_sampler/trc_sampler.v"; \
-	echo $$rtl > $(RELEASE_DIR)/rtl_files.txt; \
-	$(call equiv_synth,$(RELEASE_DIR)/stages) -top laterite_trc -out $(RELEASE_DIR) -sdc $(RELEASE_SDC) \
-	  -blackbox trc_capture -macro_lib macros/trc_sampler/trc_sampler_SS.lib $$rtl > $(RELEASE_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(RELEASE_DIR)/synth.log; echo "equiv-release: FAIL (synthesis of the release RTL)"; false; }
-
-	@$(EQUIV_CHECK_RUN) --top laterite_trc --run-dir $(RELEASE_RUN_DIR) --netlist $(RELEASE_NETLIST) \
-	  --stages $(RELEASE_DIR)/stages $(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
-	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off $(RELEASE_SCAN_OPTIONS) \
-	  $$(cat $(RELEASE_DIR)/rtl_files.txt) > $(RELEASE_RUN_DIR)/equiv.log 2>&1; status=$$?; \
-	verdict=$$(grep -E '^equiv laterite_trc: (PASS|FAIL) ' $(RELEASE_RUN_DIR)/equiv.log | tail -n 1 \
-	  | sed 's|^equiv laterite_trc: \([A-Z]*\) (|\1 ($(RELEASE_NETLIST) against $(RELEASE_COMMIT) with its patch; |'); \
+# $(call release_proof,LEVEL) synthesizes the reference with its stages kept and proves the level's
+# netlist equal to it.
+define release_proof
+	@cd $(RELEASE_DIR)/$(1)/src && ls $(RELEASE_RTL_$(1)) | sed 's|^|$(RELEASE_DIR)/$(1)/src/|' \
+	  > ../rtl_files.txt || { echo "equiv-release $(1): FAIL (the release lacks some of $(RELEASE_RTL_$(1)))"; false; }
+	@$(call equiv_synth,$(RELEASE_DIR)/$(1)/stages) -top $(1) -out $(RELEASE_DIR)/$(1) $(RELEASE_SYNTH_$(1)) \
+	  $$(cat $(RELEASE_DIR)/$(1)/rtl_files.txt) > $(RELEASE_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_DIR)/$(1)/synth.log; echo "equiv-release $(1): FAIL (synthesis of the release RTL)"; false; }
+	@$(EQUIV_CHECK_RUN) --top $(1) --run-dir $(RELEASE_DIR)/$(1)/run --netlist $(RELEASE_NETLIST_$(1)) \
+	  --stages $(RELEASE_DIR)/$(1)/stages $(RELEASE_CHECK_$(1)) $$(cat $(RELEASE_DIR)/$(1)/rtl_files.txt) \
+	  > $(RELEASE_DIR)/$(1)/equiv.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^equiv $(1): (PASS|FAIL) ' $(RELEASE_DIR)/$(1)/equiv.log | tail -n 1 \
+	  | sed 's|^equiv $(1): \([A-Z]*\) (|\1 ($(RELEASE_NETLIST_$(1)) against $(RELEASE_REFERENCE); |'); \
 	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^PASS '; then \
-	  echo "equiv-release: $$verdict"; \
+	  echo "equiv-release $(1): $$verdict"; \
 	elif echo "$$verdict" | grep -q '^FAIL '; then \
-	  echo "equiv-release: $$verdict"; false; \
+	  echo "equiv-release $(1): $$verdict"; false; \
 	else \
-	  tail -n 20 $(RELEASE_RUN_DIR)/equiv.log; \
-	  echo "equiv-release: FAIL (the check ended with exit $$status and no verdict, see $(RELEASE_RUN_DIR))"; false; \
+	  tail -n 20 $(RELEASE_DIR)/$(1)/equiv.log; \
+	  echo "equiv-release $(1): FAIL (the check ended with exit $$status and no verdict, see $(RELEASE_DIR)/$(1))"; false; \
 	fi
+endef
+
+equiv-release-trc_capture:
+	$(call release_source,trc_capture)
+	$(call release_proof,trc_capture)
+
+equiv-release-laterite_trc:
+	$(call release_source,laterite_trc)
+	$(call release_proof,laterite_trc)
+
+# Each level is proved even when the other fails.
+.PHONY: equiv-release equiv-release-trc_capture equiv-release-laterite_trc test-equiv-release
+equiv-release:
+	@status=0; \
+	for level in $(RELEASE_LEVELS); do $(MAKE) --no-print-directory equiv-release-$$level || status=1; done; \
+	exit $$status
 
 # drain-mask mutants of the RTL, each against the bench's mask parts
 MASK_MUTANTS_BUILD ?= $(BUILD)/mask_mutants

@@ -1,67 +1,74 @@
 #!/bin/bash
-# Equivalence of the top's netlist with release 1.1: the netlist as built must pass, a copy with one
-# DRAIN_MASK flop loading its inverted D must fail as not equivalent, and a checkout without git
-# history must fail before any proof.
+# Equivalence of the partition's netlist with release 1.3: the netlist as built must pass, the netlist
+# of a copy of rtl/ with LINE_LOST moved from bit 5 to bit 6 of STATUS must fail as not equivalent,
+# and pass once the move is stated to the reference as a change or as a module, while stated changes
+# that do not fit and a checkout without git history must fail before any proof.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
+cases=tests/cases/equiv_release
 work=${CHECKS:-build/checks}/cases/equiv_release
-netlist=${RELEASE_NETLIST:-build/laterite_trc/synth.v}
+netlist=${RELEASE_NETLIST:-build/trc_capture/synth.v}
 rm -rf $work && mkdir -p $work
 passed=0
 failed=0
 
-# netlist as built
-make --no-print-directory -s equiv-release CHECKS=$work/good RELEASE_NETLIST=$netlist > $work/good.out 2>&1
-status=$?
-grep '^equiv-release:' $work/good.out | tail -n 1
-if [ "$status" -ne 0 ]; then
-  echo "FAILED inverted_drain_mask: the netlist as built does not pass, so the case says nothing"
-  echo "0 passed, 2 failed"
+# $1 case, $2 wanted exit (0 or 1), $3 text the verdict must hold, then make's arguments
+expect() {
+  local name=$1 wanted=$2 pattern=$3 output status
+  shift 3
+  output=$(make --no-print-directory -s equiv-release-trc_capture CHECKS=$work/$name "$@" 2>&1)
+  status=$?
+  [ "$status" -ne 0 ] && status=1
+  echo "$output" | grep '^equiv-release' | tail -n 1 | cut -c1-200
+  if [ "$status" -eq "$wanted" ] && echo "$output" | grep -q -- "$pattern"; then
+    echo "ok $name: exit $status"
+    passed=$((passed + 1))
+  else
+    echo "FAILED $name: exit $status, wanted $wanted with '$pattern'"
+    failed=$((failed + 1))
+  fi
+}
+
+expect as_built 0 '^equiv-release trc_capture: PASS' RELEASE_NETLIST_trc_capture=$netlist
+if [ "$failed" -ne 0 ]; then
+  echo "the netlist as built does not pass, so the other cases say nothing"
+  echo "$passed passed, $failed failed"
   exit 1
 fi
 
-# inverted DRAIN_MASK bit
-# The flop keeps its name and clock, and only its D input goes through an inverter, so the register
-# resets to 0 and loads the complement of every write.
-python3 - $netlist $work/inverted_drain_mask.v <<'PYTHON'
-import re, sys
-text = open(sys.argv[1]).read()
-flop = re.compile(r"^(\s*)(\S+_ASAP7_75t_\w+\s+\\u_axi_regs\.drain_mask\[1\]\S*\s*\()(.*?)(\);)", re.M | re.S)
-match = flop.search(text)
-if not match:
-    sys.exit("no flop of drain_mask[1] in the netlist")
-pins, count = re.subn(r"\.D\(([^()]*)\)", lambda pin: ".D(drain_mask_mutated)", match.group(3))
-if count != 1:
-    sys.exit("the drain_mask[1] flop has no single D pin")
-source = re.search(r"\.D\(([^()]*)\)", match.group(3)).group(1).strip()
-indent = match.group(1)
-inverter = (f"{indent}wire drain_mask_mutated;\n"
-            f"{indent}INVx1_ASAP7_75t_R mutation (.A({source}), .Y(drain_mask_mutated));\n")
-text = text[:match.start()] + inverter + indent + match.group(2) + pins + match.group(4) + text[match.end():]
-open(sys.argv[2], "w").write(text)
-PYTHON
+# the moved bit, synthesized as the flow does
+mkdir -p $work/moved
+cp -r rtl $work/moved/
+patch -s -d $work/moved -p1 < $cases/moved_line_lost.patch \
+  && make --no-print-directory -s BUILD=$work/moved_build \
+    CAP_RTL="$(echo $work/moved/rtl/capture/*.v $work/moved/rtl/common/*.v)" \
+    $work/moved_build/trc_capture/synth.v > $work/moved_synth.log 2>&1
 if [ $? -ne 0 ]; then
-  echo "FAILED inverted_drain_mask: no netlist to mutate"
+  tail -n 5 $work/moved_synth.log
+  echo "FAILED moved_line_lost: no netlist of the moved bit"
   failed=$((failed + 1))
 else
-  output=$(make --no-print-directory -s equiv-release CHECKS=$work/bad RELEASE_NETLIST=$work/inverted_drain_mask.v 2>&1)
-  status=$?
-  echo "$output" | grep '^equiv-release:' | tail -n 1
-  if [ "$status" -ne 0 ] && echo "$output" | grep -q '^equiv-release: FAIL .*exit 1, not equivalent'; then
-    echo "ok inverted_drain_mask: exit $status"
-    passed=$((passed + 1))
-  else
-    echo "FAILED inverted_drain_mask: exit $status, wanted not equivalent"
-    failed=$((failed + 1))
-  fi
+  moved=RELEASE_NETLIST_trc_capture=$work/moved_build/trc_capture/synth.v
+  expect moved_line_lost 1 'exit 1, not equivalent' $moved
+  expect stated_change 0 '^equiv-release trc_capture: PASS' $moved RELEASE_CHANGES=$cases/moved_line_lost.patch
+  expect stated_module 0 '^equiv-release trc_capture: PASS' $moved \
+    RELEASE_MODULES=$work/moved/rtl/capture/trc_cfg_regs.v
 fi
 
+# stated changes that do not fit
+sed 's/26.d0, line_lost, bank_state/27'"'"'d0, line_lost, bank_state/' $cases/moved_line_lost.patch > $work/stale.patch
+expect stale_change 1 'stale.patch does not apply to the RTL of' RELEASE_NETLIST_trc_capture=$netlist \
+  RELEASE_CHANGES=$work/stale.patch
+sed 's/^module trc_cfg_regs/module trc_cfg_registers/' rtl/capture/trc_cfg_regs.v > $work/trc_cfg_registers.v
+expect unknown_module 1 'module trc_cfg_registers is defined in 0 files of the release' \
+  RELEASE_NETLIST_trc_capture=$netlist RELEASE_MODULES=$work/trc_cfg_registers.v
+
 # no git history
-output=$(GIT_DIR=$work/no_history make --no-print-directory -s equiv-release CHECKS=$work/no_history \
-  RELEASE_NETLIST=$netlist 2>&1)
+output=$(GIT_DIR=$work/no_history make --no-print-directory -s equiv-release-trc_capture CHECKS=$work/no_history \
+  RELEASE_NETLIST_trc_capture=$netlist 2>&1)
 status=$?
-echo "$output" | grep '^equiv-release:' | tail -n 1
-if [ "$status" -ne 0 ] && echo "$output" | grep -q '^equiv-release: FAIL (commit .* git history)'; then
+echo "$output" | grep '^equiv-release' | tail -n 1
+if [ "$status" -ne 0 ] && echo "$output" | grep -q '^equiv-release trc_capture: FAIL (commit .* git history)'; then
   echo "ok no_history: exit $status"
   passed=$((passed + 1))
 else
