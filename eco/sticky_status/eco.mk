@@ -7,6 +7,11 @@ ECO_LEVELS := trc_capture laterite_trc
 ECO_LAYERS_trc_capture := M2 M6
 ECO_LAYERS_laterite_trc := M2 M5
 
+# the gate-level run's test, which sets and clears each bit, and the pictures' windows (um)
+ECO_GATESIM_TEST := +test=sticky
+ECO_PICTURE_AREA_trc_capture := 62 140 118 185
+ECO_PICTURE_AREA_laterite_trc := 120 350 175 420
+
 # sticky-bit mutants of the patched RTL, each against the bench's sticky parts
 STICKY_MUTANTS_BUILD ?= $(BUILD)/sticky_mutants
 

@@ -1,20 +1,22 @@
-# Make rules of a metal-only ECO on release 1.2's routed layouts
+# Make rules of a metal-only ECO on the routed layouts of both levels
 #
-# eco/NAME/eco.mk sets ECO_MODE = metal and names the levels in ECO_LEVELS. Each level's fix is
-# eco/NAME/LEVEL.fix. The patched RTL is synthesized once per level for sign-off's equivalence
-# check, and the fix is made on the level's final database from its spare cells.
+# eco/NAME/eco.mk sets ECO_MODE = metal and names the levels in ECO_LEVELS, the layers of each level's
+# changed nets (ECO_LAYERS_LEVEL), the bench test of the gate-level run (ECO_GATESIM_TEST) and the
+# window of each level's picture (ECO_PICTURE_AREA_LEVEL). Each level's fix is eco/NAME/LEVEL.fix.
+# The patched RTL is synthesized once per level for sign-off's equivalence check, and the fix is
+# made on the level's final database from its spare cells.
 
 ECO_CAP := $(ECO)/trc_capture
 ECO_TOP := $(ECO)/laterite_trc
 
 # patched RTL of each level, synthesized with the level's own settings
 ECO_CAP_RTL = $(patsubst %,$(ECO_SRC)/%,$(sort $(wildcard rtl/capture/*.v rtl/common/*.v)))
-ECO_CAP_SYNTH_ARGS = -top trc_capture -out $(ECO_CAP) -sdc $(CAP_SDC) -param MERGE_WIDTH=$(MERGE_WIDTH) \
-  -macro_lib $(PLATFORM_LIB)/fakeram_256x64.lib $(ECO_CAP_RTL)
+ECO_CAP_SYNTH_OPTIONS = -sdc $(CAP_SDC) -param MERGE_WIDTH=$(MERGE_WIDTH) -macro_lib $(PLATFORM_LIB)/fakeram_256x64.lib
+ECO_CAP_SYNTH_ARGS = -top trc_capture -out $(ECO_CAP) $(ECO_CAP_SYNTH_OPTIONS) $(ECO_CAP_RTL)
 ECO_TOP_RTL = $(patsubst %,$(ECO_SRC)/%,$(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/capture/trc_capture.v) \
   $(SAMPLER_VIEWS)/trc_sampler.v
-ECO_TOP_SYNTH_ARGS = -top laterite_trc -out $(ECO_TOP) -sdc $(TOP_SDC) -blackbox trc_capture \
-  -macro_lib $(SAMPLER_VIEWS)/trc_sampler_SS.lib $(ECO_TOP_RTL)
+ECO_TOP_SYNTH_OPTIONS = -sdc $(TOP_SDC) -blackbox trc_capture -macro_lib $(SAMPLER_VIEWS)/trc_sampler_SS.lib
+ECO_TOP_SYNTH_ARGS = -top laterite_trc -out $(ECO_TOP) $(ECO_TOP_SYNTH_OPTIONS) $(ECO_TOP_RTL)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_CAP)/synth.v $(ECO_TOP)/synth.v
@@ -161,59 +163,39 @@ define spare_report_taken
 	  --taken $(4) --report $(ECO_CHECKS)/spares_$(1).txt || status=1
 endef
 
-# equivalence of each fixed netlist with its patched RTL, as the release checks run, and the same
-# check seen to fail on a netlist with one of the fix's connections moved to another tap
+# equivalence of each fixed netlist with its patched RTL, as the release checks run
 # The checks pair registers by name, so each side gets the other's names for the fix's flops from the
 # spare map: sign-off reads the patched synthesis with the spare flops' names, and our own check reads
 # the fixed netlist with the registers' names.
 $(ECO)/%/synth_matched.v: $(ECO)/%/synth.v $(ECO)/%/fix.json flow/eco/rename_registers.py
 	python3 flow/eco/rename_registers.py --map $(ECO)/$*/fix.json --to-spare --netlist $< --out $@
 
-.PHONY: eco-equiv eco-equiv-capture eco-equiv-top test-eco-equiv eco-matched
+.PHONY: eco-equiv eco-equiv-capture eco-equiv-top eco-matched
 eco-matched: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/synth_matched.v)
 eco-equiv: eco-equiv-capture eco-equiv-top
 
-eco-equiv-capture eco-equiv-top test-eco-equiv: EQUIV_DIR := $(ECO_CHECKS)/equiv
-ECO_EQUIV_NETLIST ?=
-
-# $(call eco_netlist,LEVEL,FOLDER) writes the fixed netlist of a level with the registers' names.
+# $(call eco_netlist,LEVEL) writes the fixed netlist of a level from its final database.
 define eco_netlist
-	@mkdir -p $(2)
-	@NETLIST_ODB=$(CURDIR)/$(ECO)/$(1)/final.odb NETLIST_FILE=$(CURDIR)/$(2)/fixed.v $(EQUIV_NETLIST_RUN) \
-	  > $(2)/fixed.log 2>&1 || { tail -n 20 $(2)/fixed.log; false; }
-	@python3 flow/eco/rename_registers.py --map $(ECO)/$(1)/fix.json --to-register --netlist $(2)/fixed.v \
-	  --out $(2)/matched.v
+	@mkdir -p $(ECO_CHECKS)/equiv_netlists/$(1)
+	@NETLIST_ODB=$(CURDIR)/$(ECO)/$(1)/final.odb NETLIST_FILE=$(CURDIR)/$(ECO_CHECKS)/equiv_netlists/$(1)/fixed.v \
+	  $(EQUIV_NETLIST_RUN) > $(ECO_CHECKS)/equiv_netlists/$(1)/fixed.log 2>&1 \
+	  || { tail -n 20 $(ECO_CHECKS)/equiv_netlists/$(1)/fixed.log; false; }
 endef
 
 eco-equiv-capture: $(ECO_CAP)/final.odb $(ECO_CAP)/synth.v $(ECO_CAP)/fix.json
-	$(if $(ECO_EQUIV_NETLIST),,$(call eco_netlist,trc_capture,$(ECO_CHECKS)/equiv_netlists/trc_capture))
-	$(call equiv_level,trc_capture,$(patsubst $(ECO_CAP),$(EQUIV_DIR)/trc_capture,$(ECO_CAP_SYNTH_ARGS)),$<,$(or $(ECO_EQUIV_NETLIST),$(ECO_CHECKS)/equiv_netlists/trc_capture/matched.v),$(ECO_CAP)/synth.v)
-	@$(EQUIV_CHECK_RUN) --top trc_capture --run-dir $(EQUIV_DIR)/trc_capture/run \
-	  --netlist $(EQUIV_DIR)/trc_capture/netlist.v --stages $(EQUIV_DIR)/trc_capture/stages \
-	  $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(CHECK_LIB_DIR)/fakeram_256x64.lib) \
-	  --clock clk $(EQUIV_SCAN_OPTIONS) $(ECO_CAP_RTL)
+	$(call eco_netlist,trc_capture)
+	@$(MAKE) --no-print-directory eco-equiv-fixed ECO_EQUIV_TOP=trc_capture ECO_EQUIV_DIR=$(ECO_CHECKS)/equiv/trc_capture \
+	  ECO_EQUIV_NETLIST=$(ECO_CHECKS)/equiv_netlists/trc_capture/fixed.v ECO_EQUIV_MAP=$(ECO_CAP)/fix.json \
+	  ECO_EQUIV_RTL="$(ECO_CAP_RTL)" ECO_EQUIV_SYNTH="$(ECO_CAP_SYNTH_OPTIONS)" ECO_EQUIV_FLOW_SYNTH=$(ECO_CAP)/synth.v \
+	  ECO_EQUIV_OPTIONS="$(addprefix --lib ,$(EQUIV_CELL_LIBS) $(CHECK_LIB_DIR)/fakeram_256x64.lib) --clock clk $(EQUIV_SCAN_OPTIONS)"
 
 eco-equiv-top: $(ECO_TOP)/final.odb $(ECO_TOP)/synth.v $(ECO_TOP)/fix.json
-	$(call eco_netlist,laterite_trc,$(ECO_CHECKS)/equiv_netlists/laterite_trc)
-	$(call equiv_level,laterite_trc,$(patsubst $(ECO_TOP),$(EQUIV_DIR)/laterite_trc,$(ECO_TOP_SYNTH_ARGS)),$<,$(ECO_CHECKS)/equiv_netlists/laterite_trc/matched.v,$(ECO_TOP)/synth.v)
-	@$(EQUIV_CHECK_RUN) --top laterite_trc --run-dir $(EQUIV_DIR)/laterite_trc/run \
-	  --netlist $(EQUIV_DIR)/laterite_trc/netlist.v --stages $(EQUIV_DIR)/laterite_trc/stages \
-	  $(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
-	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off \
-	  $(EQUIV_TOP_SCAN_OPTIONS) $(ECO_TOP_RTL)
-
-# The sticky bit's reset input moved from ~rst to the clear: the check must fail.
-test-eco-equiv: $(ECO_CAP)/final.odb $(ECO_CAP)/fix.json
-	$(call eco_netlist,trc_capture,$(ECO_CHECKS)/equiv_wrong)
-	@inst=$$(python3 -c "import json; print(json.load(open('$(ECO_CAP)/fix.json'))['cells']['lost_next_n']['instance'])"); \
-	perl -0pe "s/(\Q$$inst\E\s*\(.*?\.A\()[^)]*\)/\$${1}lost_clear)/s" $(ECO_CHECKS)/equiv_wrong/matched.v \
-	  > $(ECO_CHECKS)/equiv_wrong/wrong.v; \
-	if cmp -s $(ECO_CHECKS)/equiv_wrong/matched.v $(ECO_CHECKS)/equiv_wrong/wrong.v; then \
-	  echo "test-eco-equiv: FAIL (the wrong connection could not be made in the netlist)"; exit 1; fi
-	@if $(MAKE) --no-print-directory eco-equiv-capture ECO_EQUIV_NETLIST=$(CURDIR)/$(ECO_CHECKS)/equiv_wrong/wrong.v \
-	    -o $(ECO_CAP)/final.odb -o $(ECO_CAP)/synth.v -o $(ECO_CAP)/fix.json > $(ECO_CHECKS)/equiv_wrong/equiv.log 2>&1; then \
-	  echo "test-eco-equiv: FAIL (a netlist with the reset term on the clear passed)"; exit 1; \
-	else echo "test-eco-equiv: PASS (the moved connection fails the check)"; tail -n 3 $(ECO_CHECKS)/equiv_wrong/equiv.log; fi
+	$(call eco_netlist,laterite_trc)
+	@$(MAKE) --no-print-directory eco-equiv-fixed ECO_EQUIV_TOP=laterite_trc ECO_EQUIV_DIR=$(ECO_CHECKS)/equiv/laterite_trc \
+	  ECO_EQUIV_NETLIST=$(ECO_CHECKS)/equiv_netlists/laterite_trc/fixed.v ECO_EQUIV_MAP=$(ECO_TOP)/fix.json \
+	  ECO_EQUIV_RTL="$(ECO_TOP_RTL)" ECO_EQUIV_SYNTH="$(ECO_TOP_SYNTH_OPTIONS)" ECO_EQUIV_FLOW_SYNTH=$(ECO_TOP)/synth.v \
+	  ECO_EQUIV_OPTIONS="$(addprefix --lib ,$(EQUIV_CELL_LIBS) macros/trc_sampler/trc_sampler_SS.lib) \
+	  --blackbox trc_capture --blackbox trc_sampler --clock scan_clk --control-rule off $(EQUIV_TOP_SCAN_OPTIONS)"
 
 # power and drop of the fixed levels from their sign-off runs, the Vt mix, and the measured report
 .PHONY: eco-check-power eco-check-targets eco-measured-report
@@ -236,7 +218,7 @@ eco-measured-report: eco-check-power
 	  MEASURED_LATENCY=$(ECO_CHECKS)/latency.txt
 
 # hand-off views of the fixed levels, loaded against their sign-off, with both LEFs' pins against
-# release 1.2's
+# those of the layouts that the fix started from
 ECO_HANDOFF := $(BUILD)/handoff_eco
 ECO_HANDOFF_VARS = HANDOFF=$(ECO_HANDOFF) HANDOFF_CAP_DIR=$(ECO_CAP) HANDOFF_TOP_DIR=$(ECO_TOP) \
   HANDOFF_SIGNOFF=$(SIGNOFF_REPORTS)/laterite_trc_eco/report.json
@@ -251,41 +233,25 @@ eco-handoff:
 	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=$(BUILD)/handoff/lef/trc_capture.lef \
 	  LEF_PINS_NEW=$(ECO_HANDOFF)/lef/trc_capture.lef
 
-# gate-level run of both fixed netlists on the bench's sticky test, which sets and clears each bit
-ECO_GATESIM_WORK := $(BUILD)/work_own_eco/gatesim
-ECO_GATESIM_TB = $(addprefix $(ECO_SRC)/tb/,trc_sampler_feed.sv models/trc_sampler.v models/fakeram_256x64.v \
+# gate-level run of both fixed netlists on the bench test that eco.mk names in ECO_GATESIM_TEST
+# Without that test no testbench is named, so the run fails instead of running the bench's default.
+ECO_GATESIM_TOP ?= $(if $(ECO_GATESIM_TEST),laterite_trc_tb)
+ECO_GATESIM_FILES ?= $(addprefix $(ECO_SRC)/tb/,trc_sampler_feed.sv models/trc_sampler.v models/fakeram_256x64.v \
   trc_ref_model.sv laterite_trc_tb.sv)
-ECO_GATESIM_NETLISTS = $(BUILD)/work_own_eco/netlists/laterite_trc_sim.v $(BUILD)/work_own_eco/netlists/trc_capture.v
+ECO_GATESIM_NETLISTS ?= $(BUILD)/work_own_eco/netlists/laterite_trc_sim.v $(BUILD)/work_own_eco/netlists/trc_capture.v
+ECO_GATESIM_PLUSARGS ?= $(ECO_GATESIM_TEST) +seed=1
 
-.PHONY: eco-gatesim
 eco-gatesim: $(ECO_SRC)/applied
-	$(call own_need,eco_gatesim,$(ECO_GATESIM_NETLISTS))
-	@$(MAKE) -s --no-print-directory own-cells
-	@mkdir -p $(ECO_GATESIM_WORK)
-	@$(call netlist_sim,laterite_trc_tb,$(ECO_GATESIM_TB) $(ECO_GATESIM_NETLISTS) $(OWN_SIM_CELLS),$(ECO_GATESIM_WORK),+test=sticky +seed=1) \
-	  > $(ECO_GATESIM_WORK)/sim.log 2>&1; status=$$?; tail -n 2 $(ECO_GATESIM_WORK)/sim.log; \
-	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_GATESIM_WORK)/sim.log \
-	  && echo "eco_gatesim: PASS, +test=sticky on both fixed netlists" || { echo "eco_gatesim: FAIL"; false; }
-
-# The same run on the partition netlist with the moved connection of test-eco-equiv must fail.
-.PHONY: test-eco-gatesim
-test-eco-gatesim:
-	$(call own_need,test_eco_gatesim,$(ECO_CHECKS)/equiv_wrong/wrong.v)
-	@if $(MAKE) --no-print-directory eco-gatesim -o $(ECO_SRC)/applied ECO_GATESIM_WORK=$(ECO_GATESIM_WORK)_wrong \
-	    ECO_GATESIM_NETLISTS="$(BUILD)/work_own_eco/netlists/laterite_trc_sim.v $(ECO_CHECKS)/equiv_wrong/wrong.v" \
-	    > $(ECO_CHECKS)/gatesim_wrong.log 2>&1; then \
-	  echo "test_eco_gatesim: FAIL (the netlist with the moved connection passed)"; false; \
-	else echo "test_eco_gatesim: PASS (the moved connection fails the run)"; grep -m 3 'BENCH\|rror' $(ECO_CHECKS)/gatesim_wrong.log; fi
 
 # pictures for the run records: each fixed level's changed wires and the cells they join, in the
-# fix's window
+# window that eco.mk gives for the level (ECO_PICTURE_AREA_LEVEL, um)
 .PHONY: eco-pictures
 eco-pictures: $(ECO_CAP)/final.def $(ECO_TOP)/final.def flow/eco/metal_picture.tcl
 	PICTURE_LEFS="$(CAP_GDS_LEFS)" PICTURE_DEF=$(ECO_CAP)/final.def PICTURE_NETS=$(ECO_CAP)/eco_nets.txt \
-	  PICTURE_AREA="62 140 118 185" PICTURE_RESOLUTION=0.04 \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA_trc_capture)" PICTURE_RESOLUTION=0.04 \
 	  PICTURE_FILE=$(CURDIR)/runs/pictures/trc_capture_eco_fix.png $(VIEW_RUN) flow/eco/metal_picture.tcl \
 	  > $(ECO_CAP)/picture.log 2>&1 || { tail -n 30 $(ECO_CAP)/picture.log; false; }
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_NETS=$(ECO_TOP)/eco_nets.txt \
-	  PICTURE_AREA="120 350 175 420" PICTURE_RESOLUTION=0.06 \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA_laterite_trc)" PICTURE_RESOLUTION=0.06 \
 	  PICTURE_FILE=$(CURDIR)/runs/pictures/laterite_trc_eco_fix.png $(VIEW_RUN) flow/eco/metal_picture.tcl \
 	  > $(ECO_TOP)/picture.log 2>&1 || { tail -n 30 $(ECO_TOP)/picture.log; false; }

@@ -1,16 +1,68 @@
-# Make rules of a functional ECO on the routed top
+# Make rules of an ECO on the routed levels
 #
 # An ECO is named on make's command line (make eco ECO_NAME=NAME) and described by eco/NAME/: its RTL
-# and bench patches, the registers whose next state changes, the flat timing paths to report, and
-# eco.mk with the names of its new cells (ECO_PREFIX, ECO_FLOPS), the window of its picture
-# (ECO_PICTURE_AREA) and its sign-off configuration (ECO_SIGNOFF). rtl/ and tb/ stay as they are: the
-# patches are applied to a copy, the copy is synthesized with the top's settings, and the ECO stage
-# edits the top's final database. With no ECO_NAME these rules are left out.
+# and bench patches and eco.mk, whose ECO_MODE picks the functional stage on the routed top (the
+# changed registers, ECO_PREFIX, ECO_FLOPS, ECO_PICTURE_AREA) or the metal-only stage on both levels
+# (metal.mk: ECO_LEVELS, a fix file of each level, ECO_LAYERS_LEVEL). rtl/ and tb/ stay as they are:
+# the patches are applied to a copy, which is synthesized with the levels' settings. With no
+# ECO_NAME only the generic checks below and their test cases are defined.
 
-# the cone patch and the [frozen] table shown failing on bad inputs
-.PHONY: test-eco-checks
+# bad-input cases of the ECO's scripts and checks, on committed inputs
+.PHONY: test-eco-checks test-eco-equiv test-eco-gatesim test-spare-map test-splice-def
 test-eco-checks:
 	bash tests/cases/eco/run.sh
+
+test-eco-equiv:
+	bash tests/cases/eco_equiv/run.sh
+
+test-eco-gatesim:
+	bash tests/cases/eco_gatesim/run.sh
+
+test-spare-map:
+	bash tests/cases/eco_spare_map/run.sh
+
+test-splice-def:
+	bash tests/cases/eco_splice/run.sh
+
+# equivalence of one fixed netlist with its patched RTL
+# Both sides pair registers by name, so the fixed netlist first takes the names of the registers
+# that its spare flops hold, from the spare map. ECO_EQUIV_SYNTH holds the synthesis options but
+# -top, -out and the sources. Where ECO_EQUIV_FLOW_SYNTH names the ECO's own synthesis, the fresh
+# one must equal it, or the fix is older than the patched RTL.
+ECO_EQUIV_DIR ?= $(BUILD)/checks_eco/equiv/$(ECO_EQUIV_TOP)
+
+.PHONY: eco-equiv-fixed
+eco-equiv-fixed:
+	@test -n "$(strip $(ECO_EQUIV_TOP))" -a -n "$(strip $(ECO_EQUIV_NETLIST))" -a -n "$(strip $(ECO_EQUIV_MAP))" \
+	  -a -n "$(strip $(ECO_EQUIV_RTL))" \
+	  || { echo "eco-equiv: FAIL (ECO_EQUIV_TOP, ECO_EQUIV_NETLIST, ECO_EQUIV_MAP and ECO_EQUIV_RTL must all be given)"; false; }
+	$(call own_need,eco-equiv $(ECO_EQUIV_TOP),$(ECO_EQUIV_NETLIST) $(ECO_EQUIV_MAP) $(ECO_EQUIV_RTL))
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/run
+	@python3 flow/eco/rename_registers.py --to-register $(addprefix --map ,$(ECO_EQUIV_MAP)) \
+	  --netlist $(ECO_EQUIV_NETLIST) --out $(ECO_EQUIV_DIR)/netlist.v > $(ECO_EQUIV_DIR)/rename.log 2>&1 \
+	  || { cat $(ECO_EQUIV_DIR)/rename.log; echo "eco-equiv $(ECO_EQUIV_TOP): FAIL (the spare map does not fit the netlist)"; false; }
+	@$(call equiv_synth,$(ECO_EQUIV_DIR)/stages) -top $(ECO_EQUIV_TOP) -out $(ECO_EQUIV_DIR) $(ECO_EQUIV_SYNTH) \
+	  $(ECO_EQUIV_RTL) > $(ECO_EQUIV_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(ECO_EQUIV_DIR)/synth.log; echo "eco-equiv $(ECO_EQUIV_TOP): FAIL (synthesis of the patched RTL)"; false; }
+	$(if $(ECO_EQUIV_FLOW_SYNTH),@cmp -s $(ECO_EQUIV_DIR)/synth.v $(ECO_EQUIV_FLOW_SYNTH) \
+	  || { echo "eco-equiv $(ECO_EQUIV_TOP): FAIL (the patched RTL now synthesizes to another netlist than $(ECO_EQUIV_FLOW_SYNTH))"; false; })
+	@$(EQUIV_CHECK_RUN) --top $(ECO_EQUIV_TOP) --run-dir $(ECO_EQUIV_DIR)/run --netlist $(ECO_EQUIV_DIR)/netlist.v \
+	  --stages $(ECO_EQUIV_DIR)/stages $(ECO_EQUIV_OPTIONS) $(ECO_EQUIV_RTL)
+
+# gate-level run of fixed netlists on a testbench, which must end with BENCH PASS
+ECO_GATESIM_WORK ?= $(BUILD)/work_own_eco/gatesim
+
+.PHONY: eco-gatesim
+eco-gatesim:
+	@test -n "$(strip $(ECO_GATESIM_TOP))" || { echo "eco_gatesim: FAIL (no testbench named in ECO_GATESIM_TOP)"; false; }
+	$(call own_need,eco_gatesim,$(ECO_GATESIM_FILES) $(ECO_GATESIM_NETLISTS))
+	@$(MAKE) -s --no-print-directory own-cells
+	@mkdir -p $(ECO_GATESIM_WORK)
+	@$(call netlist_sim,$(ECO_GATESIM_TOP),$(ECO_GATESIM_FILES) $(ECO_GATESIM_NETLISTS) $(OWN_SIM_CELLS),$(ECO_GATESIM_WORK),$(ECO_GATESIM_PLUSARGS)) \
+	  > $(ECO_GATESIM_WORK)/sim.log 2>&1; status=$$?; tail -n 2 $(ECO_GATESIM_WORK)/sim.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_GATESIM_WORK)/sim.log \
+	  && echo "eco_gatesim: PASS, $(ECO_GATESIM_TOP)$(if $(strip $(ECO_GATESIM_PLUSARGS)), $(strip $(ECO_GATESIM_PLUSARGS))) on $(notdir $(ECO_GATESIM_NETLISTS))" \
+	  || { echo "eco_gatesim: FAIL"; false; }
 
 ECO_NAME ?= sticky_status
 ECO_MODE ?= functional
