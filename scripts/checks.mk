@@ -262,6 +262,13 @@ MASK_MUTANTS_BUILD ?= $(BUILD)/mask_mutants
 mask-mutants:
 	MUTANTS_BUILD=$(MASK_MUTANTS_BUILD) bash tests/mask_mutants/run.sh
 
+# sticky-bit mutants of the RTL, each against the bench's sticky parts
+STICKY_MUTANTS_BUILD ?= $(BUILD)/sticky_mutants
+
+.PHONY: sticky-mutants
+sticky-mutants:
+	MUTANTS_BUILD=$(STICKY_MUTANTS_BUILD) bash tests/sticky_mutants/run.sh
+
 # each check shown failing on a bad input
 # The equivalence cases need the flow's results, the others only the sources.
 test-checks:

@@ -1,8 +1,7 @@
 #!/bin/bash
-# Landing checks: sign-off's function groups of both levels and of both release 1.3 configurations, the
-# sticky-bit mutants, the flow at full size, the spare cells,
-# early sign-off on the placed levels, the floorplan check, equivalence of the last netlists and of the
-# top with release 1.1, and the flow's slack and router gate.
+# Landing checks: sign-off's function groups of both levels, the sticky-bit mutants, the flow at full
+# size, the spare cells, early sign-off on the placed levels, the floorplan check, equivalence of the
+# last netlists and of both levels with release 1.3, and the flow's slack and router gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,12 +35,7 @@ for level in $levels; do
   step "function-$level" signoff run "signoff/$level.toml" --only "$function_checks" --out "$out/$level.function"
 done
 
-# release 1.3's patched RTL and bench: function groups of both ECO configurations and the sticky-bit mutants
-step eco-src make eco-src
-for level in $levels; do
-  step "function-${level}_eco" signoff run "signoff/${level}_eco.toml" --only "$function_checks" \
-    --out "$out/${level}_eco.function"
-done
+# sticky-bit mutants of the RTL
 step sticky-mutants make sticky-mutants
 
 # flow at full size, as far as each level goes, and the spare cells of each level

@@ -42,25 +42,11 @@ step measured-report make measured-report
 step check-targets make check-targets
 step floorplan make check-floorplan
 
-# release 1.2: the new top netlist against release 1.1's function, the spare cells of both levels
-# and the drain-mask mutants
+# both netlists against release 1.3's function, the spare cells of both levels, and the drain-mask
+# and sticky-bit mutants
 step equiv-release make equiv-release
 step spare-report make spare-report
 step mask-mutants make mask-mutants
-
-# release 1.3: the metal-only fix on both levels, its sign-off and its own checks
-step eco make eco eco-matched eco-gds eco-views
-step signoff-trc_capture_eco signoff run signoff/trc_capture_eco.toml -j "$cores" ${SIGNOFF_FLAGS:-}
-step signoff-laterite_trc_eco signoff run signoff/laterite_trc_eco.toml -j "$cores" ${SIGNOFF_FLAGS:-}
-step eco-checks make eco-checks
-step signoff-own-eco make signoff-own-eco
-step eco-gatesim make eco-gatesim
-step eco-power make eco-check-power
-step eco-measured-report make eco-measured-report
-step eco-targets make eco-check-targets
-step eco-equiv make eco-equiv
-step test-eco-equiv make test-eco-equiv
-step test-eco-gatesim make test-eco-gatesim
 step sticky-mutants make sticky-mutants
 
 echo

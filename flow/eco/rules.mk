@@ -64,7 +64,7 @@ eco-gatesim:
 	  && echo "eco_gatesim: PASS, $(ECO_GATESIM_TOP)$(if $(strip $(ECO_GATESIM_PLUSARGS)), $(strip $(ECO_GATESIM_PLUSARGS))) on $(notdir $(ECO_GATESIM_NETLISTS))" \
 	  || { echo "eco_gatesim: FAIL"; false; }
 
-ECO_NAME ?= sticky_status
+ECO_NAME ?=
 ECO_MODE ?= functional
 ifneq ($(ECO_NAME),)
 ECO_DIR := eco/$(ECO_NAME)

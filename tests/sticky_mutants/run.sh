@@ -1,5 +1,5 @@
 #!/bin/bash
-# Mutants of the release-1.3 sticky STATUS bits, each run against the bench's sticky parts
+# Mutants of the sticky STATUS bits, each run against the bench's sticky parts
 #
 # Usage: tests/sticky_mutants/run.sh [MUTANT_LIST]   (JOBS=2 by default, at most 4; MUTANTS_BUILD names the folder)
 
@@ -9,8 +9,7 @@ cd "$(dirname "$0")/../.."
 list=${1:-tests/sticky_mutants/mutants.txt}
 jobs=${JOBS:-2}
 work=${MUTANTS_BUILD:-build/sticky_mutants}
-design=designs/laterite_trc_eco.json
-source_dir=build/eco_sticky_status/src
+design=designs/laterite_trc.json
 parts="sticky_stall sticky_lost sticky_resets"
 seed=1
 if [ "$jobs" -gt 4 ]; then jobs=4; fi
@@ -19,22 +18,19 @@ if [ "$jobs" -gt 4 ]; then jobs=4; fi
 python3 -c "import json, sys; sys.exit('+test=mask_sticky' not in json.load(open('$design'))['bench']['plusargs'])" \
   || { echo "sticky mutants: FAIL ($design has no +test=mask_sticky run)"; exit 1; }
 
-# The patched copy is made here if it is missing or stale, and copied once, so that later edits
-# reach no mutant.
-make --no-print-directory eco-src ECO_NAME=sticky_status > /dev/null \
-  || { echo "sticky mutants: FAIL (the patched copy could not be made)"; exit 1; }
+# One copy of rtl/ and tb/ for the whole run, so that edits made meanwhile reach no mutant.
 rm -rf "$work"
 mkdir -p "$work/base"
-cp -r "$source_dir/rtl" "$source_dir/tb" "$work/base/"
+cp -r rtl tb "$work/base/"
 
 # sources with one mutant, or none for number 0, and a design file for each part
 prepare() {
   local number=$1 line=$2 folder=$work/$1
   mkdir -p "$folder"
   cp -r "$work/base" "$folder/src"
-  python3 - "$folder" "$line" "$design" "$source_dir" "$parts" <<'PY'
+  python3 - "$folder" "$line" "$design" "$parts" <<'PY'
 import json, sys
-folder, line, design_file, source_dir, parts = sys.argv[1:6]
+folder, line, design_file, parts = sys.argv[1:5]
 if line:
     fields = [field.replace("\\n", "\n") for field in line.split("\t")]
     name, pairs = fields[0], fields[1:]
@@ -49,9 +45,9 @@ if line:
     open(path, "w").write(text)
 
 def moved(path):
-    if not path.startswith(source_dir + "/"):
-        sys.exit(f"{design_file}: {path} lies outside {source_dir}")
-    return f"{folder}/src/{path[len(source_dir) + 1:]}"
+    if not path.startswith(("rtl/", "tb/")):
+        sys.exit(f"{design_file}: {path} lies outside rtl/ and tb/")
+    return f"{folder}/src/{path}"
 
 design = json.load(open(design_file))
 design["files"] = [moved(path) for path in design["files"]]

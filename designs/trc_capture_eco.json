@@ -1,100 +1,0 @@
-{
-  "top": "trc_capture",
-  "files": [
-    "build/eco_sticky_status/src/rtl/common/trc_clock_gate.v",
-    "build/eco_sticky_status/src/rtl/common/trc_clock_mux.v",
-    "build/eco_sticky_status/src/rtl/common/trc_sram_256x64.v",
-    "build/eco_sticky_status/src/rtl/common/trc_sync2.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_bank_ctrl.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_capture.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_capture_front.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_cfg_regs.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_detect.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_first_set.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_group_base.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_idle_marks.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_increment.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_local_rank.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_packer.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_phase_compact.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_phase_merge.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_read_ahead.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_sat_counter.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_thermo_add.v",
-    "build/eco_sticky_status/src/rtl/capture/trc_thermo_prefix.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.709,
-      "target_ns": 0.709
-    }
-  ],
-  "reset": {
-    "port": "rst",
-    "active": "high",
-    "sync": true
-  },
-  "bench": {
-    "top": "laterite_trc_tb",
-    "files": [
-      "build/eco_sticky_status/src/rtl/top/laterite_trc.v",
-      "build/eco_sticky_status/src/rtl/top/trc_axi_clock_ctrl.v",
-      "build/eco_sticky_status/src/rtl/top/trc_axi_regs.v",
-      "build/eco_sticky_status/src/rtl/top/trc_axi_slave.v",
-      "build/eco_sticky_status/src/rtl/top/trc_drain_arbiter.v",
-      "build/eco_sticky_status/src/rtl/top/trc_drain_return.v",
-      "build/eco_sticky_status/src/rtl/top/trc_reset_ctrl.v",
-      "build/eco_sticky_status/src/rtl/top/trc_station_s0.v",
-      "build/eco_sticky_status/src/rtl/top/trc_station_s1.v",
-      "build/eco_sticky_status/src/rtl/top/trc_timestamp.v",
-      "build/eco_sticky_status/src/rtl/top/trc_trace_fifo.v",
-      "build/eco_sticky_status/src/tb/trc_sampler_feed.sv",
-      "build/eco_sticky_status/src/tb/models/trc_sampler.v",
-      "build/eco_sticky_status/src/tb/models/fakeram_256x64.v",
-      "build/eco_sticky_status/src/tb/trc_ref_model.sv",
-      "build/eco_sticky_status/src/tb/laterite_trc_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=traffic",
-      "+test=merge",
-      "+test=marks",
-      "+test=burst",
-      "+test=share",
-      "+test=pulse",
-      "+test=stall",
-      "+test=axi",
-      "+test=resets",
-      "+test=lock",
-      "+test=workload",
-      "+test=sticky"
-    ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_capture_sw"
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco_sticky_status/src/tb/trc_ref_model.sv",
-  "macros": [
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/trc_capture/func.sdc",
-      "constraints/trc_capture/shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
