@@ -64,3 +64,21 @@ test-power-checks:
 	@status=0; \
 	for case in power targets; do bash tests/cases/$$case/run.sh || status=1; done; \
 	exit $$status
+
+# where each level's power goes
+# Each level is read from the sign-off folder of its release configuration, whose layout/final.def
+# gives the clock nets and the connections of the unnamed gates.
+POWER_SPLIT_CAP ?= $(SIGNOFF_REPORTS)/trc_capture_eco
+POWER_SPLIT_TOP ?= $(SIGNOFF_REPORTS)/laterite_trc_eco
+SRAM_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+POWER_SPLIT_DETAIL ?= --clock-tree --registers 10
+
+.PHONY: power-split test-power-split
+power-split:
+	python3 scripts/power_split.py --report $(POWER_SPLIT_CAP) --name trc_capture --liberty $(SRAM_LIBERTY) \
+	  $(POWER_SPLIT_DETAIL)
+	python3 scripts/power_split.py --report $(POWER_SPLIT_TOP) --name laterite_trc --block trc_capture=$(POWER_SPLIT_CAP) \
+	  --limits signoff/laterite_trc.limits.toml $(POWER_SPLIT_DETAIL)
+
+test-power-split:
+	bash tests/cases/power_split/run.sh

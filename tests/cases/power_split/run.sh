@@ -1,0 +1,64 @@
+#!/bin/bash
+# The power split on a small level that adds up, then on bad copies of it, each of which must fail
+# for the right reason.
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+good=tests/cases/power_split/good
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+passed=0
+failed=0
+
+# $1 case, $2 wanted exit, $3 text the output must hold, $4 sign-off folder
+expect() {
+  local output status
+  output=$(python3 scripts/power_split.py --report "$4" --name "$1" --liberty $good/sram.lib 2>&1)
+  status=$?
+  echo "$output" | grep -E "power_split $1: (PASS|FAIL)" | sed 's/^/  /'
+  if [ $status -eq "$2" ] && grep -qF -- "$3" <<< "$output"; then
+    echo "ok $1: exit $status"
+    passed=$((passed + 1))
+  else
+    echo "FAILED $1: exit $status, wanted $2 with '$3'"
+    failed=$((failed + 1))
+  fi
+}
+
+# $1 case: a copy of the good level to spoil
+copy() {
+  cp -r $good "$scratch/$1"
+  echo "$scratch/$1"
+}
+
+expect good 0 "power_split good: PASS, rows 2.166 mW against sign-off 2.166 mW" $good
+
+folder=$(copy truncated_table)
+head -n 4 $good/power/instances.tsv > $folder/power/instances.tsv
+expect truncated_table 1 "FAIL, rows 2.163 mW against sign-off 2.166 mW (-0.170%, at most 0.1%)" $folder
+
+folder=$(copy missing_column)
+cut -f 1-5 $good/power/instances.tsv > $folder/power/instances.tsv
+expect missing_column 1 "instances.tsv: no column total_w" $folder
+
+folder=$(copy short_row)
+sed -i '5s/\t[^\t]*$//' $folder/power/instances.tsv
+expect short_row 1 "instances.tsv:5: 5 fields, the header has 6" $folder
+
+folder=$(copy unassigned)
+printf '_000009_\tINVx1_ASAP7_75t_R\t1e-09\t1e-09\t1e-09\t3e-09\n' >> $folder/power/instances.tsv
+expect unassigned 1 "1 instances in no row: _000009_" $folder
+
+folder=$(copy missing_activity)
+rm $folder/activity/activity.tcl
+expect missing_activity 1 "cannot read $folder/activity/activity.tcl" $folder
+
+folder=$(copy unparsed_activity)
+sed -i 's/{2e+09 0.5}$/{2e+09 half}/' $folder/activity/activity.tcl
+expect unparsed_activity 1 "activity.tcl:1: cannot read" $folder
+
+folder=$(copy missing_clock_pin)
+sed -i '/value\\\[1\\\]\\$_DFF_P_.CLK/d' $folder/activity/activity.tcl
+expect missing_clock_pin 1 "activity has no pin u_count.value[1]\$_DFF_P_.CLK" $folder
+
+echo "power split cases: $passed passed, $failed failed"
+[ $failed -eq 0 ]
