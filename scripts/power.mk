@@ -73,7 +73,7 @@ POWER_SPLIT_TOP ?= $(SIGNOFF_REPORTS)/laterite_trc_eco
 SRAM_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 POWER_SPLIT_DETAIL ?= --clock-tree --registers 10
 
-.PHONY: power-split test-power-split
+.PHONY: power-split test-power-split sram-activity
 power-split:
 	python3 scripts/power_split.py --report $(POWER_SPLIT_CAP) --name trc_capture --liberty $(SRAM_LIBERTY) \
 	  $(POWER_SPLIT_DETAIL)
@@ -82,3 +82,23 @@ power-split:
 
 test-power-split:
 	bash tests/cases/power_split/run.sh
+
+# SRAM activity on the workload run
+# The monitor is bound into every bank controller of the RTL bench, which runs with sign-off's seed,
+# so the counts of u_capture_sw, the instance that the design file names, must equal the duty of
+# ce_in and we_in in the partition's sign-off activity.
+include tools/monitor_bench.mk
+
+SRAM_ACTIVITY_DIR ?= $(BUILD)/power/sram_activity
+SRAM_ACTIVITY_MONITOR := tests/power/trc_sram_activity.sv
+SRAM_ACTIVITY_INSTANCE := laterite_trc_tb.dut.u_capture_sw
+
+$(SRAM_ACTIVITY_DIR)/built: $(SRAM_ACTIVITY_MONITOR) $(wildcard rtl/*/*.v tb/*.sv tb/models/*.v) tools/monitor_bench.mk
+	$(call monitor_bench_build,$(SRAM_ACTIVITY_DIR),$(SRAM_ACTIVITY_MONITOR))
+	touch $@
+
+sram-activity: $(SRAM_ACTIVITY_DIR)/built
+	$(call monitor_bench_run,$(SRAM_ACTIVITY_DIR),+test=workload +period_ns=0.709) > $(SRAM_ACTIVITY_DIR)/run.log 2>&1 \
+	  || { tail -5 $(SRAM_ACTIVITY_DIR)/run.log; false; }
+	python3 tests/power/sram_activity.py --log $(SRAM_ACTIVITY_DIR)/run.log --report $(POWER_SPLIT_CAP) \
+	  --instance $(SRAM_ACTIVITY_INSTANCE) --liberty $(SRAM_LIBERTY)

@@ -1,6 +1,6 @@
 #!/bin/bash
-# The power split on a small level that adds up, then on bad copies of it, each of which must fail
-# for the right reason.
+# The power split on a small level that adds up, and the SRAM activity check on a monitor log that
+# agrees with its activity, then both on bad copies, each of which must fail for the right reason.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 good=tests/cases/power_split/good
@@ -59,6 +59,42 @@ expect unparsed_activity 1 "activity.tcl:1: cannot read" $folder
 folder=$(copy missing_clock_pin)
 sed -i '/value\\\[1\\\]\\$_DFF_P_.CLK/d' $folder/activity/activity.tcl
 expect missing_clock_pin 1 "activity has no pin u_count.value[1]\$_DFF_P_.CLK" $folder
+
+# SRAM activity of a monitor log against a small partition's sign-off activity
+sram=tests/cases/power_split/sram
+
+# $1 case, $2 wanted exit, $3 text the output must hold, $4 monitor log
+activity() {
+  local output status
+  output=$(python3 tests/power/sram_activity.py --log "$4" --report $sram/report \
+    --instance laterite_trc_tb.dut.u_capture_sw --liberty $good/sram.lib 2>&1)
+  status=$?
+  echo "$output" | grep -E "sram_activity: (PASS|FAIL)" | sed 's/^/  /'
+  if [ $status -eq "$2" ] && grep -qF -- "$3" <<< "$output"; then
+    echo "ok $1: exit $status"
+    passed=$((passed + 1))
+  else
+    echo "FAILED $1: exit $status, wanted $2 with '$3'"
+    failed=$((failed + 1))
+  fi
+}
+
+activity sram_good 0 "sram_activity: PASS, the counts of u_capture_sw and sign-off's duty and toggles differ by 0.0" \
+  $sram/run.log
+
+sed 's/instance run g_bank\[0\].g_sram\[2\] cycles 100 write 10 read 10/instance run g_bank[0].g_sram[2] cycles 100 write 12 read 8/' \
+  $sram/run.log > "$scratch/disagree.log"
+activity sram_disagree 1 "sram_activity: FAIL, the counts of u_capture_sw and sign-off's duty and toggles differ by 2.0" \
+  "$scratch/disagree.log"
+
+sed 's/^BENCH PASS$/BENCH FAIL: 1 errors, first: drain/' $sram/run.log > "$scratch/bench_failed.log"
+activity sram_bench_failed 1 "the bench did not pass" "$scratch/bench_failed.log"
+
+grep -v 'instance run g_bank\[1\].g_sram\[3\]' $sram/run.log > "$scratch/missing_line.log"
+activity sram_missing_line 1 "has no instance run line for g_bank[1].g_sram[3]" "$scratch/missing_line.log"
+
+sed 's/write 5 read 5 idle 90/write 5 read 5 idle 91/' $sram/run.log > "$scratch/bad_sum.log"
+activity sram_bad_sum 1 "write, read and idle do not add up to 100 cycles" "$scratch/bad_sum.log"
 
 echo "power split cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
