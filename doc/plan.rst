@@ -713,3 +713,233 @@ proved equal to its patched RTL. Both checks pair registers by name, and the fix
 patched synthesis with the two registers renamed to the spare flops (``synth_matched.v``), and our own check
 reads the fixed netlist with the spare flops renamed to the registers. The names change nothing else, and a
 wrong map fails both checks.
+
+Release 1.4: SRAM clock gates
+-----------------------------
+
+Release 1.4 is a base-layer revision of both levels with release 1.3's function, outlines, pins and port
+budgets. Its reason is the power of the workload run. In release 1.3 the subsystem drew 249.63 mW on the
+locked bench's ``+test=workload`` at TT (run 013), and half of it went into SRAM clock pins that toggle in
+every cycle while a bank is touched in one cycle of ten.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-split`` sorts every instance of a level's sign-off power report into one row. Clock edges draw
+94% of the partition's power, and SRAM clock pins alone 59%. The figures below are run 013's (sign-off's
+power report of the release 1.3 layouts, read by ``make power-split``).
+
+.. list-table:: One partition, 51.17 mW
+   :header-rows: 1
+
+   * - row
+     - cells
+     - mW
+   * - SRAMs of bank 0, of which clock pins
+     - 4
+     - 15.69, 15.16
+   * - SRAMs of bank 1, of which clock pins
+     - 4
+     - 15.68, 15.16
+   * - clock tree buffers, SRAM feed buffers and clock gates
+     - 701
+     - 6.48
+   * - flop clock pins
+     - 11,672
+     - 11.50
+   * - flop data
+     - 11,672
+     - 0.61
+   * - logic of ``u_front``, ``u_packer``, ``u_bank_ctrl``, ``u_read_ahead``, the rest
+     - 50,146
+     - 0.52, 0.23, 0.05, 0.04, 0.03
+   * - repair, hold and port buffers
+     - 11,059
+     - 0.33
+   * - leakage, within the rows above (the eight SRAMs 1.03)
+     -
+     - 1.10
+
+.. list-table:: Subsystem, 249.63 mW
+   :header-rows: 1
+
+   * - row
+     - mW
+   * - four partitions
+     - 204.68
+   * - sampler (fixed)
+     - 18.00
+   * - top clock tree and gates
+     - 8.86
+   * - trace FIFO flops (``u_trace_fifo``)
+     - 5.80
+   * - stations S0 and S1
+     - 9.78
+   * - drain return, arbiter, registers, timestamp, reset and the rest
+     - 1.78
+   * - top logic, repair, hold and port buffers
+     - 0.71
+
+SRAM activity
+~~~~~~~~~~~~~
+
+``make sram-activity`` binds a counter into each bank controller and runs the workload. The four SRAMs of a
+bank share ``ce`` and ``we``, so one row stands for them. Every line written is read once.
+
+.. list-table:: Cycles of the workload run (8,114 in all)
+   :header-rows: 1
+
+   * - instance
+     - bank 0 written, read, idle
+     - bank 1 written, read, idle
+     - idle before the first access
+     - after the last write
+   * - ``u_capture_sw``
+     - 440, 440, 7,234
+     - 256, 256, 7,602
+     - 2,050
+     - 1,957 (184 reads)
+   * - ``u_capture_se``
+     - 344, 344, 7,426
+     - 256, 256, 7,602
+     - 2,072
+     - 1,935 (88 reads)
+   * - ``u_capture_nw``
+     - 286, 286, 7,542
+     - 256, 256, 7,602
+     - 2,094
+     - 1,913 (30 reads)
+   * - ``u_capture_ne``
+     - 256, 256, 7,602
+     - 208, 208, 7,698
+     - 2,116
+     - 1,891 (208 reads)
+
+The counts of ``u_capture_sw`` equal the duty of ``ce_in`` and ``we_in`` in sign-off's activity of run 013,
+which takes that instance for every partition. A bank is accessed in 5% to 11% of the cycles, and a quarter
+of the run passes before the first access.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate (subsystem, workload)
+     - taken
+   * - clock gate in front of each SRAM, enabled by the access
+     - 112 mW, about 28 mW a partition
+     - yes
+   * - clock gates on the trace FIFO's entries, which have a write enable
+     - 4.9 to 6.9 mW at the top
+     - no, see below
+   * - clock gates on the partition's output registers (``drn_data``, ``pop_data``)
+     - 0.8 to 1.0 mW a partition
+     - no
+   * - smaller leaf buffers, larger leaves
+     - at most 5.2 mW, and only by spending clock slew
+     - no
+   * - fewer hold buffers
+     - at most 0.16 mW
+     - no
+   * - threshold-voltage swap
+     - at most 0.31 mW of standard-cell leakage at TT
+     - no
+
+The estimates come from run 013's report, the kit's Liberty and the activity above. The SRAM gate saves
+the fakeram's flat charge of 1.345 pJ per clock edge in the cycles without an access, and leaves each SRAM
+about 0.4 mW. A real macro that draws little clock power with ``ce`` low would save less, so the saving is
+the model's, as every SRAM figure of the project is.
+
+The FIFO's entries are the next lever that a figure justifies. They are not taken in this release, because
+twelve gated branches at the north end of the top change the top's clock tree, and the top's setup margin
+without the borrowing latches was 0.5 ps in release 1.3. The partition's output registers would save under 2%
+of the partition for the same kind of change in its port timing. The other levers are not justified.
+
+The SRAM clock gate
+~~~~~~~~~~~~~~~~~~~
+
+Each ``trc_sram_256x64`` clocks its macro through a ``trc_clock_gate`` of its own, so a partition has eight.
+The enable is the macro's ``ce``, which is ``bank_write | bank_read`` of its bank, so the gate opens for
+exactly the cycles in which the macro would act. ``ce`` stays on the macro as well.
+
+One gate per SRAM rather than per bank, because the four SRAMs of a bank stand in one column 150 um tall.
+A bank's gate would need a tree of its own along the column, with its own skew against the registers. A gate
+beside each clock pin takes the place of the ``BUFx12f`` that drove the pin in release 1.3, so the SRAM's
+clock still arrives with the registers around it. Six more gates cost about 10 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+   * - test enable
+     - ``scan_en``, so the macros are clocked in every shift cycle, as in release 1.3
+   * - cell and place
+     - ``ICGx8DC`` (LVT, the tree's strength), 3 um from the SRAM's ``clk`` pin, in the first row beside it,
+       found from the pin's position in the tree stage
+   * - tree
+     - the gate's ``CLK`` is taken off the clock net before the tree is built, and then hung on a ``BUFx8``
+       beside the driver of the nearest register leaf, fed from that driver's input, as the SRAMs were
+       hung in release 1.3
+   * - enable timing
+     - a flop-to-gate path, timed as a clock-gating setup and hold check against the gate's ``CLK``, which
+       arrives about one buffer earlier than the registers' clock
+   * - ``rd_out`` with the clock stopped
+     - holds the last line read, as it did in release 1.3 when ``ce`` was low
+
+What reads ``rd_out``. The read-ahead buffer takes ``read_data`` only in the cycle after a read was issued
+(``read_valid``), and ``read_sel`` picks the bank that was read. That cycle's edge passed the gate, because
+the read set ``ce``. The drain return and the drain port read the read-ahead buffer, never the SRAMs. A
+stalled drain with a full bank stops issuing reads (``read_credit`` is low), the bank's clock stops, and
+``rd_out`` keeps a line that the buffer has already taken. A write and a read in one cycle go to different
+banks, since a bank being written is never handed over, so each gate sees only its own access.
+
+Resets. A reset clears the bank states, after which ``ce`` is low until a line arrives, so no edge passes
+while a partition is idle in reset. The first access after a reset sets ``ce`` in that cycle like any other.
+Lock loss resets the partitions through the top's reset controller; the clock keeps running and the gates
+follow ``ce`` as before. The AXI reset alone does not reach the partitions.
+
+Scan. In shift mode the gates pass every edge, because their test enable is ``scan_en``. When ``scan_en``
+falls, each gate's latch takes the functional enable in the next low phase of the clock, so no partial pulse
+reaches a macro.
+
+Checks. An assertion in ``trc_sram_256x64`` fails when an access finds no clock edge, or when an edge passes
+without an access outside shift mode. It runs in every bench run at the RTL, so a gate stuck open costs a
+failing test, not only power. The scan-port and clock-gate checks take the new gates. ``make equiv-release``
+proves each level's netlist equal to release 1.3's RTL with the gate stated as the only change.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is unchanged. Sign-off's drop runs at the workload's power, at which the SRAMs draw about 0.4 mW
+each. The specification assumes 3 mW per SRAM for the drop, so each level is also judged with every SRAM at
+least that: a second configuration of each level (``signoff/trc_capture_drop.toml``, ``laterite_trc_drop.toml``)
+adds 3 mW to each SRAM and runs the drop check alone, and the top's counts each partition at that partition's
+power. The partition's share stays 1% and the top's 2%.
+
+Layout
+~~~~~~
+
+The floorplan keeps release 1.1's outline. Until release 1.3 the core was sized from the cells at 62%; the
+die's width is now fixed at 118.098 um, and the utilization is what the cells make of it (61.7%).
+
+Release 1.3's partition tree had 651 buffers, 8 levels and 212 ps of insertion at SS. The same scripts on the
+new netlist built 997 buffers in 13 levels and 300 ps, with or without the SRAM gates. The placer had spread
+each read-ahead line's 256 flops over the whole height beside the SRAM rows, and left the line's clock gate at
+the north edge, so each gated branch ran 200 um. The tree stage now moves every clock gate on the tree to the
+centre of its registers before the tree is built.
+
+The longer insertion reaches the top through the scan outputs, which the top times in the functional mode with
+300 ps of output delay after its own buffer. The partition's flow therefore drives the scan outputs to 400 ps
+of output delay, 150 ps more than the partition's budget, which stays 250 ps.
+
+Targets
+~~~~~~~
+
+The power targets are goals on sign-off's ``power_mw`` in each level's configuration: at most 36 mW a
+partition and 190 mW for the subsystem. Every other target is release 1.3's: partition setup at least +20 ps
+at SS, top setup at least 0 with and without the borrowing latches, hold at least +7 ps at FF in both modes,
+clock slew within 60 ps, the drop shares, SLVT at most 32%, latency 3 cycles, 1,000 lines a kilocycle,
+coverage of 90% and the mutant draw.
