@@ -295,10 +295,10 @@ handoff-flat-spef-check: $(if $(HANDOFF_BUILT),,$(HANDOFF_FLAT_CHECK_VIEWS)) $(H
 test-flat-spef-check:
 	bash tests/cases/flat_spef/run.sh
 
-# pins against release 1.1
-# The chip's floorplan and budgets are built on release 1.1's abstracts, kept in releases/ as the
-# hand-off of run 011 wrote them.
-HANDOFF_PINS_RELEASE ?= 1.1
+# pins against the last release
+# The chip's floorplan and budgets are built on the released abstracts, kept in releases/ as the
+# hand-offs wrote them (release 1.1 in run 011, release 1.3 in run 013).
+HANDOFF_PINS_RELEASE ?= 1.3
 .PHONY: handoff-pins
 handoff-pins: $(HANDOFF_LEF)
 	@$(MAKE) --no-print-directory check-lef-pins LEF_PINS_REF=releases/laterite_trc_$(HANDOFF_PINS_RELEASE).lef \

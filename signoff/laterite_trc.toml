@@ -60,8 +60,14 @@ reason = "every register is a 32-bit word, so the byte address bits below the wo
 name = ["scan_retime_*"]
 reason = "each chain's retiming latch is clocked about 50 ps after the top registers' mean, behind two buffers of its own, so that scan_in's functional budget into it is met with margin in the flat timing of both levels; the latch hands on to the first scan flop only at the next rising edge"
 
-# release 1.1's outline and pins, which the chip's floorplan and budgets are built on
+# release 1.3's outline and pins, which the chip's floorplan and budgets are built on
 [frozen]
-start = "releases/laterite_trc_1.1.def"
+start = "releases/laterite_trc_1.3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a respin on release 1.1's abstract; releases/laterite_trc_1.1.def holds the ECO layout's die, rows, pins and the places of its macros (the four partitions and the sampler), since sign-off refuses a start without cells"
+reason = "release 1.4 is a base-layer revision on release 1.3's abstract, whose pins are release 1.1's; releases/laterite_trc_1.3.def holds that layout's die, rows, pins and the places of its macros (the four partitions and the sampler), since sign-off refuses a start without cells"
+
+# Release 1.4's power of the subsystem on the workload at TT, four partitions and the sampler
+# included (release 1.3: 249.63 mW)
+[[goal]]
+figure = "power_mw"
+max = 190

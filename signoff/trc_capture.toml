@@ -47,8 +47,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "every partition carries the test-mode port of the plan; nothing inside depends on it, since its clock gates take scan_en and it has no synchronizer or clock mux"
 
-# release 1.1's outline and pins, which the chip's floorplan and budgets are built on
+# release 1.3's outline and pins, which the chip's floorplan and budgets are built on
 [frozen]
-start = "releases/trc_capture_1.1.def"
+start = "releases/trc_capture_1.3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a respin on release 1.1's abstract; releases/trc_capture_1.1.def holds that layout's die, rows, pins and the places of its eight SRAMs, since sign-off refuses a start without cells"
+reason = "release 1.4 is a base-layer revision on release 1.3's abstract, whose pins are release 1.1's; releases/trc_capture_1.3.def holds that layout's die, rows, pins and the places of its eight SRAMs, since sign-off refuses a start without cells"
+
+# Release 1.4's power on the workload at TT, with the SRAM clock gates (release 1.3: 51.17 mW)
+[[goal]]
+figure = "power_mw"
+max = 36
