@@ -57,51 +57,43 @@ set core_left $core_margin
 set core_bottom $core_margin
 set column_x [list $core_left [expr {$core_left + $sram_width + $sram_column_gap}]]
 
-# The taps and end caps count against the utilization too, and their number is known only once
-# the rows are cut. The first pass measures them and the second sizes the core with them.
+# The outline is frozen since release 1.1, so the core fills it less the margins, and the
+# utilization is what the cells make of it. The size the planned utilization would give is only
+# reported.
+set core_sites [expr {round(($frozen_die_width - 2 * $core_margin) / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAM columns
+# Column 0 is the outer one. Mirrored about the y axis, each macro shows its pin edge to the east.
+set index 0
+foreach inst $srams {
+  set x [lindex $column_x [expr {$index / 4}]]
+  set y [expr {$core_bottom + ($index % 4) * $sram_pitch_y}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+  incr index
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
 set tap_area 0.0
-foreach pass {first second} {
-  set logic_width [expr {($std_area + $tap_area) / $core_utilization / $core_height}]
-  set core_sites [expr {int(ceil(($sram_region_width + $logic_width) / $site_width))}]
-  set core_width [expr {$core_sites * $site_width}]
-  set die_width [expr {$core_width + 2 * $core_margin}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-  source $platform/openRoad/make_tracks.tcl
-
-  # SRAM columns
-  # Column 0 is the outer one. Mirrored about the y axis, each macro shows its pin edge to the east.
-  set index 0
-  foreach inst $srams {
-    set x [lindex $column_x [expr {$index / 4}]]
-    set y [expr {$core_bottom + ($index % 4) * $sram_pitch_y}]
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-    incr index
-  }
-
-  # taps
-  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
-  set tap_area 0.0
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_master} {
-      lappend taps $inst
-      set master [$inst getMaster]
-      set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    }
-  }
-  if {$pass eq "first"} {
-    foreach inst $taps {
-      odb::dbInst_destroy $inst
-    }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
 }
 puts [format "floorplan: standard cells %.1f um2 after the scan swap, taps %.1f um2" $std_area $tap_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set planned_width [expr {$sram_region_width + ($std_area + $tap_area) / $core_utilization / $core_height + 2 * $core_margin}]
+puts [format "floorplan: the planned utilization would give a die %.3f um wide" $planned_width]
 foreach inst $srams {
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y

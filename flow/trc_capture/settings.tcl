@@ -10,6 +10,9 @@ set sdc_file $::env(SDC_FILE)
 # that four SRAMs of 42 um stack in one column with channels under the 12 um limit.
 set core_rows 740
 set core_utilization 0.62
+# The die's width is frozen at release 1.1's, which the top's floorplan and the partition's
+# abstract are built on.
+set frozen_die_width 118.098
 # Pins sit on the die edge and need no ring. A margin of 2.16 um puts the core's corner where
 # rows and M4 tracks meet, so the SRAMs' pins land on tracks.
 set core_margin 2.16
