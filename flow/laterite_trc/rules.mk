@@ -106,7 +106,8 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 
 # ECO on the routed database: cells under the router's markers move, and their nets are routed again
 $(TOP)/eco.stamp: $(TOP)/routed.odb FORCE
-	$(call stamp,$< $(TOP)/route_drc.rpt $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/eco.tcl,$(PNR_RUN))
+	$(call stamp,$< $(TOP)/route_drc.rpt $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/eco.tcl \
+	  flow/common/route_eco.tcl,$(PNR_RUN))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call top_layout,eco)

@@ -19,26 +19,4 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build_dir/route_drc.rpt -verbose 1
 
-# check
-# The routed layout is checked afresh, and the markers are counted from the report, so that a
-# missing report cannot pass for a clean one.
-set check_file $build_dir/route_check.rpt
-file delete -force $check_file
-drt::check_drc -output_file $check_file
-set violations [count_markers $check_file]
-puts "route: router_violations $violations"
-
-# The DEF goes out before extraction, which drops the router's patches.
-save_stage final
-
-# results
-load_extracted $repair_corners
-read_sdc $sdc_file
-report_tree route $repair_corners
-set slvt_share [report_stage route $repair_corners]
-if {$violations > 0} {
-  error "route: $violations violations left by the router"
-}
-if {$slvt_share >= $slvt_limit} {
-  error [format "route: SLVT is %.1f%% of the cells, at or over the limit" [expr {100 * $slvt_share}]]
-}
+save_stage routed

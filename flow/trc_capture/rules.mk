@@ -98,9 +98,17 @@ $(CAP)/groute.odb: $(CAP)/groute.stamp
 $(CAP)/route.stamp: $(CAP)/groute.odb FORCE
 	$(call stamp,$< $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/route.tcl,$(PNR_RUN))
 
-$(CAP)/final.odb $(CAP)/final.def &: $(CAP)/route.stamp
+$(CAP)/routed.odb $(CAP)/route_drc.rpt &: $(CAP)/route.stamp
 	$(call layout,route,route)
-	@grep '^route: [a-z_]* ' $(CAP)/route.log
+
+# ECO on the routed database: cells under the router's markers move, and their nets are routed again
+$(CAP)/eco.stamp: $(CAP)/routed.odb FORCE
+	$(call stamp,$< $(CAP)/route_drc.rpt $(CAP_SDC_FILES) $(CAP_LAYOUT_SCRIPTS) $(CAP_REPORT) $(CAP_FLOW)/eco.tcl \
+	  flow/common/route_eco.tcl,$(PNR_RUN))
+
+$(CAP)/final.odb $(CAP)/final.def &: $(CAP)/eco.stamp
+	$(call layout,eco,eco)
+	@grep '^eco: [0-9]* markers\|^route: [a-z_]* ' $(CAP)/eco.log
 
 $(CAP)/final.png: $(CAP)/final.def flow/common/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ SHOW_WIRES=1 $(VIEW_RUN) flow/common/picture.tcl > $(CAP)/picture_final.log 2>&1 \
