@@ -41,7 +41,10 @@ set_input_delay {*}$core_outside -max 250 -add_delay $scan_inputs
 set_input_delay {*}$core_outside -min 30 -add_delay $scan_inputs
 set_output_delay {*}$scan_outside -max 2000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
-set_output_delay {*}$core_outside -max 250 -add_delay $scan_outputs
+# The top passes each scan output through a buffer of its own to a port with 300 ps of output
+# delay, and the partition's registers run up to 60 ps behind the top's at SS, so the flow asks
+# 150 ps more of these paths than the partition's budget.
+set_output_delay {*}$core_outside -max 400 -add_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0 -add_delay $scan_outputs
 
 # scan enable, switched only between shifts

@@ -126,9 +126,10 @@ set sram_clock_pin clk
 # timing repair behind the tree
 # Hold is repaired at SS and FF together. Extraction of the routed wires takes about 6 ps off
 # what repair on the global routes leaves at FF, and the top's flat timing reads hold inside a
-# partition a few picoseconds worse again, so the margin is 15 ps to keep about 10 after routing.
+# partition a few picoseconds worse again. With 15 ps, sign-off read 6.9 ps at FF on the SRAMs'
+# 50 ps of hold at wd_in, whose clock now comes through a gate, so the margin is 20 ps.
 set repair_corners {SS FF}
-set hold_margin 15
+set hold_margin 20
 
 # global routing
 # The sample pins crowd the east edge, and at the foot of their band (x 100 to 130 um, y 60 to
