@@ -461,3 +461,71 @@ and one hardened fix serves all four instances.
        ``dont_touch``, or a spare left or its tie net lacks it.
      - the stage's ``dont_touch`` check (``eco_spares`` in ``metal.log``: 10 taken and 705 left in the partition,
        19 taken and 410 left at the top, every tie net ``dont_touch``), and ``make eco-checks`` (run 013)
+
+Release 1.4 review
+------------------
+
+The SRAM clock gates of release 1.4 were reviewed before the RTL change, from the requirements, the
+specification and the plan's Release 1.4 section, with the planned wrapper at hand. The cases were worked on
+short simulations of the bank controller, the read-ahead buffer and the planned wrapper with the kit's clock
+gate and SRAM models, and the cell figures were read from the kit's Liberty. These cases held: an access in the
+first cycle after a reset, a reset in mid-traffic (only the first reset cycle can pass an edge, from the state
+before it, and nothing enters the read-ahead buffer), a four-state start, a hand-over while the other bank is
+read, a write and a read in one cycle (always in different banks), a bank emptied by its last read and opened
+again in the next cycle, a drain stalled for 290 cycles with a full bank (the clock stopped and ``rd_out``
+held), lock loss, the AXI reset alone, and ``scan_en`` falling with the clock high and low. The plan's power
+rows, shares and lever figures were recomputed and agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The wrapper's assertion holds the gated clock to the same ``ce`` that opens the gate. The mutants
+       ``.test_enable(1'b1)``, ``.ce(1'b1)`` and ``.ce(bank_write[b] | read_credit)`` at the bank controller's
+       SRAM instance clock the SRAMs in up to every cycle and pass both the assertion and a scoreboard over
+       4,000 cycles. One SRAM stuck open adds about 3.5 mW, under the partition's power goal.
+     - high
+     - A monitor beside the bench counts each SRAM's edges on the workload and holds each slice's two banks to
+       two edges for every line that the instance drains, independently of ``ce``. The power-only mutants are
+       run against it.
+     - ``make sram-gate-check`` and ``make sram-gate-mutants`` (run 014)
+   * - P2
+     - The RTL's ``trc_clock_gate`` is an ``ICGx1``, which would drive the SRAM's pin with 329 to 385 ps of
+       slew at SS, while the plan names an ``ICGx8DC``. The plan did not say which step makes the change.
+     - medium
+     - The tree stage swaps each SRAM's gate to ``ICGx8DC_ASAP7_75t_L`` and places it beside the pin. The plan
+       says so, and the clock-slew check reads every gate and SRAM clock pin at every corner.
+     - tree stage report; the partition's clock-slew check and the floorplan check (run 014)
+   * - P3
+     - ``ENA``'s setup at SS is about 89 ps against 50 ps at ``ce_in``, and the gate's clock arrives 38 ps
+       before the SRAM's pin, so ``ce`` must arrive about 77 ps earlier than in release 1.3. The plan gave no
+       slack for these paths.
+     - medium
+     - The plan gives run 013's +120 ps at ``ce_in`` and a first layout's +116 ps at the worst ``ENA``, both at
+       SS. Sign-off times every ``ENA`` as a clock-gating check.
+     - sign-off's slack group at SS (run 014)
+   * - P4
+     - The plan's step that moves every clock gate on the tree to the centre of its registers would put each
+       SRAM gate on its macro's pin, and its figures for the tree after the move were missing.
+     - medium
+     - The move gave no steady gain on the tree and is dropped. The SRAM gates are placed beside their pins
+       after the tree is built. The plan gives the tree's buffers, levels and insertion of each trial.
+     - the plan's Layout table; tree stage report (run 014)
+   * - P5
+     - The drop configurations add 3 mW to each SRAM, but a bank fill accesses all eight SRAMs of a partition
+       in every cycle for 181 ns, at 3.92 mW each, and the top would count each partition at about half of
+       release 1.3's power.
+     - medium
+     - Each SRAM is counted at 3.92 mW more in the drop configurations, and the top counts each partition at
+       that configuration's power, about 56 mW.
+     - ``signoff/trc_capture_drop.toml`` and ``laterite_trc_drop.toml`` in ``make signoff`` (run 014)
+
+Three lesser points were taken into the plan: six more gates cost about 30 uW, not 10; the output-register
+lever is 3% to 4% of a gated partition's power; and ``scan_en`` is untimed at the gates' ``SE`` pins, because
+both modes hold it by case analysis.

@@ -835,7 +835,7 @@ Levers
      - 4.9 to 6.9 mW at the top
      - no, see below
    * - clock gates on the partition's output registers (``drn_data``, ``pop_data``)
-     - 0.8 to 1.0 mW a partition
+     - 0.8 to 1.0 mW a partition, 3.2 to 4.0 mW for four
      - no
    * - smaller leaf buffers, larger leaves
      - at most 5.2 mW, and only by spending clock slew
@@ -854,8 +854,9 @@ the model's, as every SRAM figure of the project is.
 
 The FIFO's entries are the next lever that a figure justifies. They are not taken in this release, because
 twelve gated branches at the north end of the top change the top's clock tree, and the top's setup margin
-without the borrowing latches was 0.5 ps in release 1.3. The partition's output registers would save under 2%
-of the partition for the same kind of change in its port timing. The other levers are not justified.
+without the borrowing latches was 0.5 ps in release 1.3. The partition's output registers would save 3% to 4% of
+a gated partition's power for the same kind of change in its port timing, which the scan outputs already
+bind. The other levers are not justified.
 
 The SRAM clock gate
 ~~~~~~~~~~~~~~~~~~~
@@ -867,7 +868,8 @@ exactly the cycles in which the macro would act. ``ce`` stays on the macro as we
 One gate per SRAM rather than per bank, because the four SRAMs of a bank stand in one column 150 um tall.
 A bank's gate would need a tree of its own along the column, with its own skew against the registers. A gate
 beside each clock pin takes the place of the ``BUFx12f`` that drove the pin in release 1.3, so the SRAM's
-clock still arrives with the registers around it. Six more gates cost about 10 uW.
+clock still arrives with the registers around it. An idle ``ICGx8DC`` draws about 5 uW, so six more gates cost
+about 30 uW.
 
 .. list-table::
    :header-rows: 1
@@ -877,15 +879,20 @@ clock still arrives with the registers around it. Six more gates cost about 10 u
    * - test enable
      - ``scan_en``, so the macros are clocked in every shift cycle, as in release 1.3
    * - cell and place
-     - ``ICGx8DC`` (LVT, the tree's strength), 3 um from the SRAM's ``clk`` pin, in the first row beside it,
-       found from the pin's position in the tree stage
+     - ``ICGx8DC`` (LVT, the tree's strength). The RTL's ``trc_clock_gate`` has an ``ICGx1``, which would
+       drive the SRAM's 25 fF pin with over 300 ps of slew at SS, so the tree stage swaps each SRAM's gate to
+       ``ICGx8DC`` and puts it 3 um from the SRAM's ``clk`` pin, in the first row beside it, found from the
+       pin's position. The read-ahead's gates keep their own sizes.
    * - tree
      - the gate's ``CLK`` is taken off the clock net before the tree is built, and then hung on a ``BUFx8``
        beside the driver of the nearest register leaf, fed from that driver's input, as the SRAMs were
        hung in release 1.3
    * - enable timing
-     - a flop-to-gate path, timed as a clock-gating setup and hold check against the gate's ``CLK``, which
-       arrives about one buffer earlier than the registers' clock
+     - ``ce`` comes from the bank states, the packer's line flags and the read-ahead's credit through a few
+       gates, and is timed as a clock-gating setup and hold check at ``ENA`` against the gate's ``CLK``, which
+       arrives one gate delay (about 38 ps at SS) before the SRAM's pin. ``ENA``'s setup at SS is about 89 ps
+       against the macro's 50 ps at ``ce_in``, so ``ce`` must arrive about 77 ps earlier than before. Run 013
+       had +120 ps on ``ce_in`` at SS, and a first layout of release 1.4 had +116 ps at the worst ``ENA``
    * - ``rd_out`` with the clock stopped
      - holds the last line read, as it did in release 1.3 when ``ce`` was low
 
@@ -903,21 +910,29 @@ follow ``ce`` as before. The AXI reset alone does not reach the partitions.
 
 Scan. In shift mode the gates pass every edge, because their test enable is ``scan_en``. When ``scan_en``
 falls, each gate's latch takes the functional enable in the next low phase of the clock, so no partial pulse
-reaches a macro.
+reaches a macro, provided that ``scan_en`` meets the gate's setup and hold at ``SE``. No mode times that,
+because both modes hold ``scan_en`` by case analysis, and the tester switches it only between shifts.
 
 Checks. An assertion in ``trc_sram_256x64`` fails when an access finds no clock edge, or when an edge passes
-without an access outside shift mode. It runs in every bench run at the RTL, so a gate stuck open costs a
-failing test, not only power. The scan-port and clock-gate checks take the new gates. ``make equiv-release``
-proves each level's netlist equal to release 1.3's RTL with the gate stated as the only change.
+without an access outside shift mode. It compares the edges with the same ``ce`` that opens the gate, so a
+wrong ``ce`` or test enable at the bank controller that costs only power passes it and the bench. A monitor
+beside the bench therefore counts every SRAM's edges on the workload and holds each slice's two banks to two
+edges for every line that the instance drains (``make sram-gate-check``), and ``make sram-gate-mutants``
+shows the gate's power-only mutants failing it. The scan-port and clock-gate checks take the new gates, and
+``make equiv-release`` proves each level's netlist equal to release 1.3's RTL with the gate stated as the
+only change.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
 The grid is unchanged. Sign-off's drop runs at the workload's power, at which the SRAMs draw about 0.4 mW
-each. The specification assumes 3 mW per SRAM for the drop, so each level is also judged with every SRAM at
-least that: a second configuration of each level (``signoff/trc_capture_drop.toml``, ``laterite_trc_drop.toml``)
-adds 3 mW to each SRAM and runs the drop check alone, and the top's counts each partition at that partition's
-power. The partition's share stays 1% and the top's 2%.
+each on average. That average hides a bank fill: 256 lines in back-to-back cycles while the drain reads the
+other bank, so all eight SRAMs of a partition can be accessed in every cycle for 181 ns, far longer than the
+grid's time constants. An SRAM accessed in every cycle draws 2 x 1.345 pJ x 1.41 GHz + 0.13 mW = 3.92 mW, more
+than the specification's 3 mW. Each level is therefore also judged with every SRAM at that figure: a second
+configuration of each level (``signoff/trc_capture_drop.toml``, ``laterite_trc_drop.toml``) adds 3.92 mW to
+each SRAM and runs the drop check alone, and the top's counts each partition at that partition's power, about
+56 mW. The partition's share stays 1% and the top's 2%.
 
 Layout
 ~~~~~~
@@ -926,14 +941,33 @@ The floorplan keeps release 1.1's outline. Until release 1.3 the core was sized 
 die's width is now fixed at 118.098 um, and the utilization is what the cells make of it (61.7%).
 
 Release 1.3's partition tree had 651 buffers, 8 levels and 212 ps of insertion at SS. The same scripts on the
-new netlist built 997 buffers in 13 levels and 300 ps, with or without the SRAM gates. The placer had spread
-each read-ahead line's 256 flops over the whole height beside the SRAM rows, and left the line's clock gate at
-the north edge, so each gated branch ran 200 um. The tree stage now moves every clock gate on the tree to the
-centre of its registers before the tree is built.
+folded netlist built 950 buffers in 10 levels and 251 to 263 ps without the SRAM gates, and 997 to 1,069 with
+them, 13 levels and up to 300 ps, depending on placement. The placer spreads each read-ahead line's 256 flops
+over the whole height beside the SRAM rows, while the line's clock gate stays at the north edge, so each gated
+branch runs 200 um and the builder pads every other branch to match. Three changes were tried on it:
 
-The longer insertion reaches the top through the scan outputs, which the top times in the functional mode with
-300 ps of output delay after its own buffer. The partition's flow therefore drives the scan outputs to 400 ps
-of output delay, 150 ps more than the partition's budget, which stays 250 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree
+     - outcome
+   * - read-ahead flops kept in a region by the drain pins
+     - 636 to 704 buffers, 8 levels
+     - global routing overflowed on 30% of the die, around the SRAMs' pin edges
+   * - each clock gate moved to the centre of its registers
+     - 709 buffers on one placement, 1,069 on another (1,030 without the move)
+     - no steady gain, so not kept
+   * - the builder's skew bound raised from 25 to 46 ps, as its report proposed
+     - 710 buffers, 9 levels, 226 to 241 ps
+     - port registers spread to 13 ps from their mean and hold at FF in the abstract fell to -0.1 ps
+
+None is kept. The tree of release 1.4 has 1,030 buffers in 12 levels and 274 to 287 ps at SS (first layout),
+and costs about 0.8 mW a partition more than release 1.3's. The longer insertion reaches the top through the
+scan outputs, which the top times in the functional mode with 300 ps of output delay after its own buffer, and
+a layout with the partition's 250 ps budget missed that by 18 ps at SS. The partition's flow therefore repairs
+the scan outputs to 400 ps of output delay. That is a target of the flow, not a budget: sign-off still holds
+the partition to 250 ps.
 
 Targets
 ~~~~~~~
