@@ -6,6 +6,7 @@
 module trc_bank_ctrl (
     input clk,
     input rst,
+    input scan_en,
 
     input line_valid,
     input line_close,
@@ -138,6 +139,7 @@ module trc_bank_ctrl (
             for (s = 0; s < 4; s = s + 1) begin : g_sram
                 trc_sram_256x64 u_sram (
                     .clk(clk),
+                    .test_enable(scan_en),
                     .ce(bank_write[b] | bank_read[b]),
                     .we(bank_write[b]),
                     .addr(addr),

@@ -178,6 +178,7 @@ module trc_capture #(
     trc_bank_ctrl u_bank_ctrl (
         .clk(clk),
         .rst(rst_q),
+        .scan_en(scan_en),
         .line_valid(line_valid),
         .line_close(line_close),
         .line_first(line_first),
