@@ -122,6 +122,11 @@ set clock_buffer_distance 50
 # Sign-off holds the registers on port paths to 30 ps of the mean clock arrival at every corner.
 set port_skew_limit 30
 set sram_clock_pin clk
+# Each SRAM's own clock gate stands beside its clock pin and drives it directly, in place of the
+# tree's strongest buffer there.
+set gate_clock_pin CLK
+set sram_gate_master ICGx8DC_ASAP7_75t_L
+set sram_gate_offset 3.0
 
 # timing repair behind the tree
 # Hold is repaired at SS and FF together. Extraction of the routed wires takes about 6 ps off

@@ -12,23 +12,41 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins
-# Left on the net, the SRAMs would get a macro tree of their own, clocked well before the
-# registers. They come off here and are hung on the register tree once it stands.
+# SRAM clock gates
+# Each SRAM is clocked through a gate of its own (u_sram.u_gate). Left on the net, the gates would
+# get a macro tree, clocked well before the registers. They come off here, and once the register
+# tree stands, each is moved beside its SRAM's clock pin and hung on that tree.
 set srams {}
-set sram_nets [dict create]
+set gates [dict create]
+set gate_nets [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set pin [$inst findITerm $sram_clock_pin]
-    if {[$pin getNet] eq "NULL"} {
-      error "tree: [$inst getName] has no clock net"
-    }
-    dict set sram_nets [$inst getName] [[$pin getNet] getName]
-    $pin disconnect
-    lappend srams $inst
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
+  set name [$inst getName]
+  set pin [$inst findITerm $sram_clock_pin]
+  set gate ""
+  if {[$pin getNet] ne "NULL"} {
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "tree: $name is not clocked by a clock gate"
+  }
+  set gate_clock [$gate findITerm $gate_clock_pin]
+  if {[$gate_clock getNet] eq "NULL"} {
+    error "tree: [$gate getName] has no clock net"
+  }
+  dict set gate_nets $name [[$gate_clock getNet] getName]
+  dict set gates $name $gate
+  $gate_clock disconnect
+
+  lappend srams $inst
 }
-puts "tree: [llength $srams] SRAM clock pins taken off [lsort -unique [dict values $sram_nets]]"
+puts "tree: [llength $srams] SRAM clock gates taken off [lsort -unique [dict values $gate_nets]]"
 
 # tree
 # Options that only some layout tools take, such as a bound on skew, come from the tools' hook.
@@ -79,11 +97,11 @@ $root setLocation [expr {round($pin_x + ($root_x - $pin_x) / 3.0)}] [expr {round
 puts [format "tree: root buffer %s moved to %.1f um from the clock pin" [$root getName] \
   [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / 3.0 / $dbu}]]
 
-# SRAMs on the register tree
-# Each SRAM gets a copy of the nearest leaf buffer, fed from that buffer's input net, so that
-# its clock arrives with the registers around it. The leaves are searched only below the SRAM's
-# own clock net and through tree buffers alone, since a leaf behind a clock gate would stop the
-# SRAM's clock with that gate.
+# SRAM gates on the register tree
+# Each SRAM's gate gets a copy of the nearest leaf's driver, fed from that driver's input net, so
+# that the SRAM's clock arrives with the registers around it. The leaves are searched only below
+# the gate's own clock net and through tree buffers alone, since a leaf behind another clock gate
+# would stop the SRAM's clock with that gate.
 proc tree_leaves {net buffers} {
   set leaves {}
   set nets [list $net]
@@ -112,7 +130,8 @@ proc tree_leaves {net buffers} {
 
 foreach sram $srams {
   set name [$sram getName]
-  set root [$block findNet [dict get $sram_nets $name]]
+  set gate [dict get $gates $name]
+  set root [$block findNet [dict get $gate_nets $name]]
   set leaves [tree_leaves $root $clock_buffers]
   if {[llength $leaves] == 0} {
     error "tree: no leaf buffer below [$root getName] drives a register"
@@ -129,10 +148,9 @@ foreach sram $srams {
       set best $distance
     }
   }
-  # Two buffers at the depths of the leaf's driver and of the leaf: a middle tree buffer beside
-  # that driver, fed from its input, and the strongest beside the SRAM's pin. A single buffer on the
-  # leaf's feed stretched that feed by up to 35 um, which read 59.1 ps of slew at SS, the worst clock
-  # pin of the partition, and one beside the leaf could not drive the SRAM's 25 fF pin over 60 um.
+  # A middle tree buffer beside the leaf's driver, fed from its input, carries the clock to the
+  # SRAM's gate, which stands at the leaf's depth. A single buffer on the leaf's feed stretched
+  # that feed by up to 35 um and read 59.1 ps of slew at SS.
   set feed [[$nearest findITerm A] getNet]
   set driver ""
   foreach iterm [$feed getITerms] {
@@ -145,23 +163,23 @@ foreach sram $srams {
   }
   set label [regsub -all {[^A-Za-z0-9_]} $name _]
   set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] clkbuf_sram_${label}_0]
-  set second [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_sram_${label}_1]
   set link [odb::dbNet_create $block clknet_sram_${label}_0]
-  set net [odb::dbNet_create $block clknet_sram_${label}_1]
   $link setSigType CLOCK
-  $net setSigType CLOCK
   [$first findITerm A] connect [[$driver findITerm A] getNet]
   [$first findITerm Y] connect $link
-  [$second findITerm A] connect $link
-  [$second findITerm Y] connect $net
-  $pin connect $net
+  [$gate findITerm $gate_clock_pin] connect $link
+  # The gate drives the SRAM's 25 fF pin alone, so it takes the tree's drive strength, and it
+  # stands in the first row beside the pin.
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+  set side [expr {[[$sram getBBox] xMax] > $px + $dbu ? -1 : 1}]
+  $gate setLocation [expr {round($px + $side * $sram_gate_offset * $dbu)}] [expr {round($py)}]
+  $gate setPlacementStatus PLACED
   set step [expr {2 * $dbu}]
   lassign [$driver getLocation] dx dy
   $first setLocation [expr {$dx + max(-$step, min($step, $px - $dx))}] [expr {$dy + max(-$step, min($step, $py - $dy))}]
-  $second setLocation [expr {$px + max(-$step, min($step, $dx - $px))}] [expr {$py + max(-$step, min($step, $dy - $py))}]
   $first setPlacementStatus PLACED
-  $second setPlacementStatus PLACED
-  puts [format "tree: %s hung on %s, %.1f um from its pin" $name [$nearest getName] [expr {$best / double($dbu)}]]
+  puts [format "tree: %s gate %s hung on %s, %.1f um from its pin" $name [$gate getName] [$nearest getName] \
+    [expr {$best / double($dbu)}]]
 }
 global_connect
 detailed_placement
