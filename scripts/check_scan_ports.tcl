@@ -181,6 +181,61 @@ foreach iterm $spare_targets {
   incr spare_tied
 }
 
+# SRAM clocks in shift
+# An SRAM is clocked in every shift cycle when its clock pin hangs behind buffers on the tree, or
+# on a clock gate whose SE is on scan_en, which the walk below checks with every other SE pin.
+set sram_master fakeram_256x64
+set clock_port clk
+set sram_gated 0
+set sram_free 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set where "[$inst getName]/clk"
+  set net [[$inst findITerm clk] getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      lappend faults "$where: unconnected"
+      break
+    }
+    set drivers {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        lappend drivers "port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      lappend faults "$where: net [$net getName] has [llength $drivers] drivers"
+      break
+    }
+    set driver [lindex $drivers 0]
+    if {[string match "port *" $driver]} {
+      if {$driver ne "port $clock_port"} {
+        lappend faults "$where: reaches $driver, not $clock_port"
+      } else {
+        incr sram_free
+      }
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      incr sram_gated
+      break
+    }
+    if {[cell_kind $master] ne "buffer"} {
+      lappend faults "$where: [cell_kind $master] cell [[$driver getInst] getName] ([$master getName]) in the clock path, which shift mode may not pass"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # walk back
 set deepest 0
 set cache [dict create]
@@ -219,6 +274,7 @@ dict for {kind count} $counts {
   puts "check_scan_ports: $count $kind"
 }
 puts "check_scan_ports: $spare_tied spare flop SE pins tied low, left out of the scan-enable check"
+puts "check_scan_ports: $sram_gated SRAM clock pins behind clock gates, $sram_free on the tree alone"
 puts "check_scan_ports: longest buffer path $deepest cells"
 foreach fault [lrange $faults 0 19] {
   puts "check_scan_ports: fault $fault"

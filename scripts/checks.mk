@@ -14,14 +14,18 @@ CHECK_CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x64.lef
 CHECK_TOP_LEFS = $(CHECK_CELL_LEFS) $(CAP_DIR)/trc_capture.lef macros/trc_sampler/trc_sampler.lef
 
-# Netlists under check. A synthesized top can stand in for the placed one with
-# TOP_CHECK_VERILOG=FILE, but it has no scan flops yet.
+# Netlists under check. A synthesized level can stand in for the placed one with
+# CAP_CHECK_VERILOG=FILE or TOP_CHECK_VERILOG=FILE, but it has no scan flops yet.
 CAP_CHECK_DEF ?= $(CAP_DIR)/$(CHECK_STAGE).def
 TOP_CHECK_DEF ?= $(TOP_DIR)/$(CHECK_STAGE).def
+CAP_CHECK_VERILOG ?=
 TOP_CHECK_VERILOG ?=
+CAP_CHECK_SOURCE = $(if $(CAP_CHECK_VERILOG),CHECK_VERILOG=$(CAP_CHECK_VERILOG) CHECK_TOP=trc_capture,CHECK_DEF=$(CAP_CHECK_DEF))
 TOP_CHECK_SOURCE = $(if $(TOP_CHECK_VERILOG),CHECK_VERILOG=$(TOP_CHECK_VERILOG) CHECK_TOP=laterite_trc,CHECK_DEF=$(TOP_CHECK_DEF))
+CAP_SRAMS ?= 8
 
-.PHONY: checks check-scan-ports check-scan-ports-capture check-scan-ports-top check-gate-enable xcheck xcheck-netlist
+.PHONY: checks check-scan-ports check-scan-ports-capture check-scan-ports-top check-gate-enable
+.PHONY: check-gate-enable-capture check-gate-enable-top sram-gate-sim test-sram-gate xcheck xcheck-netlist
 .PHONY: equiv equiv-capture equiv-top test-checks
 
 # $(call netlist_check,SCRIPT,NAME,ENVIRONMENT) runs a netlist check with its log in CHECKS and
@@ -37,14 +41,40 @@ endef
 check-scan-ports: check-scan-ports-capture check-scan-ports-top
 
 check-scan-ports-capture:
-	$(call netlist_check,check_scan_ports,scan_ports_capture,CHECK_LEFS="$(CHECK_CELL_LEFS)" CHECK_DEF=$(CAP_CHECK_DEF))
+	$(call netlist_check,check_scan_ports,scan_ports_capture,CHECK_LEFS="$(CHECK_CELL_LEFS)" $(CAP_CHECK_SOURCE))
 
 check-scan-ports-top:
 	$(call netlist_check,check_scan_ports,scan_ports_top,CHECK_LEFS="$(CHECK_TOP_LEFS)" $(TOP_CHECK_SOURCE))
 
-# AXI clock gate enable, review finding 1
-check-gate-enable:
-	$(call netlist_check,check_gate_enable,gate_enable,CHECK_LEFS="$(CHECK_TOP_LEFS)" $(TOP_CHECK_SOURCE))
+# clock gate enables: the AXI clock gate of review finding 1, and the gate at each SRAM
+check-gate-enable: check-gate-enable-capture check-gate-enable-top
+
+check-gate-enable-capture:
+	$(call netlist_check,check_gate_enable,gate_enable_capture,CHECK_GATES=sram CHECK_SRAMS=$(CAP_SRAMS) \
+	  CHECK_LEFS="$(CHECK_CELL_LEFS)" $(CAP_CHECK_SOURCE))
+
+check-gate-enable-top:
+	$(call netlist_check,check_gate_enable,gate_enable,CHECK_GATES=axi CHECK_LEFS="$(CHECK_TOP_LEFS)" $(TOP_CHECK_SOURCE))
+
+# gated SRAM against a free-running copy
+# SRAM_GATE_CELLS names the clock gate cell's model, which a bad-input case replaces.
+SRAM_GATE_CELLS ?= tests/models/asap7_seq.v
+SRAM_GATE_FILES := tests/cases/sram_gate/sram_gate_tb.sv rtl/common/trc_sram_256x64.v rtl/common/trc_clock_gate.v \
+  tb/models/fakeram_256x64.v
+
+sram-gate-sim:
+	@mkdir -p $(CHECKS)
+	@for file in $(SRAM_GATE_FILES) $(SRAM_GATE_CELLS); do test -r $$file || { echo "sram-gate: FAIL (cannot read $$file)"; exit 1; }; done
+	@$(call sim_four_state,sram_gate_tb,$(SRAM_GATE_FILES),$(SRAM_GATE_CELLS)) > $(CHECKS)/sram_gate.log 2>&1; status=$$?; \
+	  grep -E '^(sram_gate|ERROR)' $(CHECKS)/sram_gate.log | head -n 6; \
+	  if [ $$status -eq 0 ] && grep -q '^sram_gate: read data equal .*, 0 mismatches' $(CHECKS)/sram_gate.log; then \
+	    echo "sram-gate: PASS"; \
+	  else \
+	    echo "sram-gate: FAIL (exit $$status, see $(CHECKS)/sram_gate.log)"; false; \
+	  fi
+
+test-sram-gate:
+	bash tests/cases/sram_gate/run.sh
 
 # four-state reset run
 XCHECK_RTL ?= rtl
@@ -87,7 +117,8 @@ xcheck-netlist: $(XCHECK_VT_CELLS)
 	  test $$status -eq 0 && grep -q 'xcheck: PASS' $(CHECKS)/xcheck_netlist.log
 
 # all but equivalence, one line each
-CHECK_TARGETS := check-scan-ports-capture check-scan-ports-top check-gate-enable xcheck xcheck-netlist
+CHECK_TARGETS := check-scan-ports-capture check-scan-ports-top check-gate-enable-capture check-gate-enable-top \
+  sram-gate-sim xcheck xcheck-netlist
 
 checks:
 	@mkdir -p $(CHECKS)
@@ -273,7 +304,9 @@ sticky-mutants:
 # The equivalence cases need the flow's results, the others only the sources.
 test-checks:
 	@status=0; \
-	for case in netlist_checks xcheck equiv equiv_release; do bash tests/cases/$$case/run.sh || status=1; done; \
+	for case in netlist_checks xcheck sram_gate equiv equiv_release; do \
+	  bash tests/cases/$$case/run.sh || status=1; \
+	done; \
 	exit $$status
 
 test-equiv-release:
