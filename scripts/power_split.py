@@ -18,6 +18,7 @@ PHYSICAL = re.compile(r'(FILLER|DECAP|TAPCELL)')
 FLOP = re.compile(r'(SDF|DFF)')
 LATCH = re.compile(r'(DHL|DLL)')
 GATE = re.compile(r'ICG')
+BUFFER = re.compile(r'(BUF|HB\d)')
 TREE_NAME = re.compile(r'(clkbuf|clkload|cts)')
 OWN = '(level)'
 
@@ -213,7 +214,9 @@ class Level:
         self.clock_drivers = set()
         self.fanin = defaultdict(set)
         self.leaf_sinks = {}
+        self.sinks = {}
         self.graph(directions, nets)
+        self.sram_gates = self.find_sram_gates()
 
     def graph(self, directions, nets):
         for net in nets:
@@ -233,6 +236,9 @@ class Level:
                 sinks += macro_pins
             else:
                 drivers = macro_pins
+            for owner, pin in drivers:
+                if owner != 'PIN':
+                    self.sinks[owner] = sinks
             if net['use'] == 'CLOCK':
                 for owner, pin in drivers:
                     if owner != 'PIN' and standard(self.components.get(owner, '')):
@@ -243,6 +249,34 @@ class Level:
                 for sink, _ in sinks:
                     if driver != 'PIN' and sink != 'PIN':
                         self.fanin[sink].add(driver)
+
+    def sram(self, instance):
+        cell = self.components.get(instance, '')
+        return bool(cell) and not standard(cell) and cell not in self.blocks and cell not in self.fixed
+
+    def find_sram_gates(self):
+        """Clock gates whose output reaches SRAM clock pins alone, through buffers. A gate that clocks
+        SRAMs and other pins too fits no row."""
+        gates = {}
+        for instance, cell in self.components.items():
+            if not (standard(cell) and GATE.match(cell)):
+                continue
+            ends = []
+            pending = list(self.sinks.get(instance, []))
+            while pending:
+                owner, pin = pending.pop()
+                if owner != 'PIN' and BUFFER.match(self.components.get(owner, '')):
+                    pending += self.sinks.get(owner, [])
+                else:
+                    ends.append((owner, pin))
+            srams = [owner for owner, pin in ends if owner != 'PIN' and self.sram(owner)
+                     and pin == self.macro_clock.get(self.components[owner], (pin,))[0]]
+            if srams and len(srams) < len(ends):
+                raise InputError(f'clock gate {instance} drives {len(srams)} SRAM clock pins and '
+                                 f'{len(ends) - len(srams)} other pins, which no row fits')
+            if srams:
+                gates[instance] = srams
+        return gates
 
     def master(self, instance):
         return self.rows.get(instance, {}).get('cell') or self.components.get(instance, '')
@@ -339,10 +373,11 @@ class Level:
 
 
 # rows
-ROW_ORDER = ('block', 'fixed', 'sram', 'feed', 'tree', 'gate', 'flop', 'latch', 'logic', 'hold', 'repair', 'slew',
-             'port', 'spare', 'physical')
-ROW_NAMES = {'feed': 'SRAM clock feed buffers (clkbuf_sram_*)', 'tree': 'clock tree buffers',
-             'gate': 'clock gates (ICG)',
+ROW_ORDER = ('block', 'fixed', 'sram', 'sram_gate', 'feed', 'tree', 'gate', 'flop', 'latch', 'logic', 'hold', 'repair',
+             'slew', 'port', 'spare', 'physical')
+ROW_NAMES = {'sram_gate': 'SRAM clock gates (ICG at the SRAM clock pins)',
+             'feed': 'SRAM clock feed buffers (clkbuf_sram_*)', 'tree': 'clock tree buffers',
+             'gate': 'register clock gates (ICG)',
              'latch': 'scan lockup and retime latches', 'hold': 'hold buffers (hold*)',
              'repair': 'timing repair buffers (rebuffer*, split*)', 'slew': 'slew and load repair (load_slew*)',
              'port': 'port buffers (input*, output*, scan_*_buffer*)', 'spare': 'spare cells (spare_*)',
@@ -363,7 +398,7 @@ def kind_of(instance, cell, level):
     if instance.startswith('spare_'):
         return 'spare', None
     if GATE.match(cell):
-        return 'gate', None
+        return ('sram_gate' if instance in level.sram_gates else 'gate'), None
     if instance.startswith('clkbuf_sram_'):
         return 'feed', None
     if instance in level.clock_drivers or TREE_NAME.match(instance):
@@ -447,7 +482,7 @@ def split(args):
         kind, key = kinds[instance]
         dynamic = row['internal'] + row['switching']
         clock = 0.0
-        if kind in ('tree', 'feed', 'gate'):
+        if kind in ('tree', 'feed', 'gate', 'sram_gate'):
             clock = dynamic
         elif kind in ('flop', 'latch', 'spare') and (FLOP.match(row['cell']) or LATCH.match(row['cell'])):
             rate = level.rate(instance, 'CLK')
@@ -490,7 +525,7 @@ def print_split(name, level, rows, kinds, table, figures, run, energy, pins, how
     sums = {column: sum(entry[column] for entry in table.values()) for column in ('clock', 'data', 'leakage', 'total')}
     print(f'{"all rows":48} {len(rows):7d} {sums["clock"]:9.3f} {sums["data"]:9.3f} {sums["leakage"]:9.3f} '
           f'{sums["total"]:9.3f}')
-    print('mW; clock is what clock edges draw: the tree, its gates and feed buffers whole, and the clock pins of '
+    print('mW; clock is what clock edges draw: the tree, its gates, the SRAM gates and feed buffers whole, and the clock pins of '
           'flops, latches and SRAMs; a partition brings its own run\'s power and leakage')
     print()
 
@@ -504,6 +539,9 @@ def print_split(name, level, rows, kinds, table, figures, run, energy, pins, how
         print(f'  by its net only: {instance} ({rows[instance]["cell"]})')
     for instance in sorted(named - by_net):
         print(f'  by its name only: {instance} ({rows[instance]["cell"]})')
+    gated = sorted({sram for srams in level.sram_gates.values() for sram in srams})
+    print(f'SRAM clock gates: {len(level.sram_gates)} clock gates reach only SRAM clock pins, through buffers, '
+          f'and {len(gated)} SRAMs are behind them')
     counted = Counter(how.values())
     print(f'logic without a unit in its name: {len(how)} cells, '
           f'{sum(rows[instance]["total"] for instance in how):.3f} mW, given the unit of the nearest '
@@ -521,7 +559,7 @@ def print_split(name, level, rows, kinds, table, figures, run, energy, pins, how
     macro_leakage = sum(entry['leakage'] for key, entry in table.items() if key[0] in ('sram', 'fixed', 'block'))
     print(f'leakage {sums["leakage"]:.3f} mW, of which macros and partitions {macro_leakage:.3f} mW')
 
-    groups = {'clock': ('tree', 'feed', 'gate'), 'sequential': ('flop', 'latch', 'spare'),
+    groups = {'clock': ('tree', 'feed', 'gate', 'sram_gate'), 'sequential': ('flop', 'latch', 'spare'),
               'combinational': ('logic', 'hold', 'repair', 'slew', 'port'), 'macro': ('sram', 'block', 'fixed')}
     compared = []
     for group, members in groups.items():
@@ -586,7 +624,7 @@ def print_clock_tree(level, rows, kinds):
     masters = defaultdict(lambda: [0, 0.0, 0.0])
     for instance, row in rows.items():
         kind = kinds[instance][0]
-        if kind in ('tree', 'feed', 'gate'):
+        if kind in ('tree', 'feed', 'gate', 'sram_gate'):
             entry = masters[(kind, row['cell'])]
             entry[0] += 1
             entry[1] += row['internal']

@@ -1,6 +1,7 @@
 #!/bin/bash
-# The power split on a small level that adds up, and the SRAM activity check on a monitor log that
-# agrees with its activity, then both on bad copies, each of which must fail for the right reason.
+# The power split on a small level that adds up, with and without an SRAM clock gate, and the SRAM
+# activity check on a monitor log that agrees with its activity, then both on bad copies, each of
+# which must fail for the right reason.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 good=tests/cases/power_split/good
@@ -59,6 +60,17 @@ expect unparsed_activity 1 "activity.tcl:1: cannot read" $folder
 folder=$(copy missing_clock_pin)
 sed -i '/value\\\[1\\\]\\$_DFF_P_.CLK/d' $folder/activity/activity.tcl
 expect missing_clock_pin 1 "activity has no pin u_count.value[1]\$_DFF_P_.CLK" $folder
+
+# an SRAM behind a clock gate of its own, through a buffer, has a row apart from the register gates
+gated=tests/cases/power_split/gated
+expect gated 0 "SRAM clock gates (ICG at the SRAM clock pins)          1     0.002" $gated
+expect gated_rows 0 "power_split gated_rows: PASS, rows 0.369 mW against sign-off 0.369 mW" $gated
+
+folder="$scratch/gate_shared"
+cp -r $gated $folder
+sed -i -e 's/( u_gate.u_icg GCLK ) ( u_hold.data\$_DFFE_PP_ CLK )/( u_gate.u_icg GCLK )/' \
+  -e 's/u_macro clk ) + USE CLOCK ;/u_macro clk ) ( u_hold.data$_DFFE_PP_ CLK ) + USE CLOCK ;/' $folder/layout/final.def
+expect gate_shared 1 "clock gate u_bank.g_bank[0].u_sram_gate.u_icg drives 1 SRAM clock pins and 1 other pins" $folder
 
 # SRAM activity of a monitor log against a small partition's sign-off activity
 sram=tests/cases/power_split/sram
