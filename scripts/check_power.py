@@ -78,19 +78,19 @@ def report_figure(report, check, figure):
 
 
 def macro_power(report, power, blocks, remainder):
-    """Hardened blocks and black boxes carry no power of their own in the instance table at the top:
-    each block counts with its own run's power, and the one macro named as the remainder gets
-    what is left of the run's macro power."""
+    """The instance table carries neither the power of hardened blocks nor what power.macro_mw adds
+    to a macro. Each block counts with its own run's power, and the instances of the macro named as
+    the remainder share what is left of the run's macro power in equal parts, in place of their rows."""
     for master, block_report in blocks:
         milliwatts = report_figure(block_report, "power", "power_mw")
         power[master] = [(name, milliwatts) for name, _ in power.get(master, [])]
     if remainder:
         found = power.get(remainder, [])
-        if len(found) != 1:
-            raise InputError(f"the remainder {remainder} has {len(found)} instances, not 1")
+        if not found:
+            raise InputError(f"the remainder {remainder} has no instances")
         blocks_total = sum(value for master, _ in blocks for _, value in power.get(master, []))
         left = report_figure(report, "power", "macro_power_mw") - blocks_total
-        power[remainder] = [(found[0][0], left)]
+        power[remainder] = [(name, left / len(found)) for name, _ in found]
     return power
 
 
@@ -118,7 +118,7 @@ def main():
     parser.add_argument("--block-report", action="append", default=[], metavar="MASTER=FOLDER",
                         help="a hardened block whose instances count with the power of its own run")
     parser.add_argument("--remainder", metavar="MASTER",
-                        help="the one macro that gets the run's macro power less the blocks'")
+                        help="the macro whose instances share the run's macro power less the blocks'")
     parser.add_argument("--vdd-net", default="VDD")
     parser.add_argument("--vdd-share-pct", type=float, required=True)
     parser.add_argument("--analog-macro", help="instance whose supply pins are judged")

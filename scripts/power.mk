@@ -5,6 +5,7 @@ POWER_TOP_DIR := $(BUILD)/laterite_trc
 POWER_CHECKS ?= $(BUILD)/checks/power
 
 .PHONY: power-sources check-power-sources check-power check-targets test-power-checks
+.PHONY: drop drop-trc_capture drop-laterite_trc drop-include check-power-drop
 
 # feed points
 # The bump list and the grid are written together by the top's power grid stage. The pitch and the
@@ -31,16 +32,15 @@ check-power-sources:
 	  || { echo "check-power-sources: FAIL, $(POWER_SOURCES) is stale: make power-sources"; false; }
 
 # power and IR reports
-# Each level is read from its last whole sign-off run. The top sees the SRAMs only inside the
-# partitions, each of which must bring at least its eight SRAMs' 24 mW from its own run.
+# Each level is read from its last whole sign-off run, on the workload's power. The SRAM figures are
+# judged in the drop runs below, which leaves nothing to judge in the partition's own run.
 SIGNOFF_REPORTS := $(BUILD)/signoff
-POWER_LEVELS ?= trc_capture laterite_trc
+POWER_LEVELS ?= laterite_trc
 SUPPLY_VOLTS := 0.7
-POWER_ARGS_trc_capture := --at-least fakeram_256x64 8 3.0 --vdd-share-pct 1.0
 # At the top each partition counts with its own run's power and the sampler with the rest of the
 # macro power, as sign-off counts them; the instance table carries neither.
 POWER_ARGS_laterite_trc := --block-report trc_capture=$(SIGNOFF_REPORTS)/trc_capture --remainder trc_sampler \
-  --at-least trc_capture 4 24.0 --exactly trc_sampler 1 18.0 --vdd-share-pct 2.0 \
+  --exactly trc_sampler 1 18.0 --vdd-share-pct 2.0 \
   --analog-macro u_sampler --analog-net VDDA --analog-drop-pct 2.0
 
 check-power:
@@ -48,6 +48,49 @@ check-power:
 	$(foreach level,$(POWER_LEVELS),python3 scripts/check_power.py --level $(level) \
 	  --report $(SIGNOFF_REPORTS)/$(level) --volts $(SUPPLY_VOLTS) $(POWER_ARGS_$(level)) || status=1;) \
 	exit $$status
+
+# drop at the specification's SRAM figure
+# Sign-off's drop runs at the workload's power, at which the gated SRAMs draw about 0.4 mW. Each
+# level's drop configuration adds the specification's 3 mW to every SRAM and runs the power and IR
+# groups alone. With ir alone the run reports no power figures, which the top's include and the
+# checks below read. The top counts each partition at the partition's drop power, which
+# drop-include writes to the file that signoff/laterite_trc_drop.toml includes.
+DROP_LEVELS ?= trc_capture laterite_trc
+DROP_INCLUDE := build/drop/trc_capture_power.toml
+DROP_SIGNOFF_FLAGS ?= -j 4
+# The instance table leaves out the 3 mW that sign-off adds, so the SRAMs share the run's macro
+# power, which holds it; the partitions and the sampler count as in the top's own run.
+DROP_ARGS_trc_capture := --remainder fakeram_256x64 --at-least fakeram_256x64 8 3.0 --vdd-share-pct 1.0
+DROP_ARGS_laterite_trc := --block-report trc_capture=$(SIGNOFF_REPORTS)/trc_capture_drop --remainder trc_sampler \
+  --at-least trc_capture 4 24.0 --exactly trc_sampler 1 18.0 --vdd-share-pct 2.0
+
+check-power-drop:
+	@status=0; \
+	$(foreach level,$(DROP_LEVELS),python3 scripts/check_power.py --level $(level)_drop \
+	  --report $(SIGNOFF_REPORTS)/$(level)_drop --volts $(SUPPLY_VOLTS) $(DROP_ARGS_$(level)) || status=1;) \
+	exit $$status
+
+# $(call drop_run,LEVEL) runs one level's drop configuration and wants power and ir passed.
+define drop_run
+	signoff run signoff/$(1)_drop.toml --only power,ir $(DROP_SIGNOFF_FLAGS) --out $(SIGNOFF_REPORTS)/$(1)_drop
+	python3 scripts/drop_run.py --report $(SIGNOFF_REPORTS)/$(1)_drop --checks power,ir
+	$(MAKE) --no-print-directory check-power-drop DROP_LEVELS=$(1)
+endef
+
+drop-trc_capture:
+	$(call drop_run,trc_capture)
+
+drop-include:
+	python3 scripts/drop_run.py --report $(SIGNOFF_REPORTS)/trc_capture_drop --checks power,ir \
+	  --include $(DROP_INCLUDE) --macro trc_capture
+
+drop-laterite_trc: drop-include
+	$(call drop_run,laterite_trc)
+
+# the partition first, since the top counts its drop power
+drop:
+	$(MAKE) --no-print-directory drop-trc_capture
+	$(MAKE) --no-print-directory drop-laterite_trc
 
 # Vt mix of each level's final layout
 # The partition's utilization at the floorplan is judged by the floorplan check, not here.

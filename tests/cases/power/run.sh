@@ -1,6 +1,6 @@
 #!/bin/bash
-# Bad inputs for scripts/power_sources.py and scripts/check_power.py, run through the rules of
-# scripts/power.mk: each must fail, and for the right reason.
+# Bad inputs for scripts/power_sources.py, scripts/check_power.py and scripts/drop_run.py, run through
+# the rules of scripts/power.mk: each must fail, and for the right reason.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 cases=tests/cases/power
@@ -46,13 +46,41 @@ expect stale_table 1 "stale.power.toml is stale" check-power-sources BUMP_LIST=$
 report() {
   expect "$1" 1 "$3" check-power SIGNOFF_REPORTS=$cases/$1 POWER_LEVELS=$2
 }
-report sram_low trc_capture "fakeram_256x64 power  8 at 2.520 to 3.924 mW  8 at 3 mW or more  FAIL"
-report top_bad laterite_trc "check_power laterite_trc: FAIL, 1 of 3 items passed"
+report top_bad laterite_trc "check_power laterite_trc: FAIL, 0 of 2 items passed"
 report no_block laterite_trc "cannot read tests/cases/power/no_block/trc_capture/report.json"
-report missing_column trc_capture "no column total_w"
 report unparsed laterite_trc "cannot read Voltage '-nan'"
 report no_pins laterite_trc "no node on u_sampler/VDDA"
 report missing_net laterite_trc "cannot read $cases/missing_net/laterite_trc/ir/VDDA.voltage.csv"
+
+# drop runs at the specification's SRAM figure
+drop() {
+  expect "$1" 1 "$3" check-power-drop SIGNOFF_REPORTS=$cases/$1 DROP_LEVELS=$2
+}
+drop sram_low trc_capture "fakeram_256x64 power  8 at 2.500 to 2.500 mW  8 at 3 mW or more  FAIL"
+drop partition_low laterite_trc "trc_capture power  4 at 20.000 to 20.000 mW  4 at 24 mW or more  FAIL"
+drop no_macro_power trc_capture "no figure macro_power_mw under the check power"
+drop missing_column trc_capture "no column total_w"
+
+# the partition's drop power for the top's include, only from a run with power and ir passed
+include="$scratch/trc_capture_power.toml"
+expect drop_include 0 "drop_run trc_capture_drop: wrote $include, trc_capture at 47.512 mW" drop-include \
+  SIGNOFF_REPORTS=$cases/drop_run DROP_INCLUDE=$include
+if ! grep -qx 'macro_mw.trc_capture = 47.512000' "$include" 2>/dev/null; then
+  echo "FAILED drop_include: $include does not set macro_mw.trc_capture = 47.512000"
+  failed=$((failed + 1))
+fi
+expect failed_ir 1 "the run ended FAIL, not PARTIAL" drop-include SIGNOFF_REPORTS=$cases/drop_run/failed_ir \
+  DROP_INCLUDE="$scratch/failed_ir.toml"
+expect only_ir 1 "the check power did not run" drop-include SIGNOFF_REPORTS=$cases/drop_run/only_ir \
+  DROP_INCLUDE="$scratch/only_ir.toml"
+expect no_drop_run 1 "cannot read $cases/drop_run/missing/trc_capture_drop/report.json" drop-include \
+  SIGNOFF_REPORTS=$cases/drop_run/missing DROP_INCLUDE="$scratch/missing.toml"
+for stale in failed_ir only_ir missing; do
+  if [ -e "$scratch/$stale.toml" ]; then
+    echo "FAILED $stale: the run did not pass, yet $scratch/$stale.toml was written"
+    failed=$((failed + 1))
+  fi
+done
 
 echo "power cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
