@@ -1,7 +1,8 @@
 #!/bin/bash
 # Landing checks: sign-off's function groups of both levels, the sticky-bit mutants, the flow at full
 # size, the spare cells, early sign-off on the placed levels, the floorplan check, equivalence of the
-# last netlists and of both levels with release 1.3, and the flow's slack and router gate.
+# last netlists and of both levels with release 1.3 and its stated change, and the flow's slack and
+# router gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,10 +57,11 @@ step sampler-views python3 scripts/check_sampler_views.py
 step floorplan make check-floorplan
 step checks make checks
 step check-targets make check-targets
-step bad-inputs make test-checks test-floorplan-check test-power-checks test-lef-pins-check test-eco-checks \
-  test-eco-equiv test-eco-gatesim test-spare-map test-splice-def test-spare-report
+step bad-inputs make test-checks test-floorplan-check test-power-checks test-power-split test-lef-pins-check \
+  test-eco-checks test-eco-equiv test-eco-gatesim test-spare-map test-splice-def test-spare-report
 step flow-gate python3 scripts/flow_gate.py --pending signoff/pending $levels
 step equivalence make equiv
+step release-patch make check-release-patch
 step release-equivalence make equiv-release
 
 echo

@@ -38,12 +38,15 @@ step signoff-laterite_trc signoff run signoff/laterite_trc.toml -j "$cores" ${SI
 step checks make checks
 step signoff-own make signoff-own
 step check-power make check-power
+step drop-trc_capture make drop-trc_capture
+step drop-laterite_trc make drop-laterite_trc
 step measured-report make measured-report
 step check-targets make check-targets
 step floorplan make check-floorplan
 
-# both netlists against release 1.3's function, the spare cells of both levels, and the drain-mask
-# and sticky-bit mutants
+# both netlists against release 1.3's function and its stated change, the spare cells of both levels,
+# and the drain-mask and sticky-bit mutants
+step release-patch make check-release-patch
 step equiv-release make equiv-release
 step spare-report make spare-report
 step mask-mutants make mask-mutants
