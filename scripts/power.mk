@@ -51,14 +51,14 @@ check-power:
 
 # drop at the specification's SRAM figure
 # Sign-off's drop runs at the workload's power, at which the gated SRAMs draw about 0.4 mW. Each
-# level's drop configuration adds the specification's 3 mW to every SRAM and runs the power and IR
-# groups alone. With ir alone the run reports no power figures, which the top's include and the
+# level's drop configuration adds 3.92 mW to every SRAM, the power of an access in every cycle and
+# more than the specification's 3 mW, and runs the power and IR groups alone. With ir alone the run reports no power figures, which the top's include and the
 # checks below read. The top counts each partition at the partition's drop power, which
 # drop-include writes to the file that signoff/laterite_trc_drop.toml includes.
 DROP_LEVELS ?= trc_capture laterite_trc
 DROP_INCLUDE := build/drop/trc_capture_power.toml
 DROP_SIGNOFF_FLAGS ?= -j 4
-# The instance table leaves out the 3 mW that sign-off adds, so the SRAMs share the run's macro
+# The instance table leaves out the power that sign-off adds, so the SRAMs share the run's macro
 # power, which holds it; the partitions and the sampler count as in the top's own run.
 DROP_ARGS_trc_capture := --remainder fakeram_256x64 --at-least fakeram_256x64 8 3.0 --vdd-share-pct 1.0
 DROP_ARGS_laterite_trc := --block-report trc_capture=$(SIGNOFF_REPORTS)/trc_capture_drop --remainder trc_sampler \
