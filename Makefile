@@ -39,6 +39,7 @@ flow: $(FLOW_TARGETS)
 -include scripts/timing_detail.mk
 -include scripts/handoff.mk
 -include tools/bench.mk
+-include scripts/sram_gate.mk
 
 # landing checks, as CI runs them
 ci:
