@@ -52,6 +52,10 @@ step spare-report make spare-report
 step mask-mutants make mask-mutants
 step sticky-mutants make sticky-mutants
 
+# SRAM clock edges against the lines drained, and the clock-gate mutants
+step sram-gate-check make sram-gate-check
+step sram-gate-mutants make sram-gate-mutants
+
 echo
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"

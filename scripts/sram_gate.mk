@@ -1,9 +1,10 @@
 # SRAM clock edges against the lines drained, on the workload run
-# The monitor is built beside the locked bench from the sources that BENCH_DESIGN names.
+# The monitor is built beside the locked bench from the sources that BENCH_DESIGN names, so the mutant
+# run points it at a mutated copy of rtl/ with a design file and a folder of its own.
 
 include tools/monitor_bench.mk
 
-.PHONY: sram-gate-check test-sram-edges
+.PHONY: sram-gate-check sram-gate-mutants test-sram-edges
 
 SRAM_GATE_DIR ?= $(BUILD)/sram_gate/rtl
 SRAM_GATE_MONITOR := tests/sram_gate/trc_sram_edges.sv
@@ -20,6 +21,9 @@ sram-gate-check: $(SRAM_GATE_DIR)/built
 	  > $(SRAM_GATE_DIR)/run.log 2>&1; \
 	python3 tests/sram_gate/sram_edges.py --log $(SRAM_GATE_DIR)/run.log --exit-status $$? \
 	  | tee $(SRAM_GATE_DIR)/check.log
+
+sram-gate-mutants:
+	bash tests/sram_gate/run_mutants.sh
 
 test-sram-edges:
 	bash tests/sram_gate/cases/run.sh
