@@ -1,18 +1,18 @@
 #!/bin/bash
 # SRAM clock-gate mutants, each run through the workload with the edge monitor
 #
-# Usage: tests/sram_gate/run_mutants.sh [MUTANT_LIST]   (JOBS=2 by default, at most 2; MUTANTS_BUILD names the folder)
+# Usage: tests/sram_gate/run_mutants.sh [MUTANT_LIST]   (JOBS=3 by default, at most 3; MUTANTS_BUILD names the folder)
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 list=${1:-tests/sram_gate/mutants.txt}
-jobs=${JOBS:-2}
+jobs=${JOBS:-3}
 work=${MUTANTS_BUILD:-build/sram_gate}
 design=designs/laterite_trc.json
-if [ "$jobs" -gt 2 ]; then jobs=2; fi
+if [ "$jobs" -gt 3 ]; then jobs=3; fi
 
-# Each build takes 4 threads, so two at a time keep to 8.
+# Each build takes 4 threads, so three at a time keep to 12.
 build_threads=4
 
 # One copy of rtl/ and tb/ for the whole run, so that edits made meanwhile reach no mutant.
