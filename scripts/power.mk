@@ -111,8 +111,8 @@ test-power-checks:
 # where each level's power goes
 # Each level is read from the sign-off folder of its release configuration, whose layout/final.def
 # gives the clock nets and the connections of the unnamed gates.
-POWER_SPLIT_CAP ?= $(SIGNOFF_REPORTS)/trc_capture_eco
-POWER_SPLIT_TOP ?= $(SIGNOFF_REPORTS)/laterite_trc_eco
+POWER_SPLIT_CAP ?= $(SIGNOFF_REPORTS)/trc_capture
+POWER_SPLIT_TOP ?= $(SIGNOFF_REPORTS)/laterite_trc
 SRAM_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 POWER_SPLIT_DETAIL ?= --clock-tree --registers 10
 
