@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${SIGNOFF_CORES:-6}
+cores=${SIGNOFF_CORES:-8}
 out=build/signoff
 mkdir -p "$out"
 passed=0
@@ -29,6 +29,18 @@ step() {
 # layouts of both levels, the partition first since the top is built on its views
 step flow make flow
 
+# SRAM clock edges against the lines drained, and the clock-gate mutants
+# They simulate the RTL alone and take about half an hour, so they run beside the sign-off runs, two
+# bench builds at a time, and report at the end.
+rtl_steps() {
+  step sram-gate-check make sram-gate-check
+  step sram-gate-mutants env JOBS=2 make sram-gate-mutants
+  echo "$passed $failed ${failures[*]}" > "$out/rtl_steps.result"
+}
+rm -f "$out/rtl_steps.result"
+(passed=0; failed=0; failures=(); rtl_steps) > "$out/rtl_steps.out" 2>&1 &
+rtl_pid=$!
+
 # one whole sign-off run at a time
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 step signoff-trc_capture signoff run signoff/trc_capture.toml -j "$cores" ${SIGNOFF_FLAGS:-}
@@ -52,9 +64,21 @@ step spare-report make spare-report
 step mask-mutants make mask-mutants
 step sticky-mutants make sticky-mutants
 
-# SRAM clock edges against the lines drained, and the clock-gate mutants
-step sram-gate-check make sram-gate-check
-step sram-gate-mutants make sram-gate-mutants
+# the RTL steps that ran beside
+wait $rtl_pid
+cat "$out/rtl_steps.out"
+if [ -s "$out/rtl_steps.result" ]; then
+  read -r rtl_passed rtl_failed rtl_failures < "$out/rtl_steps.result"
+  passed=$((passed + rtl_passed))
+  failed=$((failed + rtl_failed))
+  if [ -n "${rtl_failures:-}" ]; then
+    failures+=($rtl_failures)
+  fi
+else
+  failed=$((failed + 1))
+  failures+=("rtl-steps")
+  echo "== rtl-steps: FAIL (no result)"
+fi
 
 echo
 if [ $failed -gt 0 ]; then
