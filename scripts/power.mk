@@ -51,8 +51,8 @@ check-power:
 
 # drop at the specification's SRAM figure
 # Sign-off's drop runs at the workload's power, at which the gated SRAMs draw about 0.4 mW. Each
-# level's drop configuration adds 3.92 mW to every SRAM, the power of an access in every cycle and
-# more than the specification's 3 mW, and runs the power and IR groups alone. With ir alone the run reports no power figures, which the top's include and the
+# level's drop configuration adds the specification's 3 mW to every SRAM and runs the power and IR
+# groups alone. With ir alone the run reports no power figures, which the top's include and the
 # checks below read. The top counts each partition at the partition's drop power, which
 # drop-include writes to the file that signoff/laterite_trc_drop.toml includes.
 DROP_LEVELS ?= trc_capture laterite_trc
