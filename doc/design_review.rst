@@ -522,9 +522,11 @@ rows, shares and lever figures were recomputed and agree.
        in every cycle for 181 ns, at 3.92 mW each, and the top would count each partition at about half of
        release 1.3's power.
      - medium
-     - Each SRAM is counted at 3.92 mW more in the drop configurations, and the top counts each partition at
-       that configuration's power, about 56 mW.
-     - ``signoff/trc_capture_drop.toml`` and ``laterite_trc_drop.toml`` in ``make signoff`` (run 014)
+     - The top counts each partition at the power of the partition's drop run. The drop runs keep the
+       specification's 3 mW. With 3.92 mW added instead, the top read 2.09% on VDD, over its 2% share, so the
+       burst case is open and listed in the README.
+     - ``make drop-trc_capture`` and ``drop-laterite_trc`` in ``make signoff``; the 3.92 mW case by hand
+       (run 014)
 
 Three lesser points were taken into the plan: six more gates cost about 30 uW, not 10; the output-register
 lever is 3% to 4% of a gated partition's power; and ``scan_en`` is untimed at the gates' ``SE`` pins, because

@@ -85,6 +85,28 @@ partition, 1,305 and 1,460 on chain 4). The partition's flop was taken from ``sp
 ``u_cfg_regs.line_lost`` and ``u_reset_ctrl.stream_stall`` of the patched RTL. The spares left are tied and
 open as before.
 
+Release 1.4
+-----------
+
+Release 1.4 is a base-layer revision of both levels with release 1.3's function, now in the RTL, and a clock
+gate in front of each SRAM (Laterite-TRC plan, Release 1.4). The outlines, pins, pin order, ports and port
+budgets are release 1.3's, and ``make handoff-pins`` compares both LEFs with release 1.3's in ``releases/``,
+shape by shape. The chip takes every view again: GDS, netlists, SPEF, Liberty and SDC of both levels, and the
+flat timing. The LEFs do not change.
+
+The power figures for the chip's grid change. On the workload, a partition now draws 25.1 mW in place of
+51.2 mW, and the subsystem 145.3 mW in place of 249.6 mW (run 014). That average is not the current to plan a
+grid for. A bank fill accesses all eight SRAMs of a partition in every cycle for 256 cycles while the drain
+reads the other bank, and each SRAM then draws 3.92 mW, as it did in every cycle before. Our drop analysis
+counts every SRAM at the specification's 3 mW on top of its workload power (49.1 mW a partition), and the top
+reads within its 2% share there. With 3.92 mW on top (56.5 mW a partition) the top read 2.09% on VDD, so the
+chip should plan its grid for about 56 mW a partition and take the top's drop as that figure's.
+
+The partition's clock insertion grew, from 228 ps to 280 ps at SS (run 014), because its tree has 1,030 buffers
+in place of 651. The top's tree takes that off the partitions' branch, as before, and the views carry it. The
+scan chains are unchanged in length (1,304 or 1,305 flops in the top segment, 1,459 or 1,460 in each
+partition).
+
 Hand-off views
 --------------
 
@@ -678,7 +700,9 @@ Our analysis feeds each supply at points on the M9 straps under the bumps (4 um 
 not part of them.
 
 The sampler draws 18 mW (25.7 mA) from VDDA, and its views carry no power, so the analysis adds that load whole.
-Each SRAM counts at least 3 mW, its Liberty power included.
+Each SRAM counts at least 3 mW, its Liberty power included. From release 1.4 on, the SRAMs are clock gated and
+draw about 0.4 mW each on the workload, so the drop is also judged with 3 mW added to every SRAM (see
+Release 1.4).
 
 Routing
 -------

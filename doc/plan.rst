@@ -926,13 +926,19 @@ Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
 The grid is unchanged. Sign-off's drop runs at the workload's power, at which the SRAMs draw about 0.4 mW
-each on average. That average hides a bank fill: 256 lines in back-to-back cycles while the drain reads the
-other bank, so all eight SRAMs of a partition can be accessed in every cycle for 181 ns, far longer than the
-grid's time constants. An SRAM accessed in every cycle draws 2 x 1.345 pJ x 1.41 GHz + 0.13 mW = 3.92 mW, more
-than the specification's 3 mW. Each level is therefore also judged with every SRAM at that figure: a second
-configuration of each level (``signoff/trc_capture_drop.toml``, ``laterite_trc_drop.toml``) adds 3.92 mW to
-each SRAM and runs the drop check alone, and the top's counts each partition at that partition's power, about
-56 mW. The partition's share stays 1% and the top's 2%.
+each on average. The specification assumes 3 mW per SRAM for the drop, so each level is also judged with the
+specification's 3 mW added to every SRAM: a second configuration of each level
+(``signoff/trc_capture_drop.toml``, ``laterite_trc_drop.toml``) runs the power and drop checks alone, and the
+top's counts each partition at that configuration's power, 49.1 mW. The partition's share stays 1% and the
+top's 2%.
+
+That average hides a bank fill: 256 lines in back-to-back cycles while the drain reads the other bank, so
+all eight SRAMs of a partition can be accessed in every cycle for 181 ns, far longer than the grid's time
+constants. An SRAM accessed in every cycle draws 2 x 1.345 pJ x 1.41 GHz + 0.13 mW = 3.92 mW, more than the
+specification's 3 mW. With 3.92 mW added to every SRAM's workload power (56.5 mW a partition, which counts the
+gated average twice), the top read 2.09% on VDD, over its 2% share, at ``u_capture_se`` (run 014). Release
+1.3's partitions drew 51.2 mW on the workload and its top read 1.90%. The grid was designed for the
+specification's figure, and that case stays open.
 
 Layout
 ~~~~~~

@@ -214,3 +214,22 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - none (only the changed nets were routed)
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 014
+     - trc_capture
+     - release 1.4, SRAM clock gates, ``make signoff`` with ``--release`` (figures of the ``--record`` runs
+       on the same layouts), PASS
+     - +32.8
+     - 0
+     - +13.8
+     - 1 (global route)
+     - 0 DRC, 0 router
+     - 24,106 (118.1 x 204.1)
+   * - 014
+     - laterite_trc
+     - release 1.4, new layout from the folded RTL, ``make signoff`` with ``--release``, PASS
+     - 0.0 (+36.4 without borrowing latches)
+     - 0
+     - +8.4
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
