@@ -968,8 +968,8 @@ branch runs 200 um and the builder pads every other branch to match. Three chang
      - 710 buffers, 9 levels, 226 to 241 ps
      - port registers spread to 13 ps from their mean and hold at FF in the abstract fell to -0.1 ps
 
-None is kept. The tree of release 1.4 has 1,030 buffers in 12 levels and 274 to 287 ps at SS (first layout),
-and costs about 0.8 mW a partition more than release 1.3's. The longer insertion reaches the top through the
+None is kept. The tree of release 1.4 has 1,030 buffers in 12 levels and 274 to 287 ps at SS (tree stage of
+run 014), and its buffers draw 7.6 mW a partition on the workload, 1.5 mW more than release 1.3's. The longer insertion reaches the top through the
 scan outputs, which the top times in the functional mode with 300 ps of output delay after its own buffer, and
 a layout with the partition's 250 ps budget missed that by 18 ps at SS. The partition's flow therefore repairs
 the scan outputs to 400 ps of output delay. That is a target of the flow, not a budget: sign-off still holds
