@@ -8,7 +8,7 @@ new RTL on release 1.3's outlines and pins.
 Run 014 has two parts. First, ``signoff run --record`` of each level, one after the other, on a working build
 of the flow as commit 3a850b3 holds it; the flow's inputs did not change after that build, and its final DEFs
 and netlists were byte for byte those of an earlier trial build. Those runs wrote ``runs/signoff.csv``
-(commit 4e8d219). Second, one clean ``SIGNOFF_FLAGS=--release make signoff`` of commit 3a850b3: a fresh clone,
+(commit 4e8d219). Second, one clean ``SIGNOFF_FLAGS=--release make signoff`` of commit ec84d0f: a fresh clone,
 an empty ``build/`` and the lock beside it, which rebuilt both levels and ran every own step.
 
 ::
