@@ -14,9 +14,9 @@ parts="mask_register mask_quantum mask_one mask_all mask_meet mask_resets"
 seed=1
 if [ "$jobs" -gt 4 ]; then jobs=4; fi
 
-# The mask parts split the design's +test=mask run, so that run must be in the design file.
-python3 -c "import json, sys; sys.exit('+test=mask' not in json.load(open('$design'))['bench']['plusargs'])" \
-  || { echo "mask mutants: FAIL ($design has no +test=mask run)"; exit 1; }
+# The mask parts split the mask test, which the design file runs with the sticky test as +test=mask_sticky.
+python3 -c "import json, sys; sys.exit('+test=mask_sticky' not in json.load(open('$design'))['bench']['plusargs'])" \
+  || { echo "mask mutants: FAIL ($design has no +test=mask_sticky run)"; exit 1; }
 
 # One copy of rtl/ and tb/ for the whole run, so that edits made meanwhile reach no mutant.
 rm -rf "$work"
