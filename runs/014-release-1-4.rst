@@ -15,6 +15,9 @@ an empty ``build/`` and the lock beside it, which rebuilt both levels and ran ev
 
     SIGNOFF PASS trc_capture: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (--record)
     SIGNOFF PASS laterite_trc: 30 passed; not applicable: antenna, rebuilt, faults, record          (--record)
+    SIGNOFF PASS trc_capture: 30 passed; not applicable: antenna, rebuilt, levels, faults           (--release, 1,392 s)
+    SIGNOFF PASS laterite_trc: 31 passed; not applicable: antenna, rebuilt, faults                  (--release, 2,046 s)
+    17 passed, 1 failed (mask-mutants), in 102 min                                                  (make signoff)
     figures: power_mw=25.123 setup_slack_ns=0.032758 hold_slack_ns=0.013789                       (trc_capture)
     figures: power_mw=145.26 setup_slack_ns=0 hold_slack_ns=0.008385                              (laterite_trc)
     PASS  goals        1 of 1 items passed   (power_mw at most 36 and 190)
@@ -120,9 +123,9 @@ Before and after
    * - clock slew at SS, partition and top
      - 44.8 ps, 41.2 ps
      - 44.5 ps, 41.4 ps
-   * - drop on the workload, partition and top
+   * - drop on the workload, partition and top (VDD)
      - 0.94%, 1.90%
-     - 0.57%, 1.82%
+     - 0.57%, 1.21% (VDDA 1.82%)
    * - cells (partition: synthesis, placed; top: synthesis, placed)
      - 62,041, 74,293; 24,340, 31,912
      - 61,292, 77,278; 24,160, 31,997
@@ -138,6 +141,40 @@ Before and after
    * - SLVT
      - 6.4% and 3.4% (flow)
      - 8.4% and 3.0% (flow)
+
+The release run
+---------------
+
+Every step of the clean ``SIGNOFF_FLAGS=--release make signoff`` of ec84d0f passed but one: the flow (262 s),
+both sign-offs, the own checks (7 of 7), the own sign-off checks (8 of 8: flat timing, clock slew, timing
+detail, latency, scan shift, the two mutant proofs and the four-state checks), power and VDDA, both drop runs,
+the measured report, the Vt mix, the floorplan check (27 of 27), the stated patch and ``equiv-release``, the
+spare report, the sticky-bit mutants (28 of 28), the SRAM clock-edge check (542 s) and its six mutants
+(1,664 s). ``mask-mutants`` failed in 1 s, before any mutant: its script still looked for the design file's
+``+test=mask`` run, which the fold of release 1.3 had renamed ``+test=mask_sticky``. Commit b136d2e fixes the
+script, and on the same build it caught 29 of 29. A clean ``make signoff`` of a commit with that fix has not been
+run, so release 1.4 is not yet released.
+
+Drop figures of the run (static, mV and share of 0.7 V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition VDD, VSS
+     - top VDD, VSS, VDDA
+   * - sign-off, workload power (25.1 mW a partition)
+     - 3.6 (0.52%), 4.0 (0.57%)
+     - 8.5 (1.21%), 11.4 (1.63%), 12.7 (1.82%)
+   * - drop runs, 3 mW added to each SRAM (49.1 mW a partition, 241.3 mW in all)
+     - 3.6, 4.0 (0.57%)
+     - 12.8 (1.83%), 12.0 (1.71%), 12.7 (1.82%)
+
+The hand-off (``make handoff handoff-load handoff-pins HANDOFF_RUN=014`` on the release run's build) wrote 29
+files (1.1 GB). The abstract, flat SPEF and load checks passed, the load read shift hold at FF within 1 ps of
+sign-off (8.358 against 8.385 ps), and both LEFs have release 1.3's pins shape for shape (658 pins with 902
+shapes at the top, 893 with 965 in the partition). The landing checks (``.ci/run`` on a fresh clone of ec84d0f
+with an empty home) passed 16 of 16 steps.
 
 What failed or went unchecked
 -----------------------------
