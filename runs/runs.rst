@@ -217,7 +217,7 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
    * - 014
      - trc_capture
      - release 1.4, SRAM clock gates, ``make signoff`` with ``--release`` (figures of the ``--record`` runs
-       on the same layouts), PASS
+       on the same layouts), SIGNOFF PASS; 17 of 18 steps (mask-mutants' stale check)
      - +32.8
      - 0
      - +13.8
@@ -226,7 +226,7 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 24,106 (118.1 x 204.1)
    * - 014
      - laterite_trc
-     - release 1.4, new layout from the folded RTL, ``make signoff`` with ``--release``, PASS
+     - release 1.4, new layout from the folded RTL, ``make signoff`` with ``--release``, SIGNOFF PASS
      - 0.0 (+36.4 without borrowing latches)
      - 0
      - +8.4
