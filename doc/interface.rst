@@ -266,11 +266,12 @@ All ports are on the spine-facing edge and are registered at the boundary on bot
      - 8, 8
      - chain ends
 
-The configuration bus takes one request per cycle and answers each one exactly once, in order, a fixed
-number of cycles later (``CFG_LATENCY``, 3 core cycles between the request and the response at the ports of
-``trc_capture``). A line is returned exactly ``DRN_LATENCY`` (3) core cycles after its request at the ports. The
-drain side never requests more lines than ``drn_avail`` allows, counting its own requests still in flight;
-a request with none available is ignored.
+The configuration bus takes one request per cycle from the second cycle after ``rst`` falls and answers each one
+exactly once, in order, a fixed number of cycles later (``CFG_LATENCY``, 3 core cycles between the request and the
+response at the ports of ``trc_capture``). A request in the first cycle after ``rst`` falls is lost without a
+response, and the top never sends one that early. A line is returned exactly ``DRN_LATENCY`` (3) core cycles after
+its request at the ports. The drain side never requests more lines than ``drn_avail`` allows, counting its own
+requests still in flight; a request with none available is ignored.
 
 Sampler and latency
 -------------------
@@ -353,15 +354,17 @@ by phase and then channel, and idle marks follow them in ascending channel order
 Merge. At most ``MERGE_WIDTH`` records are written per cycle per instance. Transitions beyond the first
 ``MERGE_WIDTH`` in that order are dropped and counted in ``DROP_COUNT``.
 
-Idle marks. Each channel counts the cycles since its last written record, from 0 when capture is enabled.
-When the count is at or above ``IDLE_INTERVAL`` (and that is not 0), the channel requests a mark. At most one
-mark is written per cycle. A request that has waited ``MARK_WAIT`` (64) cycles comes first: the lowest such
-channel takes the first free slot after the transitions, or, if no slot is free, is forced into the last slot,
-and the transition it displaces is counted in ``DROP_COUNT``. Otherwise, if a slot is free, the lowest requesting
-channel takes it. Every cycle thus serves one waited request while there is one, so no request waits more than
-64 + 63 cycles. A channel's wait counts the cycles since its request was raised. A written mark or transition restarts the channel's count and ends its request.
-Requests are taken from the counts at the start of the cycle, so a channel can take a mark in the same cycle as
-one of its own transitions.
+Idle marks. Each channel counts the cycles since its last written record, from 0 when capture is enabled. When the
+count is at or above ``IDLE_INTERVAL`` (and that is not 0), the channel requests a mark. A channel whose last
+record was written in cycle c requests a mark in cycle c + ``IDLE_INTERVAL``. At most one mark is written per
+cycle. A request that has waited ``MARK_WAIT`` (64) cycles comes first: the lowest such channel takes the first
+free slot after the transitions, or, if no slot is free, is forced into the last slot, and the transition it
+displaces is counted in ``DROP_COUNT``. Otherwise, if a slot is free, the lowest requesting channel takes it. Every
+cycle thus serves one waited request while there is one, so no request waits more than 64 + 63 cycles. A channel's
+wait counts the cycles since its request was raised. A written mark or transition restarts the channel's count and
+ends its request. A record that the packer drops at its 15-word limit (below) counts as written for its channel.
+Requests are taken from the counts at the start of the cycle, so a channel can take a mark in the same cycle as one
+of its own transitions.
 
 Time records. The packer writes a time record in the first slot of every bank, ahead of the first record
 after a sync (with the sync flag), in the first line written after one or more dropped lines (with the
@@ -378,9 +381,10 @@ This needs consecutive records less than 2^20 cycles apart, which idle marks giv
 Lines and banks
 ---------------
 
-Records are packed into 256-bit lines of eight slots, slot 0 first. A line holds records of one instance only.
-Two banks of 256 lines each hold the lines; the packer writes one while the drain reads the other. The packer
-writes a line when its eight slots are full. A flush pads the open line with empty-slot words and writes it.
+Records are packed into 256-bit lines of eight slots, slot 0 first. A line holds records of one instance only. Two
+banks of 256 lines each hold the lines; the packer writes one while the drain reads the other. When bank 0 is empty
+the packer opens it, otherwise bank 1. The packer writes a line when its eight slots are full. A flush pads the
+open line with empty-slot words and writes it.
 
 The packer takes at most 15 words in a cycle: up to 7 carried from the previous cycle, one time record and
 ``MERGE_WIDTH`` records. It writes one line per cycle. If a time record would make more than 15 words,
@@ -391,12 +395,15 @@ one transition. At the width built here (``MERGE_WIDTH`` 5) a full-rate cycle br
 carry never grows and a burst of any length loses nothing in the packer. A cycle with fewer than eight words
 drains the carry.
 
-A bank is handed to the drain when it is full, when capture is stopped (``ENABLE`` written 0, after the flush),
-or on an idle timeout (no record for ``IDLE_TIMEOUT`` cycles, after the flush) when the other bank is empty. A
-handed-over bank is read from the next cycle into a read-ahead line buffer of 16 lines at the drain port, and it
-is empty again once its last line has been requested and read. A line that finds its bank full and the other
-bank not empty is dropped and counted in ``LINE_DROP_COUNT``. Banks are drained in the order they were handed
-over. The last line of each bank leaves with ``trace_last`` set.
+A bank is handed to the drain when it is full, when capture is stopped (``ENABLE`` written 0, after the flush), or
+on an idle timeout (no record for ``IDLE_TIMEOUT`` cycles, after the flush) when the other bank is empty. If the
+other bank is not empty at the timeout, the line is flushed and the bank is handed over as soon as the other bank
+is empty, unless a record comes first. A handed-over bank is read from the next cycle into a read-ahead line buffer
+of 16 lines at the drain port. The bank is empty again once its last line has been read into that buffer, which can
+be up to 16 lines before the drain requests it. ``STATUS`` then shows the bank empty while ``drn_avail`` and
+``DRAIN_WAIT`` still count its lines, and either count can reach 528 (two full banks and 16 lines in the buffer). A
+line that finds its bank full and the other bank not empty is dropped and counted in ``LINE_DROP_COUNT``. Banks are
+drained in the order they were handed over. The last line of each bank leaves with ``trace_last`` set.
 
 Drain and trace stream
 ----------------------
@@ -426,8 +433,11 @@ as at any bank start. A line is started in the cycle of the word in its slot 0 a
 word in its slot 7, or in the cycle of the flush that pads it. The drop of a run's first line reaches the packer
 three cycles after the cycle in which that line was completed (cycle n + 3 for a line completed in cycle n), and
 the first line started in that cycle or later begins the next run. Lines started before then belong to the run, get
-no time record of a bank start, and their drops start no run. If the open line still holds carried words when a run
-is due, it is completed with the records that follow, and the time record takes slot 0 of the line after it.
+no time record of a bank start, and their drops start no run. The later lines of a run are dropped even if a bank
+has emptied meanwhile, because only a line that starts with the time record of a bank start opens a bank. A drop
+that reaches the packer after a newer bank start has been placed (after a stop, an enable, an idle hand-over or a
+full bank) begins no run. If the open line still holds carried words when a run is due, it is completed with the
+records that follow, and the time record takes slot 0 of the line after it.
 
 On a masked instance whose banks are both handed over, every line is dropped in this way until capture stops,
 the line padded by the stop's flush included, and each one adds 1 to ``LINE_DROP_COUNT``. With one record in
@@ -523,19 +533,20 @@ Instance registers (window of instance k)
      - meaning
    * - 0x000
      - ``CTRL``
-     - RW
+     - RW, byte strobes
      - 0
      - bit 0 ``ENABLE``; writing 0 after 1 stops capture, flushes the open line and hands the bank over
    * - 0x004
      - ``IDLE_INTERVAL``
-     - RW
+     - RW, byte strobes
      - 0x1000
      - bits 15:0, cycles without a record before a channel requests an idle mark; 0 writes no marks
    * - 0x008
      - ``IDLE_TIMEOUT``
-     - RW
+     - RW, byte strobes
      - 0x0100
-     - bits 15:0, cycles without any record before the open line is flushed; 0 never flushes
+     - bits 15:0, the open line is flushed in the ``IDLE_TIMEOUT``-th cycle in a row without a record; 0 never
+       flushes
    * - 0x00C
      - ``STATUS``
      - RO, bit 5 W1C
@@ -567,6 +578,8 @@ Instance registers (window of instance k)
      - RW, byte strobes
      - 0
      - byte b holds the glitch width of channel 4w+b, w = 0 to 15
+
+A write to one of the four counters clears it, whatever its byte strobes.
 
 ``LINE_LOST`` (release 1.3) tells software that the instance dropped a line, without reading and clearing
 ``LINE_DROP_COUNT``. It is set at the core edge that ends any cycle in which a line is dropped, which is the edge
