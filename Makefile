@@ -40,6 +40,7 @@ flow: $(FLOW_TARGETS)
 -include scripts/handoff.mk
 -include tools/bench.mk
 -include scripts/sram_gate.mk
+-include tests/packer/packer.mk
 
 # landing checks, as CI runs them
 ci:
