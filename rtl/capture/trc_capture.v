@@ -78,8 +78,9 @@ module trc_capture #(
     wire [31:0] rsp_rdata;
     wire [3:0] bank_state;
     wire [9:0] mrg_drop_inc;
-    wire [3:0] mrg_mark_inc;
+    wire mrg_mark;
     wire [1:0] rec_drop;
+    wire mark_written;
     wire handover_event;
     wire drop_event;
 
@@ -103,7 +104,7 @@ module trc_capture #(
         .bank_state(bank_state),
         .drop_inc_merge(mrg_drop_inc),
         .drop_inc_packer(rec_drop),
-        .mark_inc(mrg_mark_inc),
+        .mark_inc({3'd0, mark_written}),
         .bank_inc(handover_event),
         .line_drop_inc(drop_event)
     );
@@ -131,7 +132,7 @@ module trc_capture #(
         .mrg_sync(mrg_sync),
         .mrg_enabled(mrg_enabled),
         .mrg_drop_inc(mrg_drop_inc),
-        .mrg_mark_inc(mrg_mark_inc)
+        .mrg_mark(mrg_mark)
     );
 
     // packer
@@ -153,6 +154,7 @@ module trc_capture #(
         .mrg_time_high(mrg_time[44:19]),
         .mrg_sync(mrg_sync),
         .mrg_enabled(mrg_enabled),
+        .mrg_mark(mrg_mark),
         .cfg_idle_timeout(cfg_idle_timeout),
         .spare_empty(spare_empty),
         .drop_event(drop_event),
@@ -163,7 +165,8 @@ module trc_capture #(
         .line_handover(line_handover),
         .line_epoch(line_epoch),
         .line_data(line_data),
-        .rec_drop(rec_drop)
+        .rec_drop(rec_drop),
+        .mark_written(mark_written)
     );
 
     // banks

@@ -19,7 +19,7 @@ module trc_capture_front #(
     output reg                       mrg_sync,
     output reg                       mrg_enabled,
     output reg  [9:0]                mrg_drop_inc,
-    output reg  [3:0]                mrg_mark_inc
+    output reg                       mrg_mark
 );
 
     localparam [44:0] LATENCY = 45'd5;
@@ -307,14 +307,14 @@ module trc_capture_front #(
             mrg_enabled <= 1'b0;
             mrg_count <= 4'd0;
             mrg_drop_inc <= 10'd0;
-            mrg_mark_inc <= 4'd0;
+            mrg_mark <= 1'b0;
         end else begin
             mrg_time <= time_next;
             mrg_sync <= s4_sync;
             mrg_enabled <= s4_enable;
             mrg_count <= s4_written + {3'd0, s4_mark_valid};
             mrg_drop_inc <= s4_enable ? s4_total - {6'd0, s4_written} : 10'd0;
-            mrg_mark_inc <= {3'd0, s4_mark_valid};
+            mrg_mark <= s4_mark_valid;
         end
     end
 

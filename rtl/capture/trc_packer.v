@@ -15,6 +15,7 @@ module trc_packer #(
     input [25:0] mrg_time_high,
     input mrg_sync,
     input mrg_enabled,
+    input mrg_mark,
 
     input [15:0] cfg_idle_timeout,
 
@@ -29,7 +30,8 @@ module trc_packer #(
     output reg [1:0] line_epoch,
     output [255:0] line_data,
 
-    output reg [1:0] rec_drop
+    output reg [1:0] rec_drop,
+    output reg mark_written
 );
 
     localparam [31:0] EMPTY_WORD = 32'hFFFF_FFFF;
@@ -47,7 +49,6 @@ module trc_packer #(
     reg epoch_flagged;
     reg prev_enabled;
     reg [15:0] idle_count;
-    reg idle_near;
 
     // group decode
     wire has_rec = mrg_count != 4'd0;
@@ -83,13 +84,19 @@ module trc_packer #(
     wire close_full = count_raw[4] | count_raw[3];
 
     // flushes and hand-over requests
+    // The bank controller sees a hand-over two cycles after it is decided here, and until then it
+    // reports the bank that the hand-over closes as the one being written. A hand-over or close
+    // token still in the second stage or the line register therefore means the spare is not empty.
     reg [15:0] idle_next;
-    wire idle_fire = ~has_rec & idle_near & (cfg_idle_timeout != 16'd0);
+    wire handover_pending;
+    wire spare_free = spare_empty & ~handover_pending;
+    wire idle_fire = ~has_rec & (cfg_idle_timeout != 16'd0) &
+                     (({1'b0, idle_count} + 17'd1) >= {1'b0, cfg_idle_timeout});
     wire stop_flush = enable_fall & ~carry_empty;
     wire idle_flush = idle_fire & ~carry_empty & ~enable_fall;
     wire flush = stop_flush | idle_flush;
-    wire flush_handover = stop_flush | (idle_flush & spare_empty);
-    wire close_token = carry_empty & ~first_want & (enable_fall | (idle_fire & spare_empty));
+    wire flush_handover = stop_flush | (idle_flush & spare_free);
+    wire close_token = carry_empty & ~first_want & (enable_fall | (idle_fire & spare_free));
     wire close_line = close_full | flush;
 
     // epochs
@@ -124,11 +131,9 @@ module trc_packer #(
             epoch_flagged <= 1'b0;
             prev_enabled <= 1'b0;
             idle_count <= 16'd0;
-            idle_near <= 1'b0;
         end else begin
             prev_enabled <= mrg_enabled;
             idle_count <= idle_next;
-            idle_near <= ({1'b0, idle_next} + 17'd1) >= {1'b0, cfg_idle_timeout};
             sync_pending <= sync_want & ~lead_time;
             enable_pending <= enable_want & ~lead_time;
             dropped_pending <= dropped_want & ~(a_first | bank_time);
@@ -188,6 +193,7 @@ module trc_packer #(
             p2_bank <= 1'b0;
             p2_keep <= {MERGE_WIDTH{1'b0}};
             rec_drop <= 2'd0;
+            mark_written <= 1'b0;
         end else begin
             p2_close <= close_line;
             p2_token <= close_token;
@@ -197,6 +203,8 @@ module trc_packer #(
             for (j = 0; j < MERGE_WIDTH; j = j + 1)
                 p2_keep[j] <= kept > j[3:0];
             rec_drop <= drop_now;
+            // the mark is the group's last record, so any drop at the limit takes it
+            mark_written <= mrg_mark & ~over;
         end
     end
 
@@ -280,6 +288,8 @@ module trc_packer #(
         line_handover <= p2_handover;
         line_epoch <= p2_epoch;
     end
+
+    assign handover_pending = (p2_close & p2_handover) | p2_token | (line_valid & line_handover) | line_close;
 
     wire line_clk;
     reg [255:0] line_words;

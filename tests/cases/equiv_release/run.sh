@@ -1,6 +1,7 @@
 #!/bin/bash
 # Equivalence of the partition's netlist with release 1.3: the netlist as built must pass with the
-# SRAM clock gates stated and fail at the SRAM clock pins without them, the netlist of a copy of rtl/
+# SRAM clock gates and the packer mends stated, fail at the SRAM clock pins without the gates and
+# fail without the packer mends, the netlist of a copy of rtl/
 # with LINE_LOST moved from bit 5 to bit 6 of STATUS must fail as not equivalent, and pass once the
 # move is stated to the reference as a change or as a module, while stated changes that do not fit
 # and a checkout without git history must fail before any proof.
@@ -36,7 +37,10 @@ if [ "$failed" -ne 0 ]; then
   echo "$passed passed, $failed failed"
   exit 1
 fi
-expect unstated_gate 1 'not equivalent.*differs at .*u_sram.u_macro.clk' RELEASE_NETLIST_trc_capture=$netlist RELEASE_CHANGES=
+expect unstated_gate 1 'not equivalent.*differs at .*u_sram.u_macro.clk' RELEASE_NETLIST_trc_capture=$netlist \
+  RELEASE_CHANGES=releases/1.5-packer-faults.patch
+expect unstated_packer 1 'not equivalent' RELEASE_NETLIST_trc_capture=$netlist \
+  RELEASE_CHANGES=releases/1.4-sram-clock-gate.patch
 
 # the moved bit, synthesized as the flow does
 mkdir -p $work/moved
@@ -53,7 +57,7 @@ else
   moved=RELEASE_NETLIST_trc_capture=$work/moved_build/trc_capture/synth.v
   expect moved_line_lost 1 'exit 1, not equivalent' $moved
   expect stated_change 0 '^equiv-release trc_capture: PASS' $moved \
-    RELEASE_CHANGES="releases/1.4-sram-clock-gate.patch $cases/moved_line_lost.patch"
+    RELEASE_CHANGES="releases/1.4-sram-clock-gate.patch releases/1.5-packer-faults.patch $cases/moved_line_lost.patch"
   expect stated_module 0 '^equiv-release trc_capture: PASS' $moved \
     RELEASE_MODULES=$work/moved/rtl/capture/trc_cfg_regs.v
 fi

@@ -15,7 +15,7 @@ module front_quiet (
     wire mrg_sync;
     wire mrg_enabled;
     wire [9:0] mrg_drop_inc;
-    wire [3:0] mrg_mark_inc;
+    wire mrg_mark;
 
     trc_capture_front #(.MERGE_WIDTH(5)) dut (
         .clk(clk),
@@ -31,7 +31,7 @@ module front_quiet (
         .mrg_sync(mrg_sync),
         .mrg_enabled(mrg_enabled),
         .mrg_drop_inc(mrg_drop_inc),
-        .mrg_mark_inc(mrg_mark_inc)
+        .mrg_mark(mrg_mark)
     );
 
     // reset runs of at least RESET_MIN cycles, the first from cycle 0

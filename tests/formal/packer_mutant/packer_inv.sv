@@ -8,6 +8,7 @@ module packer_inv (
     input [25:0] mrg_time_high,
     input mrg_sync,
     input mrg_enabled,
+    input mrg_mark,
     input [15:0] cfg_idle_timeout,
     input spare_empty,
     input drop_event,
@@ -21,6 +22,7 @@ module packer_inv (
     wire [1:0] line_epoch;
     wire [255:0] line_data;
     wire [1:0] rec_drop;
+    wire mark_written;
 
     trc_packer #(.MERGE_WIDTH(5)) dut (
         .clk(clk),
@@ -31,6 +33,7 @@ module packer_inv (
         .mrg_time_high(mrg_time_high),
         .mrg_sync(mrg_sync),
         .mrg_enabled(mrg_enabled),
+        .mrg_mark(mrg_mark),
         .cfg_idle_timeout(cfg_idle_timeout),
         .spare_empty(spare_empty),
         .drop_event(drop_event),
@@ -41,7 +44,8 @@ module packer_inv (
         .line_handover(line_handover),
         .line_epoch(line_epoch),
         .line_data(line_data),
-        .rec_drop(rec_drop)
+        .rec_drop(rec_drop),
+        .mark_written(mark_written)
     );
 
     // reset in the first cycle

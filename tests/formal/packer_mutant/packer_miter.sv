@@ -7,6 +7,7 @@ module packer_miter (
     input [25:0] mrg_time_high,
     input mrg_sync,
     input mrg_enabled,
+    input mrg_mark,
     input [15:0] cfg_idle_timeout,
     input spare_empty,
     input drop_event,
@@ -26,25 +27,26 @@ module packer_miter (
     wire [1:0] orig_epoch, mut_epoch;
     wire [255:0] orig_data, mut_data;
     wire [1:0] orig_drop, mut_drop;
+    wire orig_mark, mut_mark;
 
     trc_packer #(.MERGE_WIDTH(5)) orig (
         .clk(clk), .rst(rst), .scan_en(scan_en),
         .mrg_count(mrg_count), .mrg_rec(mrg_rec), .mrg_time_high(mrg_time_high),
-        .mrg_sync(mrg_sync), .mrg_enabled(mrg_enabled), .cfg_idle_timeout(cfg_idle_timeout),
+        .mrg_sync(mrg_sync), .mrg_enabled(mrg_enabled), .mrg_mark(mrg_mark), .cfg_idle_timeout(cfg_idle_timeout),
         .spare_empty(spare_empty), .drop_event(drop_event), .drop_epoch(drop_epoch),
         .line_valid(orig_valid), .line_close(orig_close), .line_first(orig_first),
         .line_handover(orig_handover), .line_epoch(orig_epoch), .line_data(orig_data),
-        .rec_drop(orig_drop)
+        .rec_drop(orig_drop), .mark_written(orig_mark)
     );
 
     trc_packer_mutant #(.MERGE_WIDTH(5)) mut (
         .clk(clk), .rst(rst), .scan_en(scan_en),
         .mrg_count(mrg_count), .mrg_rec(mrg_rec), .mrg_time_high(mrg_time_high),
-        .mrg_sync(mrg_sync), .mrg_enabled(mrg_enabled), .cfg_idle_timeout(cfg_idle_timeout),
+        .mrg_sync(mrg_sync), .mrg_enabled(mrg_enabled), .mrg_mark(mrg_mark), .cfg_idle_timeout(cfg_idle_timeout),
         .spare_empty(spare_empty), .drop_event(drop_event), .drop_epoch(drop_epoch),
         .line_valid(mut_valid), .line_close(mut_close), .line_first(mut_first),
         .line_handover(mut_handover), .line_epoch(mut_epoch), .line_data(mut_data),
-        .rec_drop(mut_drop)
+        .rec_drop(mut_drop), .mark_written(mut_mark)
     );
 
     // core cycles since start, reset in the first one
@@ -81,6 +83,7 @@ module packer_miter (
             assert (orig_handover == mut_handover);
             assert (orig_epoch == mut_epoch);
             assert (orig_drop == mut_drop);
+            assert (orig_mark == mut_mark);
         end
         if (settled && line_seen)
             assert (orig_data == mut_data);
@@ -101,7 +104,6 @@ module packer_miter (
             assert (orig.epoch_flagged == mut.epoch_flagged);
             assert (orig.prev_enabled == mut.prev_enabled);
             assert (orig.idle_count == mut.idle_count);
-            assert (orig.idle_near == mut.idle_near);
             assert (!mut.enable_pending);
             assert (orig.prev_enabled || (orig.carry_count == 3'd0 && orig.next_first));
             assert (!orig.enable_pending || (orig.carry_count == 3'd0 && orig.next_first));
