@@ -727,9 +727,11 @@ def keepout_box(top, boxes, sampler_name, halo):
             min(sampler[2] + margin, die[2]), min(sampler[3] + margin, die[3]))
 
 
-def check_reserved_tracks(report, top, lef_vias, settings, path, keepout):
+def check_reserved_tracks(report, top, lef_vias, settings, path, keepout, tech_lef):
     """The abstract obstructs the sampler's keep-out to the chip, so shapes there are judged by
-    the keep-out check alone."""
+    the keep-out check alone. A chip wire of minimum width on a reserved track needs the layer's
+    spacing to anything of ours, so each track holds a band of half a wire and that spacing."""
+    from write_abstract import read_routing_layers, track_clearance
     units = top["units"]
     offset = round(setting(settings, "m7_track_offset", path, float) * units)
     pitch = round(setting(settings, "m7_track_pitch", path, float) * units)
@@ -749,28 +751,34 @@ def check_reserved_tracks(report, top, lef_vias, settings, path, keepout):
                 f"{len(ours)} tracks of ours, {len(reserved)} left to the chip" if not taken and not missing
                 else f"{len(taken)} reserved tracks defined, {len(missing)} of ours missing")
 
-    # no shape of ours on a reserved track
-    half = pitch // 4
+    # no shape of ours in a reserved track's band
+    # A routed wire is read as its centre line, so it gets its half width and end extension here.
+    layers = read_routing_layers(tech_lef)
+    half = track_clearance(top, layers, "M7")
+    wire_half = round(layers["M7"]["width"] / 2 * units)
     reserved_sorted = sorted(reserved)
     hits = []
     for item in top["special"] + top["wires"]:
         for layer, rect in shapes_of(top, lef_vias, item):
             if layer != "M7" or inside(rect, keepout):
                 continue
-            first = (rect[0] - offset) // pitch
-            for n in range(max(first - 1, 0), (rect[2] - offset) // pitch + 2):
+            if "segment" in item:
+                rect = (rect[0] - wire_half, rect[1] - wire_half, rect[2] + wire_half, rect[3] + wire_half)
+            first = (rect[0] - half - offset) // pitch
+            for n in range(max(first - 1, 0), (rect[2] + half - offset) // pitch + 2):
                 if n % period != reserved_index:
                     continue
                 centre = offset + pitch * n
                 if rect[0] < centre + half and rect[2] > centre - half:
-                    hits.append(f"{item['net']} at x {microns(top, centre):.3f}")
+                    hits.append(f"{item['net']} from x {microns(top, rect[0]):.3f} to {microns(top, rect[2]):.3f}, "
+                                f"beside the track at {microns(top, centre):.3f}")
                     break
     for name, pin in top["pins"].items():
         for layer, rect in pin["placed"]:
             if layer == "M7" and any(rect[0] < c + half and rect[2] > c - half for c in reserved_sorted):
                 hits.append(f"pin {name}")
     report.item(not hits, "reserved M7 tracks empty",
-                "no wire, via or pin of ours on them" if not hits
+                f"no wire, via or pin of ours within {microns(top, half):.3f} um of them" if not hits
                 else f"{len(hits)} shapes on them, such as {', '.join(hits[:5])}")
 
 
@@ -997,7 +1005,7 @@ def main():
         check_top_pins(report, top, masters, sampler_name)
         check_layers(report, top_settings, partition_settings, (args.top_settings, args.partition_settings))
         check_reserved_tracks(report, top, lef_vias, top_settings, args.top_settings,
-                              keepout_box(top, boxes, sampler_name, halo))
+                              keepout_box(top, boxes, sampler_name, halo), args.lef[0])
         check_sampler_keepout(report, top, masters, lef_vias, boxes, sampler_name, halo)
         check_scan(report, partition, masters, setting(partition_settings, "scan_chain_count",
                                                        args.partition_settings, int), "trc_capture", [])

@@ -62,7 +62,9 @@ puts [format "pdn: %d x %d bumps from (%.3f, %.3f), VDDA in columns %s" \
 # core grid
 # The rails and the M5 and M6 straps are the platform's standard-cell grid. The M7 straps are
 # single tracks, a VDD and VSS pair on the two free tracks of a group, because anything wider
-# would cover a track reserved for the chip. M8 and M9 straps pair up under the bumps.
+# would cover a track reserved for the chip. The grid centres a strap on its offset from the
+# die's edge, so the offset carries our track offset to put the pair on our tracks, a spacing
+# clear of the reserved ones. M8 and M9 straps pair up under the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -71,7 +73,7 @@ add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width $m5_strap_width -spac
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 set m7_group [expr {$m7_track_pitch * $m7_reserved_period}]
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.032 -spacing [expr {$m7_track_pitch - 0.032}] \
-  -pitch [expr {14 * $m7_group}] -offset [expr {7 * $m7_group}]
+  -pitch [expr {14 * $m7_group}] -offset [expr {7 * $m7_group + $m7_track_offset}]
 # The offset places a strap's centre line, not its edge.
 set pair_spacing [expr {2 * $bump_strap_offset - $top_strap_width}]
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $top_strap_width \

@@ -11,7 +11,7 @@ run_check() {
   local partition=${3:-$base/partition.def}
   python3 scripts/check_floorplan.py --top "$1" --partition $partition \
     --partition-floorplan $base/partition.def --top-settings "$2" \
-    --partition-settings $base/partition_settings.tcl --lef $base/blocks.lef
+    --partition-settings $base/partition_settings.tcl --lef $cases/tech.lef --lef $base/blocks.lef
 }
 
 expect() {
@@ -96,6 +96,22 @@ for variant in straight jog; do
     echo "$output" | grep -q '^FAIL nothing of ours below M8' || detail="(jog beside the pin passed)"
   fi
   expect south_gap_$variant 1 $status "$detail"
+done
+
+# M7 straps on our own tracks, then the same straps 16 nm west, where VDD comes within 16 nm of a
+# minimum-width chip wire on the reserved track at 1.296 um
+for variant in on_grid off_grid; do
+  output=$(run_check $cases/m7_straps/$variant.def $base/top_settings.tcl)
+  status=$?
+  echo "$output" | grep 'reserved M7 tracks empty'
+  detail=""
+  if [ $variant == on_grid ]; then
+    echo "$output" | grep -q '^PASS reserved M7 tracks empty' || detail="(straps on our tracks refused)"
+  else
+    echo "$output" | grep -q '^FAIL reserved M7 tracks empty: 1 shapes on them, such as VDD from x 1.328' \
+      || detail="(strap beside a reserved track passed)"
+  fi
+  expect m7_straps_$variant 1 $status "$detail"
 done
 
 echo "$passed passed, $failed failed"
