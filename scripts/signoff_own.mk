@@ -143,7 +143,7 @@ prove-marks-mutant:
 	@bash tests/formal/marks_mutant/run.sh
 
 # all of them, one line each
-OWN_TARGETS := flat-timing clock-slew timing-detail latency-report scan-shift checks prove-packer-mutant prove-marks-mutant
+OWN_TARGETS := flat-timing clock-slew timing-detail chip-edge latency-report scan-shift checks prove-packer-mutant prove-marks-mutant
 
 signoff-own:
 	@mkdir -p $(CHECKS)
@@ -163,7 +163,7 @@ signoff-own:
 # each check shown failing on a bad input
 test-own-checks:
 	@status=0; \
-	for case in flat_timing latency scan_shift clock_slew measured_report; do bash tests/cases/$$case/run.sh || status=1; done; \
+	for case in flat_timing latency scan_shift clock_slew chip_edge measured_report; do bash tests/cases/$$case/run.sh || status=1; done; \
 	exit $$status
 
 # measured report: sample latency with its register chains, and VDDA at the sampler

@@ -68,3 +68,21 @@ timing-detail: $(if $(FLAT_NAMED),,own-netlists)
 	    || echo "timing_detail: FAIL $$run, no result"; \
 	done > $(DETAIL_SUMMARY); \
 	exit $$status
+
+# functional port budgets against the chip's edge, the sampler's clock pin, at every corner
+CHIP_EDGE_RUNS := $(foreach corner,$(DETAIL_CORNERS),laterite_trc-func-$(corner))
+.PHONY: chip-edge test-chip-edge
+
+chip-edge: $(if $(FLAT_NAMED),,own-netlists)
+	@mkdir -p $(CHECKS)
+	@status=0; $(foreach run,$(CHIP_EDGE_RUNS),$(call detail_session,edge,$(run),chip_edge) || status=1;) \
+	exit $$status
+
+test-chip-edge:
+	@bash tests/cases/chip_edge/run.sh
+
+# one session at SS, for the bad-input case
+.PHONY: timing-detail-edge-case
+timing-detail-edge-case: $(if $(FLAT_NAMED),,own-netlists)
+	@mkdir -p $(CHECKS)
+	@$(call detail_session,edge,laterite_trc-func-SS,chip_edge)

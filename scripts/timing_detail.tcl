@@ -18,8 +18,8 @@ proc need_file {name} {
 source [file join [file dirname [info script]] timing_paths.tcl]
 
 set step [need DETAIL_STEP]
-if {$step ni {timing slew}} {
-  error "DETAIL_STEP must be timing or slew, not $step"
+if {$step ni {timing slew edge}} {
+  error "DETAIL_STEP must be timing, slew or edge, not $step"
 }
 set level [need DETAIL_LEVEL]
 set mode [need DETAIL_MODE]
@@ -214,6 +214,137 @@ if {$step eq "slew"} {
     exit 2
   }
   puts "clock_slew: PASS $summary"
+  exit 0
+}
+
+# port budgets against the chip's edge
+# The PLL aligns the sampler's clock pin with pll_ref, the chip's edge, so every functional budget
+# must hold from that pin's arrival. The delays are read back as the timer holds them, each
+# against its reference pin's late arrival for setup and early arrival for hold.
+if {$step eq "edge"} {
+  if {$level ne "laterite_trc" || $mode ne "func"} {
+    error "the chip's edge is checked in laterite_trc's func mode only"
+  }
+  set budgets {
+    {axi_* input 0 700}
+    {axi_* output 0 700}
+    {trace_ready input 0 280}
+    {trace_* output 0 300}
+    {sync_in input 0 280}
+    {rst_n input 0 280}
+    {div_phase input 0 280}
+    {scan_in* input 0 280}
+    {scan_out* output 0 300}
+  }
+  worst_slack -max
+  set edge [get_pins u_sampler/clk]
+  set edge_late [get_property $edge arrival_max_rise]
+  set edge_early [get_property $edge arrival_min_rise]
+  set written [file rootname $report].sdc
+  write_sdc $written
+  set channel [open $written]
+  set delays {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^set_(input|output)_delay\s+(-?[0-9.]+)\s+(.*)$} $line -> direction value options]} {
+      continue
+    }
+    if {![regexp {\[get_ports \{([^\}]+)\}\]\s*$} $options -> port] &&
+        ![regexp {\[get_ports ([^\s\{\}\[\]]+)\]\s*$} $options -> port]} {
+      error "no port in: $line"
+    }
+    if {![regexp {\-clock \[get_clocks \{?([^\s\]\}]+)\}?\]} $options -> clock]} {
+      error "no clock in: $line"
+    }
+    set reference ""
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $options -> reference]} {
+      regexp {\-reference_pin \[get_pins ([^\s\{\}\[\]]+)\]} $options -> reference
+    }
+    set sides {}
+    foreach side {max min} {
+      if {[regexp -- "-$side\\y" $options] || ![regexp -- {-(max|min)\y} $options]} {
+        lappend sides $side
+      }
+    }
+    foreach side $sides {
+      lappend delays [list $direction $port $clock $reference $side $value]
+    }
+  }
+  close $channel
+
+  set lines [list [format "%s sampler clock pin at %.1f ps late, %.1f ps early" $tag $edge_late $edge_early]]
+  set references {}
+  set worst 1e9
+  set missing {}
+  foreach budget $budgets {
+    lassign $budget pattern direction budget_min budget_max
+    set ports [get_ports -quiet $pattern -filter "direction == $direction"]
+    if {![llength $ports]} {
+      error "no $direction ports $pattern"
+    }
+    set group_worst 1e9
+    set group_text ""
+    foreach port_object $ports {
+      set port [get_full_name $port_object]
+      foreach side {max min} {
+        set found 0
+        foreach delay $delays {
+          lassign $delay kind name clock reference delay_side value
+          if {$kind ne $direction || $name ne $port || $delay_side ne $side || $clock ni {core_clk axi_clk}} {
+            continue
+          }
+          set found 1
+          set late 0.0
+          set early 0.0
+          if {$reference ne ""} {
+            set late [get_property [get_pins $reference] arrival_max_rise]
+            set early [get_property [get_pins $reference] arrival_min_rise]
+            dict set references $reference [list $clock $late $early]
+          }
+          # margin in ps by which the delay is stricter than the budget from the chip's edge
+          if {$direction eq "input" && $side eq "max"} {
+            set margin [expr {$late + $value - $edge_late - $budget_max}]
+          } elseif {$direction eq "input"} {
+            set margin [expr {$edge_early + $budget_min - $early - $value}]
+          } elseif {$side eq "max"} {
+            set margin [expr {$value - $late - $budget_max + $edge_late}]
+          } else {
+            set margin [expr {$early - $edge_early + $budget_min - $value}]
+          }
+          if {$margin < $group_worst} {
+            set group_worst $margin
+            set group_text [format "%s %s %.1f ps on %s" $port $side $value $clock]
+          }
+        }
+        if {!$found} {
+          lappend missing "$port $side"
+        }
+      }
+    }
+    lappend lines [format "%s %s %ss (%s, %s): worst %+.1f ps against the chip's edge at %s" $tag $pattern \
+      $direction $budget_min $budget_max $group_worst $group_text]
+    set worst [expr {min($worst, $group_worst)}]
+  }
+  dict for {reference figures} $references {
+    lassign $figures clock late early
+    lappend lines [format "%s reference %s on %s at %.1f ps late, %.1f ps early: chip's edge %+.1f ps late, %+.1f ps early" \
+      $tag $reference $clock $late $early [expr {$edge_late - $late}] [expr {$edge_early - $early}]]
+  }
+  set channel [open $report w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines {
+    puts "chip_edge: $line"
+  }
+  if {[llength $missing]} {
+    puts "chip_edge: FAIL $tag, no delay on core_clk or axi_clk for [llength $missing] port sides, such as [lrange $missing 0 3]"
+    exit 2
+  }
+  # write_sdc rounds to 0.01 ps
+  if {$worst < -0.05} {
+    puts [format "chip_edge: FAIL %s, a budget is short by %.1f ps against the chip's edge" $tag [expr {-$worst}]]
+    exit 2
+  }
+  puts [format "chip_edge: PASS %s, every functional budget holds from the chip's edge (worst %+.1f ps)" $tag $worst]
   exit 0
 }
 

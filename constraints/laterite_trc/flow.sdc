@@ -27,25 +27,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+source [file join $here chip_edge.sdc]
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 set scan_outside [at_mean_arrival scan_clk]
 
 # AXI4-Lite on axi_clk
-set_input_delay {*}$axi_outside -max 700 $axi_inputs
-set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 700 $axi_outputs
-set_output_delay {*}$axi_outside -min 0 $axi_outputs
+chip_input_delays $axi_outside $axi_inputs 0 700
+chip_output_delays $axi_outside $axi_outputs 0 700
 
 # trace stream on core_clk
-set_input_delay {*}$core_outside -max 280 $trace_inputs
-set_input_delay {*}$core_outside -min 0 $trace_inputs
-set_output_delay {*}$core_outside -max 300 $trace_outputs
-set_output_delay {*}$core_outside -min 0 $trace_outputs
+chip_input_delays $core_outside $trace_inputs 0 280
+chip_output_delays $core_outside $trace_outputs 0 300
 
 # chip controls on core_clk
-set_input_delay {*}$core_outside -max 280 $chip_inputs
-set_input_delay {*}$core_outside -min 0 $chip_inputs
+chip_input_delays $core_outside $chip_inputs 0 280
 
 # scan chains
 # Hold at scan_in counts from scan_clk at the port, as in the shift mode. Each chain input goes to a
@@ -53,12 +49,10 @@ set_input_delay {*}$core_outside -min 0 $chip_inputs
 # launched the bit, so hold there needs no delay cells. Setup borrows up to that closing edge.
 set_input_delay -clock scan_clk -max 2500 $scan_inputs
 set_input_delay -clock scan_clk -min 0 $scan_inputs
-set_input_delay {*}$core_outside -max 280 -add_delay $scan_inputs
-set_input_delay {*}$core_outside -min 0 -add_delay $scan_inputs
+chip_input_delays $core_outside $scan_inputs 0 280 -add_delay
 set_output_delay {*}$scan_outside -max 2000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
-set_output_delay {*}$core_outside -max 300 -add_delay $scan_outputs
-set_output_delay {*}$core_outside -min 0 -add_delay $scan_outputs
+chip_output_delays $core_outside $scan_outputs 0 300 -add_delay
 
 # Chains shift on scan_clk alone. On core_clk the partitions' flops take D and never scan_in, so
 # the half-cycle paths from the lockup latches into the partitions' scan_in pins are false there.

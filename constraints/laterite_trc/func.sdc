@@ -31,30 +31,24 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+source [file join $here chip_edge.sdc]
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # AXI4-Lite on axi_clk
-set_input_delay {*}$axi_outside -max 700 $axi_inputs
-set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 700 $axi_outputs
-set_output_delay {*}$axi_outside -min 0 $axi_outputs
+chip_input_delays $axi_outside $axi_inputs 0 700
+chip_output_delays $axi_outside $axi_outputs 0 700
 
 # trace stream on core_clk
-set_input_delay {*}$core_outside -max 280 $trace_inputs
-set_input_delay {*}$core_outside -min 0 $trace_inputs
-set_output_delay {*}$core_outside -max 300 $trace_outputs
-set_output_delay {*}$core_outside -min 0 $trace_outputs
+chip_input_delays $core_outside $trace_inputs 0 280
+chip_output_delays $core_outside $trace_outputs 0 300
 
 # chip controls on core_clk
-set_input_delay {*}$core_outside -max 280 $chip_inputs
-set_input_delay {*}$core_outside -min 0 $chip_inputs
+chip_input_delays $core_outside $chip_inputs 0 280
 
 # scan chains, idle in this mode
-set_input_delay {*}$core_outside -max 280 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 300 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+chip_input_delays $core_outside $scan_inputs 0 280
+chip_output_delays $core_outside $scan_outputs 0 300
 
 # scan hops into the partitions
 # In this mode scan_en is 0, so the partitions' flops take D and never scan_in, and the
