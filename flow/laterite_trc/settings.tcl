@@ -176,7 +176,7 @@ set clock_max_slew 60
 # The builder aims below the limit so that the top keeps its margin with the spares in place.
 set clock_slew_target 48
 set retime_pattern scan_retime_*
-set retime_clock_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set retime_clock_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sampler_clock_pin clk
 
 # timing repair behind the tree

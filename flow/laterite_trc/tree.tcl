@@ -94,11 +94,11 @@ puts [format "tree: %s/%s behind a copy of %s, %.1f um away" $sampler_inst $samp
 
 # retiming latches
 # Each latch closes half a period after the core edge, and the 280 ps functional budget of
-# scan_in leaves only the rest of that half period, less uncertainty and derates. Two buffers of
-# its own on the clock pin move the latch about 55 ps after the top registers' mean, which the
-# sign-off configuration lists as an offset. Later is safe there, since the latch only hands on
-# to the first flop at the next rising edge. With one buffer (+29 ps) the flat timing of both
-# levels, whose mean counts the partitions' later flops too, missed by 2.6 ps at SS.
+# scan_in, counted from the sampler's clock pin where that is later than the mean, leaves only the
+# rest of that half period, less uncertainty and derates. Three buffers of their own on the clock
+# pin move the latch about 80 ps after the top registers' mean, which the sign-off configuration
+# lists as an offset. Later is safe there, since the latch only hands on to the first flop at the
+# next rising edge. With two buffers the budget from the sampler's pin missed by 7 ps at SS.
 set delayed 0
 foreach inst [$block getInsts] {
   if {![string match $retime_pattern [$inst getName]]} {
