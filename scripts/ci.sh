@@ -1,8 +1,8 @@
 #!/bin/bash
-# Landing checks: sign-off's function groups of both levels, the sticky-bit mutants, the flow at full
-# size, the spare cells, early sign-off on the placed levels, the floorplan check, equivalence of the
-# last netlists and of both levels with release 1.3 and its stated change, and the flow's slack and
-# router gate.
+# Landing checks: sign-off's function groups of both levels, the sticky-bit mutants, the packer and
+# bank cases, the flow at full size, the spare cells, early sign-off on the placed levels, the
+# floorplan check, equivalence of the last netlists and of both levels with release 1.3 and its
+# stated changes, and the flow's slack and router gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,8 +36,9 @@ for level in $levels; do
   step "function-$level" signoff run "signoff/$level.toml" --only "$function_checks" --out "$out/$level.function"
 done
 
-# sticky-bit mutants of the RTL
+# sticky-bit mutants of the RTL, and the packer and bank cases of the partition
 step sticky-mutants make sticky-mutants
+step packer-cases make packer-cases
 
 # flow at full size, as far as each level goes, and the spare cells of each level
 step flow make -k flow

@@ -47,6 +47,7 @@ step signoff-trc_capture signoff run signoff/trc_capture.toml -j "$cores" ${SIGN
 step signoff-laterite_trc signoff run signoff/laterite_trc.toml -j "$cores" ${SIGNOFF_FLAGS:-}
 
 # own checks
+step packer-cases make packer-cases
 step checks make checks
 step signoff-own make signoff-own
 step check-power make check-power
