@@ -531,3 +531,62 @@ rows, shares and lever figures were recomputed and agree.
 Three lesser points were taken into the plan: six more gates cost about 30 uW, not 10; the output-register
 lever is 3% to 4% of a gated partition's power; and ``scan_en`` is untimed at the gates' ``SE`` pins, because
 both modes hold it by case analysis.
+
+Release 1.5
+-----------
+
+Five faults were found in release 1.4 after its sign-off, three in the partition's packer and two in the top's
+constraints and grid. Each was shown failing on release 1.4, mended at its cause, and laid out once in both
+levels as release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With the drain idle and ``IDLE_TIMEOUT`` 1, a single record right after a timeout's hand-over is
+       flushed by the next timeout, and its bank is handed over too, though the first bank is not empty.
+       Every later line is dropped (``LINE_DROP_COUNT`` 61 at ``MERGE_WIDTH`` 8). A full bank or a stop
+       followed by a timeout within two cycles does the same. The packer decided on the bank controller's
+       ``spare_empty``, which shows a hand-over two cycles after the packer makes it.
+     - high
+     - The packer takes the spare as not empty while a hand-over or close token is in its second stage or its
+       line register.
+     - ``make packer-cases``: the idle-handover, timeout-after-full and stop-restart cases at widths 4, 5 and
+       8 (9 of 61 cases fail on release 1.4)
+   * - F2
+     - ``IDLE_TIMEOUT`` written from 0 to 4 between two records one idle cycle apart flushed the open line at
+       once, because the packer compared the idle count with the previous cycle's timeout.
+     - medium
+     - The idle count is compared with the timeout of the same cycle.
+     - ``make packer-cases``: timeout-from-zero at 17 offsets, and raising and lowering between non-zero
+       values
+   * - F3
+     - ``MARK_COUNT`` counted marks that the packer drops at its 15-word limit (1,167 against 1,165 marks
+       drained at ``MERGE_WIDTH`` 8).
+     - low
+     - The packer passes on only the marks that it keeps, since a mark is always the last record of its group.
+     - ``make packer-cases``: marks-limit at widths 7 and 8
+   * - F4
+     - The functional port budgets counted from the register nearest the mean arrival, while the PLL aligns
+       the sampler's clock pin with the chip's edge. On release 1.4's layout that pin is 18.7 ps later at SS
+       and 10.1 ps later at FF (early arrivals), so inputs were timed optimistic for setup and outputs for hold.
+     - medium
+     - Each side of a budget is set from the sampler's pin or the mean, whichever is stricter, for
+       ``core_clk`` and ``axi_clk``. The retiming latches at ``scan_in`` are clocked one buffer later to keep
+       that budget.
+     - ``make chip-edge`` at SS, TT and FF, and ``make test-chip-edge`` on release 1.4's constraints
+   * - F5
+     - The top's M7 power straps were centred 16 nm off our track grid, so the VDD strap came within 16 nm of
+       a minimum-width chip wire on a reserved track, once every 2.688 um. The floorplan check looked only
+       16 nm around each reserved track's centre.
+     - medium
+     - The strap offset carries our track offset. The floorplan check keeps a band of half a wire and the M7
+       spacing around each reserved track, as the abstract check does.
+     - ``make check-floorplan`` and ``check-route`` (19,275 shapes in the bands on release 1.4's DEF), and the
+       ``m7_straps`` case of ``make test-floorplan-check``

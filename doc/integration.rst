@@ -214,7 +214,8 @@ a pin for every port of the netlist. ``make -k handoff-load`` runs every check e
        ``scan_out``, all from ``scan_clk``
 
 The hand-off SDC of each mode was written at SS, so its budgets count from the register nearest the mean clock
-arrival at SS. Sign-off picks that register again at each corner, so at TT and FF the budgets can differ
+arrival at SS, with the sampler pin's offset from that register at SS added where the chip's edge is stricter.
+That offset is the largest at SS, so the delays are no looser than the chip's edge at TT and FF. Sign-off picks that register again at each corner, so at TT and FF the budgets can differ
 slightly from sign-off's, and the load checks there include that difference.
 
 The load check names every driver that has no parasitics in the top's SPEF, and fails if any of them has a
@@ -282,8 +283,10 @@ Clocks
      - shift
 
 ``pll_ref`` runs at the core rate (709 ps) and goes straight to the sampler, which has no timing arc from it. The
-PLL deskews our clock tree, so every functional port budget counts from the mean arrival of ``core_clk`` (or
-``axi_clk``) at our registers.
+PLL locks our sampler's ``clk`` pin to it, so the chip's edge is that pin's arrival of ``core_clk``. Our tree
+clocks the pin one buffer after the S0 registers, a few tens of ps after the mean arrival of our registers. Every
+functional port budget holds from the sampler's pin, and from the mean arrival of ``core_clk`` (or ``axi_clk``)
+at our registers as well, whichever is stricter on each side (see Port budgets).
 
 The chip drives ``div_phase`` from its own AXI divider. It must be high in the core cycle before each of the
 chip's AXI rising edges, and it arrives within 280 ps of the core edge like the other chip controls. A register samples it, and the gate then passes the next core pulse, so our ``axi_clk`` rises at edge
@@ -347,7 +350,11 @@ and VALID output is 0. ``axi_aresetn`` is not seen while ``axi_clk`` is stopped.
 Port budgets
 ------------
 
-Delays are in ps from the reference clock's mean arrival at our registers, except ``scan_in`` in the shift mode.
+Functional delays are in ps from the chip's edge, the arrival of ``core_clk`` at the sampler's ``clk`` pin, and
+also hold from the reference clock's mean arrival at our registers. The SDC sets each side from the stricter of
+the two: an input's maximum and an output's minimum from the sampler's pin, which is the later, and an input's
+minimum and an output's maximum from the mean. Shift delays count from the mean arrival of ``scan_clk``, except
+``scan_in``.
 
 .. list-table::
    :header-rows: 1

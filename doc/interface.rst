@@ -701,5 +701,5 @@ Test
 In the shift mode ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` drives the whole tree, the AXI clock gate
 included. Each capture instance has eight chains; top chain i runs through the top's own segment i and then
 chain i of each instance in the order ``u_capture_sw``, ``u_capture_se``, ``u_capture_nw``, ``u_capture_ne``.
-Shift-mode hold at ``scan_in`` is met against the real insertion delay of ``scan_clk``, not the mean arrival
-that functional budgets count from, because no PLL deskews ``scan_clk``.
+Shift-mode hold at ``scan_in`` is met against the real insertion delay of ``scan_clk``, not the chip's edge
+that functional budgets count from, because no PLL aligns ``scan_clk``.
