@@ -214,9 +214,10 @@ a pin for every port of the netlist. ``make -k handoff-load`` runs every check e
        ``scan_out``, all from ``scan_clk``
 
 The hand-off SDC of each mode was written at SS, so its budgets count from the register nearest the mean clock
-arrival at SS, with the sampler pin's offset from that register at SS added where the chip's edge is stricter.
-That offset is the largest at SS, so the delays are no looser than the chip's edge at TT and FF. Sign-off picks that register again at each corner, so at TT and FF the budgets can differ
-slightly from sign-off's, and the load checks there include that difference.
+arrival at SS, with the sampler pin's offset from that register at SS added where the chip's edge is stricter. That
+offset is the largest at SS, so the delays are no looser than the chip's edge at TT and FF. Sign-off picks that
+register again at each corner, so at TT and FF the budgets can differ slightly from sign-off's, and the load checks
+there include that difference.
 
 The load check names every driver that has no parasitics in the top's SPEF, and fails if any of them has a
 load. Four input ports have none: ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``. Registers are 32-bit words, so

@@ -86,14 +86,14 @@ Clocking
 --------
 
 ``core_clk`` is created at the sampler's ``pll_clk`` pin. It passes the clock mux (``test_mode`` selects
-``scan_clk``) and one tree that reaches every top register, the four instances' ``clk`` pins and the sampler's
-own ``clk`` pin. The PLL locks the sampler's ``clk`` pin to ``pll_ref``, so that pin is the chip's edge. The pin
-is clocked a little after the registers' mean arrival (see below), so each functional port budget is set from
-whichever of the two is stricter on its side: the sampler's pin for an input's latest arrival and an output's
-hold, the mean for an input's hold and an output's setup. ``make chip-edge`` reads the delays back at SS, TT and
-FF and checks every budget against the sampler's pin. The instances' internal insertion delay is taken off their branch of the top tree, and the sampler's clock pin is
-balanced with the leaves of S0 on one shared branch, because the samples launch from it and the S0 hold margin
-at 50 ps clock-to-output is small.
+``scan_clk``) and one tree that reaches every top register, the four instances' ``clk`` pins and the sampler's own
+``clk`` pin. The PLL locks the sampler's ``clk`` pin to ``pll_ref``, so that pin is the chip's edge. The pin is
+clocked a little after the registers' mean arrival (see below), so each functional port budget is set from whichever
+of the two is stricter on its side: the sampler's pin for an input's latest arrival and an output's hold, the mean
+for an input's hold and an output's setup. ``make chip-edge`` reads the delays back at SS, TT and FF and checks
+every budget against the sampler's pin. The instances' internal insertion delay is taken off their branch of the top
+tree, and the sampler's clock pin is balanced with the leaves of S0 on one shared branch, because the samples launch
+from it and the S0 hold margin at 50 ps clock-to-output is small.
 
 ``axi_clk`` is ``core_clk`` through an integrated clock gate that passes every other pulse. The gate's enable is
 registered from ``div_phase``, which the chip drives from its own divider, so our AXI edges fall on the chip's
