@@ -30,7 +30,6 @@ FORCE:
 include tools/tools.mk
 include flow/trc_capture/rules.mk
 -include flow/laterite_trc/rules.mk
--include flow/eco/rules.mk
 
 flow: $(FLOW_TARGETS)
 -include scripts/checks.mk

@@ -59,7 +59,7 @@ step floorplan make check-floorplan
 step checks make checks
 step check-targets make check-targets
 step bad-inputs make test-checks test-floorplan-check test-power-checks test-power-split test-lef-pins-check \
-  test-eco-checks test-eco-equiv test-eco-gatesim test-spare-map test-splice-def test-spare-report test-sram-edges
+  test-spare-report test-sram-edges
 step flow-gate python3 scripts/flow_gate.py --pending signoff/pending $levels
 step equivalence make equiv
 step release-patch make check-release-patch

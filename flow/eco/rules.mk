@@ -1,5 +1,8 @@
 # Make rules of an ECO on the routed levels
 #
+# The Makefile does not include these rules, which the current layouts do not need; the README names
+# the commit at which they run.
+#
 # An ECO is named on make's command line (make eco ECO_NAME=NAME) and described by eco/NAME/: its RTL
 # and bench patches and eco.mk, whose ECO_MODE picks the functional stage on the routed top (the
 # changed registers, ECO_PREFIX, ECO_FLOPS, ECO_PICTURE_AREA) or the metal-only stage on both levels
