@@ -20,8 +20,11 @@ read_sdc $sdc_file
 report_stage groute_start $repair_corners
 
 # repair on global routes
+# Setup is repaired to 20 ps here, since detailed routing took up to 0.5 ps more, and the flat
+# timing of both levels counts the port budgets from the mean of all registers, partitions'
+# included, which lies about 16 ps after the sampler's clock pin.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
