@@ -16,15 +16,15 @@ laterite_trc,timed_endpoints,47000
 laterite_trc,wire_length_um,758209
 trc_capture,bench_burst_records_per_cycle,4.977
 trc_capture,bench_drain_lines_per_kcycle,1000
-trc_capture,cell_area_um2,9680.32
+trc_capture,cell_area_um2,9582.21
 trc_capture,core_area_um2,22732.8
 trc_capture,die_area_um2,24106.2
 trc_capture,excepted_endpoints,0
 trc_capture,exceptions,4
-trc_capture,hold_slack_ns,0.013789
+trc_capture,hold_slack_ns,0.015631
 trc_capture,period_ns,0.709
-trc_capture,power_mw,25.123
-trc_capture,setup_slack_ns,0.032758
-trc_capture,synth_cells,61292
-trc_capture,timed_endpoints,48470
-trc_capture,wire_length_um,546584
+trc_capture,power_mw,22.6388
+trc_capture,setup_slack_ns,0.035371
+trc_capture,synth_cells,60882
+trc_capture,timed_endpoints,48464
+trc_capture,wire_length_um,562681
