@@ -1,5 +1,5 @@
 015 Release 1.5: packer mends, port budgets from the chip's edge, M7 straps on our tracks
-========================================================================================
+=========================================================================================
 
 Release 1.5 mends five faults of release 1.4 and lays both levels out again from the mended RTL and
 constraints, on release 1.3's outlines and pins. Three faults were in the partition's packer, one in the top's
