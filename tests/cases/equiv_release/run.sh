@@ -1,7 +1,8 @@
 #!/bin/bash
 # Equivalence of the partition's netlist with release 1.3: the netlist as built must pass with the
 # SRAM clock gates and the packer mends stated, fail at the SRAM clock pins without the gates and
-# fail without the packer mends, the netlist of a copy of rtl/
+# fail without the packer mends (the prover may end there without an answer, which fails the check
+# as well, so this case shows only that the check refuses the netlist), the netlist of a copy of rtl/
 # with LINE_LOST moved from bit 5 to bit 6 of STATUS must fail as not equivalent, and pass once the
 # move is stated to the reference as a change or as a module, while stated changes that do not fit
 # and a checkout without git history must fail before any proof.
@@ -39,7 +40,10 @@ if [ "$failed" -ne 0 ]; then
 fi
 expect unstated_gate 1 'not equivalent.*differs at .*u_sram.u_macro.clk' RELEASE_NETLIST_trc_capture=$netlist \
   RELEASE_CHANGES=releases/1.5-packer-faults.patch
-expect unstated_packer 1 'not equivalent' RELEASE_NETLIST_trc_capture=$netlist \
+# Without the packer mends the prover finds no relation between the packer's registers and ends
+# with no answer (eqcheck exit 2), or it finds the difference (exit 1): either fails the check.
+expect unstated_packer 1 '^equiv-release trc_capture: FAIL (.*eqcheck exit [12], \(not equivalent\|no answer\)' \
+  RELEASE_NETLIST_trc_capture=$netlist \
   RELEASE_CHANGES=releases/1.4-sram-clock-gate.patch
 
 # the moved bit, synthesized as the flow does
