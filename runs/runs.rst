@@ -245,7 +245,26 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
    * - 015
      - laterite_trc
      - release 1.5, port budgets from the chip's edge and M7 straps on our tracks, ``signoff run --record`` on
-       the same build, SIGNOFF FAIL on ``levels`` alone (29 passed, see run 015)
+       the same build, SIGNOFF FAIL on ``levels`` alone (29 passed, see run 015); a second run did not end
+     - 0.0 (+2.5 without borrowing latches)
+     - 0
+     - +9.0
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
+   * - 015b
+     - trc_capture
+     - release 1.5, ``signoff run --record`` on a clean build of 848a6b3 (same DEF as run 015), SIGNOFF PASS
+     - +35.4
+     - 0
+     - +15.6
+     - 164 edges (global route)
+     - 0 DRC, 0 router
+     - 24,106 (118.1 x 204.1)
+   * - 015b
+     - laterite_trc
+     - release 1.5, ``signoff run --record`` on the same build, SIGNOFF PASS (30 passed, partitions' power
+       counted, 134.98 mW)
      - 0.0 (+2.5 without borrowing latches)
      - 0
      - +9.0
