@@ -2,7 +2,7 @@
 =========================================================================================
 
 Release 1.5 mends five faults of release 1.4 and lays both levels out again from the mended RTL and
-constraints, on release 1.3's outlines and pins. Three faults were in the partition's packer, one in the top's
+constraints, on release 1.3's outlines and signal pins. Three faults were in the partition's packer, one in the top's
 functional constraints and one in the top's power grid (Laterite-TRC design review, Release 1.5).
 
 Run 015 is ``signoff run --record`` of each level on a build of the flow as commit 903eab2 holds it, and the
