@@ -107,6 +107,20 @@ in place of 651. The top's tree takes that off the partitions' branch, as before
 scan chains are unchanged in length (1,304 or 1,305 flops in the top segment, 1,459 or 1,460 in each
 partition).
 
+Release 1.5
+-----------
+
+Release 1.5 lays both levels out again with three mends in the partition's packer, every functional port
+budget held from the chip's edge as well as from the mean arrival (see Port budgets), and the top's M7 straps
+on our own tracks, a full M7 spacing clear of the reserved ones (see Routing). The outlines, signal pins, pin
+order, ports and budget values are release 1.3's. ``make handoff-pins`` finds the partition's LEF equal to
+release 1.3's shape by shape, and the top's different in 18 M8 supply shapes west and east of the sampler, each
+of which holds release 1.3's shape whole: nine VDD straps end at x = 116.971 um in place of 116.955 um, and nine
+VSS straps start at x = 251.416 um in place of 254.053 um (run 015). The chip takes every view again.
+
+On the workload a partition draws 22.6 mW and the subsystem 135.0 mW (run 015b). The bank-fill figure of
+release 1.4 for the chip's grid, about 56 mW a partition, still stands.
+
 Hand-off views
 --------------
 
