@@ -118,8 +118,9 @@ release 1.3's shape by shape, and the top's different in 18 M8 supply shapes wes
 of which holds release 1.3's shape whole: nine VDD straps end at x = 116.971 um in place of 116.955 um, and nine
 VSS straps start at x = 251.416 um in place of 254.053 um (run 015). The chip takes every view again.
 
-On the workload a partition draws 22.6 mW and the subsystem 135.0 mW (run 015b). The bank-fill figure of
-release 1.4 for the chip's grid, about 56 mW a partition, still stands.
+On the workload a partition draws 22.6 mW and the subsystem 135.0 mW (run 015b). Counted as in Release 1.4,
+with 3.92 mW added to each of a partition's eight SRAMs, a partition comes to about 54 mW, so release 1.4's plan
+of about 56 mW a partition covers it. The top's drop was not run again at that figure.
 
 Hand-off views
 --------------
