@@ -589,4 +589,5 @@ levels as release 1.5.
      - The strap offset carries our track offset. The floorplan check keeps a band of half a wire and the M7
        spacing around each reserved track, as the abstract check does.
      - ``make check-floorplan`` and ``check-route`` (19,275 shapes in the bands on release 1.4's DEF), and the
-       ``m7_straps`` case of ``make test-floorplan-check``
+       ``m7_straps`` case of ``make test-floorplan-check``. The move grew 18 of the top's M8 supply pin shapes
+       beside the sampler, each holding release 1.3's whole, and ``make handoff-pins`` fails on them (run 015)
