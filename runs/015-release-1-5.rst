@@ -212,7 +212,10 @@ The landing checks of 848a6b3 failed in their step ``bad-inputs``, in the releas
 015, the case ``unstated_packer`` failed: it wanted "not equivalent" from ``make equiv-release`` without the
 packer mends stated, and the prover ended with no answer instead (``eqcheck exit 2, no answer: INCONCLUSIVE``,
 no relation found between the registers, 269 of them without a partner). The check failed, as it must, but not
-for the reason that the case asked for. Commit e5f3bcd lets the case take either failure, so it shows only that
+for the reason that the case asked for. Run again with commit e5f3bcd on run 015b's netlist (all 9 cases
+passed), the prover answered "not equivalent" at ``u_bank_ctrl.g_bank[0].g_sram[0].u_sram.u_macro.ce_in``
+after the same 269 registers without a partner, so its answer on this case varies from run to run. Commit
+e5f3bcd lets the case take either failure, so it shows only that
 the check refuses such a netlist; where the netlists differ is shown by ``make packer-cases`` (9 of 61 fail on
 release 1.4's RTL), not by the prover.
 
