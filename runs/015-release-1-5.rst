@@ -34,8 +34,22 @@ The one survivor at the top and the partition's one survivor (``trc_packer.v:55`
 the two that ``make signoff-own`` proves equivalent (``prove-marks-mutant`` and ``prove-packer-mutant``, both
 passed on this build). ``runs/signoff.csv`` holds run 015b's figures (commit 6c7be79).
 
-Run 015c, a clean ``SIGNOFF_FLAGS=--release make signoff`` of commit 6c7be79 on a fresh checkout, rebuilt
-the same final DEFs in 798 s and had not ended when this record was written.
+Run 015c is a clean ``SIGNOFF_FLAGS=--release make signoff`` of commit 6c7be79 on a fresh checkout (3 hours
+21 minutes). It rebuilt the same final DEFs in 798 s, signed both levels off with the release bars, each figure
+within 2% of run 015b's record, and passed 18 of its 19 steps:
+
+::
+
+    SIGNOFF PASS trc_capture: 30 passed; not applicable: antenna, rebuilt, levels, faults       (3,044 s)
+    SIGNOFF PASS laterite_trc: 31 passed; not applicable: antenna, rebuilt, faults              (3,649 s)
+    PASS  record       17 of 17 items passed                                                   (laterite_trc)
+    == signoff-own     FAIL (1984 s): 8 passed, 1 failed
+                       flat_timing: FAIL func SS, worst slack -2.0 ps (func TT, FF and shift SS, TT, FF pass)
+    drop-trc_capture   drop/VDD 0.42914 %, drop/VSS 0.45214 % (at most 1), 3 mW added to each SRAM
+    drop-laterite_trc  drop/VDD 1.7349 %, drop/VSS 1.6477 %, drop/VDDA 1.82 % (at most 2)
+    sram-gate-mutants  pass (3144 s); mask-mutants pass; sticky-mutants pass; equiv-release pass
+    failed: signoff-own
+    18 passed, 1 failed
 
 Cause and fix
 -------------
@@ -117,8 +131,8 @@ On run 015b's clean build of 848a6b3, by hand again: the packer and bank cases (
 9 endpoints; func TT and FF and shift at SS, TT and FF met); ``check-targets``, ``check-floorplan``,
 ``check-release-patch``, ``equiv-release`` (both levels), ``spare-report``, the drain-mask mutants, the sticky-bit
 mutants, ``sram-gate-check`` (861 s), ``check-power`` (2 of 2, the sampler at 18.015 mW, VDDA 12.74 mV) and
-``measured-report`` passed. The six SRAM clock-gate mutants had not ended when this was written. The drop runs were not repeated on this build, whose
-layouts are run 015's.
+``measured-report`` passed. The six SRAM clock-gate mutants were stopped there unfinished, since run 015c ran
+them (passed, 3,144 s). The drop runs were not repeated on this build; run 015c ran them on its own.
 
 The hand-off (``make handoff handoff-load handoff-pins HANDOFF_RUN=015`` on the same build) wrote 30 files
 (1.2 GB; the manifest names 848a6b3 as dirty, since the record run had just rewritten ``runs/signoff.csv``).
@@ -203,7 +217,8 @@ because every input budget now counts from a pin 32.6 ps after the reference reg
 
 Sign-off refuses ``--release`` and ``--record`` in one run ("CI and releases compare figures with the record;
 write it in a run of your own"), so the record came first (run 015b) and the release run after it (run 015c).
-The sign-off runs and own checks of runs 015 and 015b were started by hand, not by ``make signoff``.
+The sign-off runs and own checks of runs 015 and 015b were started by hand, not by ``make signoff``; run 015c
+is ``make signoff`` whole. The landing checks (``.ci/run``) were not run here on the final commit.
 
 The hand-off's top LEF fails ``make handoff-pins`` on 18 M8 supply shapes that grew (see Own checks).
 

@@ -271,3 +271,22 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 015c
+     - trc_capture
+     - release 1.5, clean ``SIGNOFF_FLAGS=--release make signoff`` of 6c7be79 (same DEF), SIGNOFF PASS; 18 of
+       19 steps (flat timing, listed)
+     - +35.4
+     - 0
+     - +15.6
+     - 164 edges (global route)
+     - 0 DRC, 0 router
+     - 24,106 (118.1 x 204.1)
+   * - 015c
+     - laterite_trc
+     - release 1.5, the same run, SIGNOFF PASS with the release bars (31 passed, record within 2%)
+     - 0.0 (+2.5 without borrowing latches)
+     - 0
+     - +9.0
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
