@@ -225,7 +225,7 @@ The hand-off's top LEF fails ``make handoff-pins`` on 18 M8 supply shapes that g
 The landing checks of 848a6b3 failed in their step ``bad-inputs``, in the release equivalence cases (8 passed,
 1 failed; the failing case's line was not in the part of the log that was kept). Run here on the build of run
 015, the case ``unstated_packer`` failed: it wanted "not equivalent" from ``make equiv-release`` without the
-packer mends stated, and the prover ended with no answer instead (``eqcheck exit 2, no answer: INCONCLUSIVE``,
+packer mends stated, and the prover ended with no answer instead (exit 2, "no answer" in the check's line,
 no relation found between the registers, 269 of them without a partner). The check failed, as it must, but not
 for the reason that the case asked for. Run again with commit e5f3bcd on run 015b's netlist (all 9 cases
 passed), the prover answered "not equivalent" at ``u_bank_ctrl.g_bank[0].g_sram[0].u_sram.u_macro.ce_in``

@@ -41,8 +41,8 @@ fi
 expect unstated_gate 1 'not equivalent.*differs at .*u_sram.u_macro.clk' RELEASE_NETLIST_trc_capture=$netlist \
   RELEASE_CHANGES=releases/1.5-packer-faults.patch
 # Without the packer mends the prover finds no relation between the packer's registers and ends
-# with no answer (eqcheck exit 2), or it finds the difference (exit 1): either fails the check.
-expect unstated_packer 1 '^equiv-release trc_capture: FAIL (.*eqcheck exit [12], \(not equivalent\|no answer\)' \
+# with no answer (exit 2), or it finds the difference (exit 1): either fails the check.
+expect unstated_packer 1 '^equiv-release trc_capture: FAIL (.* exit [12], \(not equivalent\|no answer\)' \
   RELEASE_NETLIST_trc_capture=$netlist \
   RELEASE_CHANGES=releases/1.4-sram-clock-gate.patch
 
