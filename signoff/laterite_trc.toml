@@ -58,7 +58,7 @@ reason = "every register is a 32-bit word, so the byte address bits below the wo
 
 [[timing.offset]]
 name = ["scan_retime_*"]
-reason = "each chain's retiming latch is clocked about 80 ps after the top registers' mean, behind three buffers of its own, so that scan_in's functional budget, counted from the sampler's clock pin where that is later, is met with margin in the flat timing of both levels; the latch hands on to the first scan flop only at the next rising edge"
+reason = "each chain's retiming latch is clocked about 100 ps after the top registers' mean, behind four buffers of its own, so that scan_in's functional budget, counted from the sampler's clock pin where that is later, is met with margin in the flat timing of both levels; the latch hands on to the first scan flop only at the next rising edge"
 
 # release 1.3's outline and pins, which the chip's floorplan and budgets are built on
 [frozen]

@@ -5,7 +5,7 @@ source $flow_dir/common/stage.tcl
 source $flow_dir/laterite_trc/load.tcl
 source $flow_dir/laterite_trc/report.tcl
 
-load_top_stage $build_dir/eco.odb $repair_corners 1
+load_top_stage $build_dir/vt_swap.odb $repair_corners 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # fill

@@ -20,9 +20,9 @@ read_sdc $sdc_file
 report_stage groute_start $repair_corners
 
 # repair on global routes
-# Setup is repaired to 20 ps here, since detailed routing took up to 0.5 ps more, and the flat
-# timing of both levels counts the port budgets from the mean of all registers, partitions'
-# included, which lies about 16 ps after the sampler's clock pin.
+# Setup is repaired to 20 ps here, which leaves room for detailed routing and for the flat timing
+# of both levels, which counts the port budgets from the mean of all registers, partitions'
+# included. The threshold swap behind the router takes the inputs' paths back to that margin.
 repair_design
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin

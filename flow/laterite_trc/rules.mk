@@ -112,8 +112,15 @@ $(TOP)/eco.stamp: $(TOP)/routed.odb FORCE
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call top_layout,eco)
 
+# threshold swap on the short paths from the inputs, with the same wires
+$(TOP)/vt_swap.stamp: $(TOP)/eco.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/vt_swap.tcl,$(PNR_RUN))
+
+$(TOP)/vt_swap.odb: $(TOP)/vt_swap.stamp
+	$(call top_layout,vt_swap)
+
 # fill and final database, DEF and extracted timing
-$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
+$(TOP)/final.stamp: $(TOP)/vt_swap.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_STAGE_SCRIPTS) $(TOP_FLOW)/final.tcl,$(PNR_RUN))
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp

@@ -120,9 +120,10 @@ set scan_out_port scan_out
 set scan_sync_first_stage {*u_sync*meta* *sync*stage1*}
 set scan_partition_order {u_capture_sw u_capture_se u_capture_nw u_capture_ne}
 set scan_lockup_master DLLx1_ASAP7_75t_R
-# The retiming latch and the scan_in port buffer are SLVT, and the latch has two RVT clock
-# buffers of its own: the 280 ps functional budget of scan_in into the latch missed by 13.9 ps at
-# SS with LVT cells and one LVT clock buffer, whose latch sat 20.6 ps after the top registers' mean.
+# The retiming latch and the scan_in port buffer are SLVT, and the latch has four RVT clock
+# buffers of its own, which clock it late enough that scan_in's 280 ps functional budget holds
+# into it at SS also in the flat timing of both levels, whose reference register lies later than
+# this level's.
 set scan_retime_master DHLx1_ASAP7_75t_SL
 set scan_port_buffer BUFx2_ASAP7_75t_SL
 set scan_band 2.16
@@ -176,12 +177,23 @@ set clock_max_slew 60
 # The builder aims below the limit so that the top keeps its margin with the spares in place.
 set clock_slew_target 48
 set retime_pattern scan_retime_*
-set retime_clock_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set retime_clock_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sampler_clock_pin clk
 
 # timing repair behind the tree
 set repair_corners {SS FF}
 set hold_margin 10
+
+# threshold swap behind the router
+# The flat timing of both levels counts the port budgets from the mean clock arrival of all
+# registers, the partitions' included, and gives the paths from trace_ready about 10 ps less than
+# this level's view of them. Cells on the paths from these inputs that have less than the margin
+# at SS take SLVT, the HB hold buffers excepted. A swap that leaves a hold path through the cell
+# under the hold margin at FF goes back.
+set vt_swap_inputs {trace_ready sync_in rst_n div_phase}
+set vt_swap_setup_margin 20
+set vt_swap_keep {HB*}
+set vt_swap_rounds 3
 
 # fill
 # Each threshold flavour needs fill of its own, or the rows of its cells stay open.
