@@ -1,19 +1,19 @@
 name,figure,value
 laterite_trc,bench_burst_records_per_cycle,4.977
 laterite_trc,bench_drain_lines_per_kcycle,1000
-laterite_trc,cell_area_um2,5529.84
+laterite_trc,cell_area_um2,5542.79
 laterite_trc,core_area_um2,44288.6
 laterite_trc,die_area_um2,154835
 laterite_trc,excepted_endpoints,36
 laterite_trc,exceptions,7
-laterite_trc,hold_slack_ns,0.009026
+laterite_trc,hold_slack_ns,0.009348
 laterite_trc,max_delays_ns,0.709
 laterite_trc,period_ns,0.709
-laterite_trc,power_mw,134.983
+laterite_trc,power_mw,135.005
 laterite_trc,setup_slack_ns,0
 laterite_trc,synth_cells,24160
 laterite_trc,timed_endpoints,47000
-laterite_trc,wire_length_um,757353
+laterite_trc,wire_length_um,757250
 trc_capture,bench_burst_records_per_cycle,4.977
 trc_capture,bench_drain_lines_per_kcycle,1000
 trc_capture,cell_area_um2,9582.21
