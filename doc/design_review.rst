@@ -591,3 +591,32 @@ levels as release 1.5.
      - ``make check-floorplan`` and ``check-route`` (19,275 shapes in the bands on release 1.4's DEF), and the
        ``m7_straps`` case of ``make test-floorplan-check``. The move grew 18 of the top's M8 supply pin shapes
        beside the sampler, each holding release 1.3's whole, and ``make handoff-pins`` fails on them (run 015)
+
+Release 1.6
+-----------
+
+One fault was found in release 1.5 after its sign-off, by a clean ``make signoff``, whose step ``signoff-own``
+failed. It was shown failing on release 1.5's layout, mended in the top's flow, and the top was laid out again
+as release 1.6 on release 1.5's partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F6
+     - The flat timing of both levels missed setup at SS on nine endpoints of release 1.5's layout:
+       ``trace_ready`` into the FIFO's ``fill[1]`` by 2.0 ps, and ``scan_in`` into the eight retiming latches,
+       which borrowed to their closing edge, by 0.1 to 1.5 ps. The flat session counts the port budgets from a
+       partition flop nearest the mean of all registers, clocked about 16 ps after the sampler's clock pin at
+       SS, so the inputs' paths there have less slack than in the top's own view, which passed.
+     - medium
+     - A threshold swap behind the router gives SLVT to the cells on the setup paths at SS from
+       ``trace_ready``, ``sync_in``, ``rst_n`` and ``div_phase`` that have less than 20 ps in the top's view,
+       with no wire moved and a hold guard at FF. Each retiming latch has a fourth clock buffer of its own.
+     - ``make flat-timing`` in ``make signoff`` (run 016: both modes at SS, TT and FF); the swap's report
+       ``build/laterite_trc/vt_swap.rpt`` lists each endpoint before and after

@@ -122,6 +122,17 @@ On the workload a partition draws 22.6 mW and the subsystem 135.0 mW (run 015b).
 with 3.92 mW added to each of a partition's eight SRAMs, a partition comes to about 54 mW, so release 1.4's plan
 of about 56 mW a partition covers it. The top's drop was not run again at that figure.
 
+Release 1.6
+-----------
+
+Release 1.6 lays the top out again on release 1.5's partition, whose layout and views do not change, so that
+the flat timing of both levels meets setup (plan, Release 1.6). The top's outline, signal pins, pin order,
+ports and budget values are release 1.5's, its floorplan and power grid come from release 1.5's scripts, and
+sign-off's ``frozen`` check holds the first four to release 1.3's. Inside the top, each retiming latch at ``scan_in`` is clocked one buffer later (about
+97 ps after the top registers' mean at SS), and a few cells behind ``trace_ready`` and the chip controls are
+SLVT. The hand-off of release 1.6 was not made, so its top LEF has not been compared with release 1.3's or
+1.5's.
+
 Hand-off views
 --------------
 

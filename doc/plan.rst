@@ -986,3 +986,23 @@ partition and 190 mW for the subsystem. Every other target is release 1.3's: par
 at SS, top setup at least 0 with and without the borrowing latches, hold at least +7 ps at FF in both modes,
 clock slew within 60 ps, the drop shares, SLVT at most 32%, latency 3 cycles, 1,000 lines a kilocycle,
 coverage of 90% and the mutant draw.
+
+Release 1.6: flat timing of the inputs
+--------------------------------------
+
+Release 1.6 lays the top out again on release 1.5's partition, outline, pins and budgets, so that the flat
+timing of both levels meets setup at SS (review row F6). Two changes in the top's flow carry it:
+
+* Each retiming latch at ``scan_in`` gets a fourth RVT clock buffer of its own, which clocks it about 97 ps
+  after the top registers' mean at SS instead of 75. The latch is open while the clock is high, so
+  ``scan_in``'s functional budget then ends about 20 ps before the latch closes in the flat session. The
+  latches stay under sign-off's ``[[timing.offset]]``, and hold into them is timed in both modes as before.
+* A stage ``vt_swap`` between the router's ECO and fill gives the SLVT flavour of their master to the cells on
+  the setup paths at SS from ``trace_ready``, ``sync_in``, ``rst_n`` and ``div_phase`` that have less than
+  20 ps in the top's view, the same margin as the repair on global routes. The three flavours of an ASAP7 cell
+  share outline and pins, so no wire moves. The HB hold buffers keep their flavour, a swap that takes a hold
+  path through its cell under the 10 ps hold margin at FF goes back, and the stage fails if the worst hold at
+  FF falls.
+
+The targets are release 1.5's, and the flat timing of both levels is held to no negative slack in both modes
+at SS, TT and FF.

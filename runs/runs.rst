@@ -290,3 +290,33 @@ global-route edges; DRC as router violations or sign-off DRC markers; area is th
      - 0
      - 0 DRC, 0 router
      - 154,835 (368.6 x 420.1)
+   * - 016a
+     - laterite_trc
+     - release 1.6, working build of 01e08a0 (threshold swap, four clock buffers at each retiming latch);
+       ``make signoff-own`` 9 of 9, flat timing met in both modes at every corner (func SS +7.6)
+     - 0.0 (flow's view)
+     - 0
+     - +9.9 (flow's view)
+     - 0
+     - 0 router
+     - 154,835 (368.6 x 420.1)
+   * - 016
+     - trc_capture
+     - release 1.6, clean ``SIGNOFF_FLAGS=--record make signoff`` of 01e08a0, SIGNOFF PASS (29 passed), the
+       same DEF as run 015b
+     - +35.4
+     - 0
+     - +15.6
+     - 164 edges (global route)
+     - 0 DRC, 0 router
+     - 24,106 (118.1 x 204.1)
+   * - 016
+     - laterite_trc
+     - release 1.6, the same run, SIGNOFF PASS (30 passed, partitions' power counted, 135.01 mW); flat timing
+       +7.6 at SS
+     - 0.0 (+9.7 without borrowing latches)
+     - 0
+     - +9.3
+     - 0
+     - 0 DRC, 0 router
+     - 154,835 (368.6 x 420.1)
