@@ -101,7 +101,8 @@ The tighter budget into ``scan_in`` left the retiming latches 7 ps short at glob
 third clock buffer (about 75 ps after the mean). ``trace_ready`` into the FIFO's fill counter then came out of
 detailed routing 0.5 ps short in the flow's view and 14.3 ps short in the flat timing of both levels, whose
 mean counts the partitions' flops and lies about 16 ps after the sampler's pin. The top's repair at global
-route now leaves 20 ps of setup, which took the flat figure to -2.0 ps on 9 endpoints, all from ``trace_ready`` into the fill counter.
+route now leaves 20 ps of setup, which took the flat figure to -2.0 ps on 9 endpoints: ``trace_ready`` into
+the fill counter's ``fill[1]`` and ``scan_in`` into the eight retiming latches (run 016 lists them).
 
 The M7 stripe's offset centred the VDD strap at 1.344 um, from 1.328 to 1.360 um, 16 nm from a minimum-width
 chip wire on the reserved track at 1.296 um, once in every 2.688 um. The offset now carries our track offset
@@ -207,8 +208,9 @@ The partition's power fell by 2.5 mW, most of it in the clock tree, which came o
 What failed or went unchecked
 -----------------------------
 
-The flat timing of both levels fails at SS: -2.0 ps on nine paths from ``trace_ready`` into the FIFO's fill
-counter (``flat_timing: func SS setup: worst -2.0 ps, 9 failing endpoints``). The flat session reads the
+The flat timing of both levels fails at SS: -2.0 ps on nine endpoints, ``trace_ready`` into the FIFO's
+``fill[1]`` and ``scan_in`` into the eight retiming latches at -0.1 to -1.5 ps
+(``flat_timing: func SS setup: worst -2.0 ps, 9 failing endpoints``). The flat session reads the
 committed SDC, whose mean there takes in the partitions' flops, and that register lies about 16 ps after the
 sampler's clock pin, so ``trace_ready``'s budget counts from a point later than both the chip's edge and
 sign-off's mean of the top's registers. Against those two the paths meet it. The miss is listed and stays a
