@@ -130,8 +130,9 @@ the flat timing of both levels meets setup (plan, Release 1.6). The top's outlin
 ports and budget values are release 1.5's, its floorplan and power grid come from release 1.5's scripts, and
 sign-off's ``frozen`` check holds the first four to release 1.3's. Inside the top, each retiming latch at ``scan_in`` is clocked one buffer later (about
 97 ps after the top registers' mean at SS), and a few cells behind ``trace_ready`` and the chip controls are
-SLVT. The hand-off of release 1.6 was not made, so its top LEF has not been compared with release 1.3's or
-1.5's.
+SLVT. Of the hand-off of release 1.6 only the LEFs were written (run 016): the partition's equals release 1.3's, and
+the top's differs from release 1.3's in the same 18 M8 supply shapes as release 1.5's, at the same
+coordinates. The other views were not made.
 
 Hand-off views
 --------------

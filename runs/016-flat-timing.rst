@@ -169,8 +169,16 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-No ``signoff run --release`` was made of release 1.6, and no hand-off: the top's LEF of this layout was not
-compared with release 1.3's or 1.5's (``make handoff-pins``), and release 1.5's 18 grown M8 supply shapes are
-expected to stand, since the floorplan and grid scripts did not change. The landing checks (``.ci/run``) were
+No ``signoff run --release`` was made of release 1.6. Of the hand-off only the LEFs were written, by
+``make handoff-pins`` on run 016's build. The partition's LEF equals release 1.3's; the top's fails on the same
+18 M8 supply shapes as release 1.5's, at the same coordinates, and every signal pin is alike:
+
+::
+
+    lef_pins: FAIL, 36 differences in the pins of build/handoff/lef/laterite_trc.lef against releases/laterite_trc_1.3.lef
+    DIFF pin VDD: M8 RECT 0 12.5 116.971 14.5 only in the new abstract         (9 VDD, 9 VSS at x = 251.416)
+    lef_pins: PASS, 893 pins with 965 shapes alike in releases/trc_capture_1.3.lef and build/handoff/lef/trc_capture.lef
+
+The other hand-off views and ``make handoff-load`` were not made. The landing checks (``.ci/run``) were
 not run here on the final commit. The margin that the flat timing keeps at SS is thin: +7.6 ps into
 ``fill[2]``, whose cells the swap cannot speed further, and +3.4 ps at TT at a lockup latch.
