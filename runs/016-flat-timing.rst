@@ -179,6 +179,7 @@ No ``signoff run --release`` was made of release 1.6. Of the hand-off only the L
     DIFF pin VDD: M8 RECT 0 12.5 116.971 14.5 only in the new abstract         (9 VDD, 9 VSS at x = 251.416)
     lef_pins: PASS, 893 pins with 965 shapes alike in releases/trc_capture_1.3.lef and build/handoff/lef/trc_capture.lef
 
-The other hand-off views and ``make handoff-load`` were not made. The landing checks (``.ci/run``) were
-not run here on the final commit. The margin that the flat timing keeps at SS is thin: +7.6 ps into
+The other hand-off views and ``make handoff-load`` were not made. The landing checks (``.ci/run``, with an
+empty ``HOME``) passed 17 of 17 steps in 40 minutes on a fresh checkout of dfab5ad; the commits after it
+change only documents. The margin that the flat timing keeps at SS is thin: +7.6 ps into
 ``fill[2]``, whose cells the swap cannot speed further, and +3.4 ps at TT at a lockup latch.
