@@ -347,6 +347,8 @@ Records
 The empty-slot word is 32'hFFFF_FFFF. Codes with bit 31 set and phase 010 to 110, and idle marks with bit 0 set,
 are reserved and never written. ``cycle`` counts core cycles since the last sync at the sampler, modulo 2^20.
 The instance's local time T counts the same cycles in 45 bits and wraps at 2^45.
+After a reset, T and ``cycle`` count from 0 at the sample of the first cycle after ``rst`` falls, with no sync flag,
+until the first sync; the top's timestamp base is aligned with them by a sync.
 
 Order. Within an instance, records appear in cycle order. Within one cycle, transitions come first, ordered
 by phase and then channel, and idle marks follow them in ascending channel order.
